@@ -1,0 +1,55 @@
+module attn_lane #(
+    parameter int ACC_WIDTH = 32,
+    localparam int SW = $clog2(ACC_WIDTH)
+) (
+    input  logic                        clk,
+    input  logic                        scan_en,
+    input  logic                        capture,
+    input  logic                        update,
+    input  logic [12:0]                 weight,
+    input  logic signed [7:0]           value,
+    input  logic [SW-1:0]               shift,
+    input  logic                        clear,
+    output logic signed [ACC_WIDTH-1:0] accumulator
+);
+
+    logic                        capture_clk;
+    logic                        update_clk;
+    logic signed [20:0]          product_q;
+    (* keep *) logic [SW-1:0]    shift_q;
+    (* keep *) logic             clear_q;
+    logic signed [ACC_WIDTH-1:0] shifted;
+    logic signed [ACC_WIDTH-1:0] retained;
+    logic signed [ACC_WIDTH-1:0] addend;
+
+    // product and own shift copies
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        product_q <= $signed({1'b0, weight}) * value;
+        shift_q <= shift;
+        clear_q <= clear;
+    end
+
+    // accumulator update
+    assign shifted = accumulator >>> shift_q;
+    assign retained = shifted & {ACC_WIDTH{~clear_q}};
+    assign addend = ACC_WIDTH'(product_q);
+
+    clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (update),
+        .test_enable (scan_en),
+        .gated_clk   (update_clk)
+    );
+
+    always_ff @(posedge update_clk) begin
+        accumulator <= retained + addend;
+    end
+
+endmodule

@@ -1,0 +1,780 @@
+Matterhorn-ATTN specification
+=============================
+
+Matterhorn-ATTN is the softmax-and-value block of an attention engine. One block sits beside each of the 64 tensor clusters of an inference accelerator. It takes attention scores for four query rows, one key per cycle, forms base-two online softmax weights and accumulates the weighted INT8 value vectors of head dimension 64. At the end of each row group it divides every accumulator by its row sum and returns the 4 x 64 results as BF16.
+
+The scores arrive in log2 units, because the score engine folds log2(e) and the head-dimension scale into the query quantization scale. Every exponent is therefore an integer shift and a lookup of a fraction.
+
+The block is an ASAP7 macro clocked at 1.0 GHz. It is built at two levels. ``attn_tile`` holds one query row and 16 value columns and is hardened once. ``attn_top`` places sixteen copies of it, eight value SRAMs and the shared logic. Tile (r, c) owns query row r and columns 16c to 16c + 15. What is seen at the ports and registers is specified in ``doc/interface.rst``, and what the neighbouring blocks must do in ``doc/integration.rst``.
+
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - quantity
+     - format
+     - meaning
+   * - score s
+     - signed 16-bit Q8.8
+     - log2-domain score, one per query row and key
+   * - e
+     - signed 8-bit integer
+     - integer part, s >>> 8 (-128 to 127)
+   * - f
+     - unsigned 8-bit fraction
+     - s[7:0]
+   * - value v
+     - signed INT8
+     - one column of one key's value vector
+   * - weight p
+     - unsigned 13-bit Q1.12
+     - 2^(s - m), below 2.0
+   * - accumulator acc
+     - signed ACC_WIDTH-bit integer
+     - sum of p * v for one column, in units of 2^-12
+   * - row sum l
+     - unsigned (ACC_WIDTH - 8)-bit integer
+     - sum of p for the row, in units of 2^-12
+   * - reciprocal r
+     - unsigned 16-bit, value r / 2^16
+     - reciprocal of the normalized row sum
+   * - result q
+     - BF16
+     - sign, 8-bit exponent (bias 127), 7-bit mantissa
+
+ACC_WIDTH (W below) is a parameter of ``attn_tile``. It is planned at 32 and may be set from 28 to 36 once trial synthesis has given the area. Two widths follow from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - name
+     - value
+     - use
+   * - W
+     - ACC_WIDTH, 32 planned, 28 to 36 legal
+     - accumulator width
+   * - LW
+     - W - 8
+     - row-sum width
+   * - SW
+     - $clog2(W), 5 for W up to 32 and 6 above
+     - width of the clamped rescale shift
+
+
+Arithmetic
+----------
+
+The arithmetic is defined bit for bit. The RTL and the reference model in ``model/`` give identical results for every input, including rows past the overflow bound. Every right shift truncates. ``>>>`` is an arithmetic shift of a signed value, and ``>>`` a logical shift of an unsigned one.
+
+Weight and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each accepted beat carries one key of the row. The tile keeps a running maximum m (signed 8 bits), sixteen accumulators acc_0 to acc_15 and the row sum l. For each key the steps below are taken in order. "First" is true for the first key of a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - quantity
+     - width
+     - definition
+   * - m'
+     - 8, signed
+     - e on the first key, otherwise max(m, e)
+   * - d
+     - 8
+     - 0 on the first key, otherwise m' - m (0 to 255)
+   * - w
+     - 8
+     - 0 on the first key, otherwise m' - e (0 to 255)
+   * - dc
+     - SW
+     - min(d, W - 1)
+   * - i, t
+     - 5, 3
+     - i = f[7:3], t = f[2:0]
+   * - interp
+     - 13
+     - T[i] + (((T[i+1] - T[i]) * t) >> 3)
+   * - p
+     - 13
+     - 0 when w >= 13, otherwise interp >> w
+   * - acc_j
+     - W, signed
+     - on the first key sext(p * v_j), otherwise (acc_j >>> dc) + sext(p * v_j), modulo 2^W
+   * - l
+     - LW
+     - on the first key p, otherwise (l >> dc) + p, modulo 2^LW
+   * - m
+     - 8, signed
+     - m'
+
+The interpolation table has 33 points, T[i] = round(4096 * 2^(i/32)) for i = 0 to 32, rounded half up. T[0] is 4096 and T[32] is 8192. The largest step T[i+1] - T[i] is 176, which fits the table's 8-bit step output, and interp is at most 8170. The product p * v_j is 13 bits unsigned by 8 bits signed and is sign-extended to W bits before the add.
+
+Note that p is never 0 for the key that sets the maximum, because w is 0 for it and interp is at least 4096. At a row end l is therefore at least 4096 while the row is within the overflow bound.
+
+Both tables are written by ``model/gen_tables.py`` as ``rtl/attn_interp_table.sv`` (index [4:0] to base [12:0] and step [7:0]) and ``rtl/attn_recip_table.sv`` (index [5:0] to seed [8:0]). They are combinational case statements and are never edited by hand.
+
+Overflow bound
+~~~~~~~~~~~~~~
+
+The product is bounded by 8191 * 128 < 2^20 in magnitude, so it is a signed 21-bit number. The row sum gains less than 2^13 per key. A row of N keys therefore keeps every accumulator within 2^(W-1) in magnitude and l below 2^LW when
+
+    N <= 2^(W - 21)
+
+which is 2,048 keys at W = 32, 128 at W = 28 and 32,768 at W = 36. A rescale can only shrink the sums. The truncation of ``>>>`` toward minus infinity adds less than one unit to a negative accumulator per rescale, which the halving more than offsets.
+
+The block does not count keys. Past the bound the accumulators and l wrap modulo 2^W and 2^LW with no flag. The results are still exactly what the model gives, but they carry no meaning.
+
+Reciprocal
+~~~~~~~~~~
+
+At a row end each tile takes a snapshot of acc_0 to acc_15 and l and normalizes them. The reciprocal of l is formed from a 64-entry seed table and one Newton step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - quantity
+     - width
+     - definition
+   * - k
+     - 5
+     - index of the most significant 1 of l (0 to LW - 1), 0 when l is 0
+   * - n
+     - LW
+     - (l << (LW - 1 - k)) modulo 2^LW, l with its leading 1 at bit LW - 1
+   * - mn
+     - 16
+     - n >> (LW - 16), the normalized row sum in Q1.15
+   * - idx
+     - 6
+     - mn[14:9]
+   * - y0
+     - 9
+     - RCP[idx], the seed, value y0 / 512
+   * - tt
+     - 25
+     - mn * y0
+   * - ee
+     - 26
+     - 2^25 - tt
+   * - y1
+     - 35
+     - y0 * ee
+   * - r
+     - 16
+     - y1[32:17]
+
+RCP[i] = round(32768 / (64.5 + i)), rounded half up, for i = 0 to 63. RCP[0] is 508 and RCP[63] is 257. The seed is the reciprocal of the midpoint of each of the 64 mantissa intervals.
+
+For every l of at least 1, r lies from 2^15 to 65,532, below 2^31 / mn. Newton's step from below never overshoots, and the truncations only lower r further. The value 2^k / l is approximated by r / 2^16.
+
+When l is 0 the same formulas give k = 0, mn = 0, idx = 0, y0 = 508 and y1 = 508 * 2^25. Bit 33 of y1 is then set and is dropped by the selection of bits 32 to 17, giving r = 64,512. This case arises only past the overflow bound. It is defined so that the RTL and the model agree on it.
+
+Quotient and rounding
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's quotient q_j = acc_j / l is formed from the magnitude of acc_j and r, and is rounded to BF16 nearest even.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - quantity
+     - width
+     - definition
+   * - sign
+     - 1
+     - acc_j < 0
+   * - mag
+     - W
+     - abs(acc_j), unsigned. acc_j = -2^(W-1) gives 2^(W-1)
+   * - P
+     - W + 16
+     - mag * r
+   * - nb
+     - 6
+     - index of the most significant 1 of P
+   * - m8
+     - 8, then 9
+     - (P >> (nb - 7)) & 0xFF, the leading 1 and seven mantissa bits
+   * - g
+     - 1
+     - bit nb - 8 of P
+   * - st
+     - 1
+     - OR of bits nb - 9 to 0 of P
+   * - E
+     - 8
+     - nb - k + 111
+
+When P is 0 the result is q = 16'h0000. Negative zero is never produced. Otherwise m8 is incremented when g is set and st or m8[0] is set. An increment that carries m8 to 256 sets m8 to 128 and increments E. The result is q = {sign, E[7:0], m8[6:0]}.
+
+Because r is at least 2^15, nb is at least 15 whenever P is not 0, so the guard and sticky bits always exist. The bias term follows from q = P / 2^(16 + k) and the BF16 bias of 127. For l of at least 1, E lies from 99 to 162 at every legal W, so the result is never subnormal, infinite or NaN. The model mirrors these formulas exactly, including the case l = 0.
+
+Error against exact division
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model's error against exact division (q_j against acc_j / l rounded to nearest even, and r against 2^31 / mn) is to be measured by ``model/measure_error.py``.
+
+The error is planned to stay within one BF16 unit in the last place. After one Newton step the relative error of r is about the square of the seed's error, which is below 1% for a midpoint seed with 64 entries, and the truncations of mn and r add a few parts in 2^16. This lies well inside half a BF16 unit (2^-9), so q differs from the correctly rounded quotient only where acc_j / l falls close to a rounding boundary.
+
+
+Units
+-----
+
+Top level
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - module
+     - function
+   * - score front end
+     - ``attn_front_end``
+     - admission (``score_ready``), row start and row end flags, issue of every accepted beat to the tiles, two score pipe registers
+   * - SRAM sequencer
+     - ``attn_sram_seq``
+     - buffer states, fill input register, write and read pointers, lengths, ``fill_credit``, fill error flags
+   * - value buffers
+     - ``sram_256x128`` (8, ``u_sram_0`` to ``u_sram_7``)
+     - buffer 0 is SRAMs 0 to 3 and buffer 1 is SRAMs 4 to 7. SRAM c of a buffer holds column group c
+   * - value distribution
+     - ``attn_value_dist``
+     - buffer select after the SRAMs, the value register, and a 128-bit broadcast to the four tiles of each column group
+   * - tiles
+     - ``attn_tile`` (16, ``u_tile_r0_c0`` to ``u_tile_r3_c3``)
+     - one query row and 16 columns each
+   * - result collector
+     - ``attn_collector``
+     - 256-bit beat register, 16-beat result buffer, output register and ``res_*``
+   * - activation pass-through
+     - ``attn_act_pass``
+     - two register stages for the 513-bit activation bus
+   * - ring node
+     - ``attn_ring_node``
+     - register ring on ``ring_clk``, status and clear crossings
+   * - synchronizers
+     - ``sync_2ff``
+     - reset synchronizers and every crossing between the clocks
+   * - clock gates
+     - ``clock_gate``
+     - wrapper of the kit's integrated clock gate
+
+Tile
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - unit
+     - module
+     - function
+   * - input registers
+     - ``attn_tile``
+     - score, valid, row flags, the 128-bit value word and the reset, registered at the west pins
+   * - exponent unit
+     - ``attn_exponent``
+     - running maximum (an 8-bit loop), d and w, clamp, table lookup, interpolation and weight
+   * - lanes
+     - ``attn_lane`` (16)
+     - product p * v_j and the accumulator update, each with its own registered copy of dc and the clear flag
+   * - row sum
+     - ``attn_rowsum``
+     - the same update for l
+   * - snapshot bank
+     - ``attn_tile``
+     - copies acc_0 to acc_15 and l at a row end, so the next row starts at once
+   * - reciprocal
+     - ``attn_reciprocal``
+     - leading-one detect, seed lookup, Newton step
+   * - normalizer
+     - ``attn_normalizer``
+     - one lane per cycle for 16 cycles: magnitude, product with r, normalization and rounding to BF16
+   * - tables
+     - ``attn_interp_table``, ``attn_recip_table``
+     - generated case statements
+   * - result port
+     - ``attn_tile``
+     - 16-bit result and valid, registered at the east pins
+
+The tiles run in lockstep from the same beats and need no handshake. A tile never stalls.
+
+
+Pipeline and latency
+--------------------
+
+Edges are counted from edge 0, the ``clk`` edge at which the top accepts a beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - edge
+     - unit
+     - registered at this edge
+   * - 0
+     - front end
+     - score, flags and the SRAM read request (chip enable and address)
+   * - 1
+     - value buffers
+     - SRAM read. Score pipe register 1
+   * - 2
+     - value distribution
+     - value register after the buffer select. Score pipe register 2
+   * - 3
+     - tile
+     - tile input registers
+   * - 4
+     - exponent unit
+     - m, d and w
+   * - 5
+     - exponent unit
+     - dc, table outputs
+   * - 6
+     - exponent unit
+     - interp
+   * - 7
+     - exponent unit
+     - p
+   * - 8
+     - lanes
+     - p * v_j in each lane. 17 copies of dc and of the clear flag, one in each lane and one in the row sum
+   * - 9
+     - lanes, row sum
+     - acc_j and l (the accumulator loop)
+   * - 10
+     - snapshot bank
+     - acc_0 to acc_15 and l, on a row end
+   * - 11 to 16
+     - reciprocal
+     - r at edge 16
+   * - 17 to 35
+     - normalizer
+     - four stages (select and magnitude, two for the product, normalize and round). Lane j is in the tile result register at edge 20 + j
+   * - 36
+     - collector
+     - 256-bit beat
+   * - 37
+     - collector
+     - output register (``res_data``, ``res_valid``, ``res_last``). The result buffer is bypassed when it is empty
+   * - 38
+     - receiver
+     - beat 15 is transferred, with ``res_ready`` high
+
+Beat 0 of a row group is transferred at edge 23 and beat 15 at edge 38 after the edge that accepted the row's last key. The limit is 48. No accepted beat waits inside the block, so every row group whose results are not held back by ``res_ready`` meets this latency. The testbench measures it on every row.
+
+
+Score admission
+---------------
+
+The front end accepts a beat only when it can issue it to the tiles at once::
+
+   score_ready = ~reset_active & word_available_q & (~score_row_end | ~row_in_flight_q)
+
+``word_available_q`` is a register. It is set when the current read buffer is CLOSED and holds an unread word after this cycle's read, or when that buffer is exhausted and the other buffer is CLOSED.
+
+``row_in_flight_q`` is set by the edge that accepts a row-end beat and cleared by the edge that transfers ``res_last``. The earliest following row end is therefore accepted at edge 39 relative to the previous one. Rows of 39 keys or more run at one key per cycle. A shorter row waits at the port on its row-end beat. Beats that do not end a row are never held back by a row in flight. A row-end beat whose row started on the same beat is a one-key row.
+
+The first beat accepted after reset, and the beat after each accepted row end, is a row start. The front end gives it to the tiles as ``score_row_start``.
+
+The path from ``score_row_end`` to ``score_ready`` is combinational. The two 350 ps port budgets leave it 300 ps inside the block, 270 ps after the setup uncertainty.
+
+
+Value buffers and fill link
+---------------------------
+
+Organization
+~~~~~~~~~~~~
+
+The eight ``sram_256x128`` wrappers (each around ``fakeram_256x128``) form two buffers of four. A word holds one key's 16 INT8 values of one column group. All four SRAMs of a buffer share the address and write enable, and SRAM c takes ``fill_data[128c+127:128c]``. A buffer is either read or written in a cycle, never both. The single-port SRAMs therefore never see a read and a write together.
+
+Buffers are filled and read in strict alternation, 0, 1, 0, 1 and so on, starting with buffer 0 after reset. Rows and buffers are independent. A row can span buffers, and a buffer can hold the end of one row and the start of the next. The fabric sends values in the order in which the scores will arrive, again for every row group.
+
+Buffer states
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - state
+     - meaning and exit
+   * - UNCREDITED
+     - After reset, until the buffer's initial credit is sent. Buffer 0's credit is sent in cycle 16 and buffer 1's in cycle 17, when it becomes FREE
+   * - FREE
+     - A credit has been sent for it. The first beat of a load becomes FILLING if this buffer is next in the fill order
+   * - FILLING
+     - Written from address 0. It becomes CLOSED at the edge at which the write of its last beat reaches the SRAMs
+   * - CLOSED
+     - Readable, with its length of 1 to 256 words. Reading runs through it in address order. The edge that reads its last word makes it FREE again and sets the credit register
+
+Cycle 0 is the cycle that begins at the first edge at which the synchronized compute reset is deasserted. Cycle n begins at edge n. A signal high in cycle n is sampled by the receiving side at edge n + 1.
+
+Fill
+~~~~
+
+A fill beat is captured in the fill input register at edge F. The register drives the SRAMs directly, and the write takes place at edge F + 1 at the beat's index within the load.
+
+The decision to accept a load is made at its first beat. The load is accepted only if the buffer next in the fill order is FREE. Otherwise the whole load, up to and including its ``fill_last`` beat, is dropped and the sticky flag FILL_DROPPED is set. The load stays dropped even if a buffer becomes free before it ends.
+
+``fill_last`` is mandatory on the last beat of every load, including a 256-beat load. The buffer closes at edge F + 1 of that beat. If beat 256 of a load comes without ``fill_last``, the buffer closes at that beat's write with 256 words and the sticky flag FILL_OVERLENGTH is set. Every following beat up to and including the next ``fill_last`` is then dropped. That loses the fabric's next load and its credit, and the link runs on one buffer until ``rst_n``. The beats dropped after an overlength load do not set FILL_DROPPED.
+
+The block checks the buffer state, not a count of the fabric's credits. A gap between two beats of a load delays the load and is otherwise harmless.
+
+Read and credit
+~~~~~~~~~~~~~~~
+
+Each accepted score beat reads the next word of the current read buffer, from address 0 to its length minus 1, at edge 1 relative to the beat. The read of the last word returns the buffer. It becomes FREE at that edge, the same edge sets the credit register, and ``fill_credit`` is high in the following cycle. The read pointer then moves to the other buffer. Each cycle with ``fill_credit`` high is one credit, which allows one load of 1 to 256 beats.
+
+Throughput
+~~~~~~~~~~
+
+The round trip between the last read of a buffer and its next first read counts the credit register, the fabric's response of at most two cycles, the fill input register, the SRAM write and ``word_available_q``. With full 256-beat loads, gap-free, and a fabric that answers within two cycles, 256 keys are accepted in every 259 or 260 cycles. That gives about 985 keys per 1,000 cycles, planned against a goal of 980. The testbench's workload run measures the figure ``keys_per_kcycle`` over its steady window.
+
+
+Results
+-------
+
+Beat k (k = 0 to 15) of a row group carries column 16c + k of query row r in ``res_data[16(4r+c)+15:16(4r+c)]``. ``res_last`` is high on beat 15. The collector registers the sixteen tile results into one 256-bit beat each cycle, and the output register drives the port. With ``res_ready`` low the beats go into the 16-beat result buffer, which holds one whole row group. The tiles never stall. The next row end is held at the score port until ``res_last`` has been transferred.
+
+
+Activation pass-through
+-----------------------
+
+The 512-bit activation bus of the neighbouring matrix engine crosses the block from south to north through exactly two register stages, with no backpressure. ``act_out_valid`` and ``act_out_data`` follow ``act_in_valid`` and ``act_in_data`` two cycles later.
+
+The two valid stages are reset by ``rst_n`` and clocked freely. Each data stage sits behind a clock gate that opens when its valid stage loads a 1. ``act_out_data`` therefore holds the last valid beat, and is undefined until the first valid beat has passed after power-up. A beat presented while the compute domain is in reset is lost, because its valid stage is held at 0.
+
+
+Ring node
+---------
+
+Every block on the accelerator's register ring has one node, on ``ring_clk``. A packet is a header flit and a data flit in consecutive cycles. A request whose hop count is 0 is executed at this node and turned into a response. Other requests are forwarded with the hop count decremented, and responses are forwarded unchanged. Every flit leaves one ``ring_clk`` cycle after it arrives. The node has four registers (STATUS, CLEAR, SCRATCH and ID). The packet format, the registers and the crossings are specified in ``doc/interface.rst``.
+
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 22 20
+
+   * - clock
+     - period in func
+     - period in shift
+     - uncertainty setup, hold
+     - drives
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 8 ps
+     - compute domain, tiles, SRAMs
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - 300 ps, 8 ps
+     - ring node and its side of the crossings
+
+The two clocks are asynchronous to each other. Every crossing goes through ``sync_2ff``. The crossings are the four STATUS bits into ``ring_clk``, the two clear requests into ``clk`` and their acknowledges back into ``ring_clk``. No multibit value crosses.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Both are active low and may be asserted asynchronously at the port. Each is synchronized by ``sync_2ff`` on its own clock (two flops, D from the port level) and applied synchronously, because no flop in the design has an asynchronous reset. The tiles take the top's synchronized reset and register it once more.
+
+The synchronized reset also gates each port's handshake directly, through one gate, so that no transfer completes at the edge at which the reset is first applied. While the compute domain is in reset ``score_ready``, ``fill_credit`` and ``res_valid`` are low and fill beats are dropped without a flag. While the ring domain is in reset ``ring_out_valid`` is low. A clock gate in front of registers that hold control state is opened during reset, so that the synchronous reset reaches them.
+
+The minimum assertion of ``rst_n`` is 8 ``clk`` cycles. The longest chain that must see the reset is the synchronizer (two edges, three when the release is close to an edge), the tile's reset register and one applied edge in the tile, five edges in all. The remaining cycles cover the neighbours on the compute side, which restart with the block. The minimum assertion of ``ring_rst_n`` is 4 ``ring_clk`` cycles, which covers its synchronizer and one applied edge.
+
+A reset of the compute domain alone does the following.
+
+* The block and its neighbours on the compute side (the score engine, the fabric's end of the fill link and the result receiver) restart together. Rows in flight and loads in flight are lost.
+* Both buffers become UNCREDITED, the initial credits are sent again in cycles 16 and 17, and FILL_DROPPED and FILL_OVERLENGTH clear.
+* After the reset the first accepted score is the first key of a new row group, the fabric starts a new load and the result receiver expects beat 0.
+* The ring domain runs on. STATUS.COMPUTE_RESET reads 1 while the compute domain is in reset, 2 to 3 ring cycles late. A reset shorter than one ``ring_clk`` period may not be seen in that bit, and one of 20 ``clk`` cycles or more is always seen.
+* A clear request pending across the reset is acknowledged after it.
+
+A reset of the ring domain alone does the following.
+
+* The ring node and its side of the crossings reset. SCRATCH becomes 0, the clear requests drop, the flits held in the node are lost and ``ring_out_valid`` is low.
+* The compute domain runs on. Its flags keep their values and appear in STATUS after the reset.
+* A clear whose request the compute side had already synchronized is done, otherwise it is lost. In func mode a request is high for at least one ``ring_clk`` cycle, ten ``clk`` cycles, so the compute side always sees it unless it is itself in reset.
+
+When both resets are asserted together each domain behaves as above, and the block starts from its reset state with no request pending.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - ``clk`` at 1.0 GHz, ``ring_clk`` at 100 MHz
+   * - shift
+     - 1
+     - ``clk`` and ``ring_clk`` at 100 MHz
+
+Scan
+~~~~
+
+Every flop is on a scan chain, and a chain never mixes clocks. The scan flops are swapped in after the floorplan and the chains are stitched by location after a first global placement. The RTL declares the scan ports, and ``scan_out`` is tied low in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - level
+     - chains
+     - content
+   * - ``attn_tile``
+     - 2
+     - every tile flop, on ``clk``, ``scan_in[1:0]`` to ``scan_out[1:0]``
+   * - ``attn_top``
+     - 0 to 7
+     - on ``clk``. Chain 2c + i is a segment of top flops followed by tile chain i of ``u_tile_r0_c<c>``, ``u_tile_r1_c<c>``, ``u_tile_r2_c<c>`` and ``u_tile_r3_c<c>``, west to east
+   * - ``attn_top``
+     - 8
+     - every flop on ``ring_clk``
+
+A lock-up latch on ``clk`` joins each tile's scan output to the next element of its chain, because the tiles' clock arrival can differ from the top flops' by more than a hold margin.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group with an enable sits behind a ``clock_gate`` (a wrapper of ``ICGx1_ASAP7_75t_R`` or a larger drive), with its test enable on ``scan_en``. The main gated groups are the tile's data input registers (on its valid), the snapshot bank (on a row end), the normalizer stages, the fill input register, the value register, the entries of the result buffer and the activation data stages. Gates in front of control state are opened by the reset, as above.
+
+
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+``attn_tile`` is a near-square rectangle on M1 to M5 at 58% starting utilization. Its power pins are on M5. The side follows from the synthesized cell area. The present figure is the estimate of about 2,800 um2, which is to be replaced by the measured area from the first full synthesis at the chosen ACC_WIDTH.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - value
+     - source
+   * - cell area
+     - 2,800 um2
+     - estimate
+   * - core area at 58%
+     - 4,830 um2
+     - 2,800 / 0.58
+   * - core side
+     - 69.9 um
+     - 259 rows of 0.27 um
+   * - margin to the outline
+     - 1 um each side
+     - pin and strap access
+   * - outline
+     - about 72 x 72 um
+     -
+
+The input registers and the exponent unit sit at the west edge beside the input pins. The lanes form a 4 x 4 array with the row sum in the middle, so that the dc and clear copies and p reach every lane over a short distance. The snapshot bank and the normalizer sit at the east, beside the result pins.
+
+Top outline and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``attn_top`` is a rectangle 1.2 times wider than high, on M1 to M7, with M8 and M9 for power. The sixteen tiles, all in orientation R0, form a 4 x 4 array. Grid column r (from the west) holds query row r, and grid row c (from the south) holds column group c. The channels between tiles are 12 um, the largest that the requirements allow. They hold the repeaters of the value and score wires, the hold buffers in front of the tile inputs and the activation registers.
+
+West of the array a strip holds, from the west edge, the input column (score front end, ring node and reset synchronizers) and then the four SRAM pairs stacked from south to north. Pair c lies beside grid row c and contains SRAM c (mirrored, pins east), a 20 um SRAM channel and SRAM c + 4 (pins west). The channel holds the buffer select, the value register of column group c and the hold buffers on the SRAM inputs (the SRAM hold time is 50 ps). The collector strip lies along the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - dimension
+     - value
+     - derivation
+   * - SRAM (``fakeram_256x128``)
+     - 16.72 x 84.0 um
+     - macro size
+   * - SRAM pair width
+     - 53.4 um
+     - 2 x 16.72 + 20
+   * - SRAM stack height
+     - 345 um
+     - 4 x 84.0 + 3 x 3 um between pairs
+   * - die height
+     - 355 um
+     - stack + 2 x 5 um
+   * - die width
+     - 426 um
+     - 1.2 x 355, about 430
+   * - array side
+     - 324 um
+     - 4 x 72 + 3 x 12
+   * - west margin and input column
+     - 4 + 12 um
+     -
+   * - gap from the SRAM strip to the array
+     - 8 um
+     -
+   * - collector strip and east margin
+     - 20.6 + 4 um
+     - remainder of the width
+
+The SRAM stack sets the height as long as the tile outline stays below about 77 um (the array height 4T + 36 um then stays below 345 um). The array sets the width. The outline is fixed from the tile's measured size.
+
+Values run east along grid row c on M6, from the value register in pair c's channel to the west pins of the four tiles of that row. The farthest tile pin is about 350 um away. Scores run east from the front end on M6 to score pipe register 2 near the centre of the array, and from there on M7 along grid column r. No segment of the score path is longer than about 350 um. Results run east on M6 from each tile's east pins to the collector, about 290 um from grid column 0.
+
+The activation bus rises north on M7 over the array. Its first register stage lies in the channel between grid rows 0 and 1 and its second in the channel between grid rows 2 and 3, with each bit under its own track. The three segments are then about 90, 170 and 90 um. Values keep M6 and the bus keeps M7, and the power straps are spaced to leave the tracks they need.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 12 16 22
+
+   * - edge
+     - interface
+     - pins
+     - layers
+     - position
+   * - west
+     - clocks and resets, score stream, ring, scan
+     - 124
+     - M4, M6
+     - score group at the middle, facing the front end
+   * - south
+     - fill link
+     - 515
+     - M5, M7
+     - under the input column and the SRAM strip
+   * - south
+     - activation bus in
+     - 513
+     - M7
+     - under the array
+   * - north
+     - activation bus out
+     - 513
+     - M7
+     - above the array
+   * - east
+     - results
+     - 259
+     - M4, M6
+     - beside the collector strip
+
+The tile has its inputs (152 pins, clock, reset and scan included) on its west edge and its outputs (19 pins) on its east edge, on M4. Data crosses the array from west to east.
+
+
+Power grid and IR drop
+----------------------
+
+Static IR drop is held within 3% per rail, shared as 1.0% inside the tile and 2.0% at the top, because the drops of the two levels add. Each SRAM is taken at 5 mW.
+
+The tile's grid has M1 and M2 followpin rails and M5 straps, which are its power pins. The top's grid is a full M8 and M9 mesh fed from the bump sites on M9. Over the tiles it comes down through M7 and M6 straps to the tiles' M5 pins. Over the SRAMs it comes down through M5 straps to the SRAMs' M4 pins. The top's standard cells take their rails from the same M5 and M6 straps.
+
+The bumps are planned at a pitch of 50 um for each rail, about 56 sites per rail over the die. The sign-off sources are spread over each bump's pad rather than placed at one point, because a single source point per bump roughly doubles the reading. The estimate is about 1.65% at the top with sources over the pads, and about 3.4% with one point per bump.
+
+The power estimate is about 250 mW in func mode, of which 40 mW is in the SRAMs. The rest lies mostly in the tiles, about 2 W/mm2 over the array (0.105 mm2). The workload run of the testbench gives the activity for the measured figure.
+
+
+Timing
+------
+
+Corners
+~~~~~~~
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip variation early and late, on cells and nets. The SRAM model is typical only. It takes a 10% derate, and every figure that rests on it is an estimate.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The budgets are the share of the cycle taken outside the block, in func mode, counted from the mean clock arrival at the registers. The minimum delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports
+     - input delay
+     - output delay
+     - clock
+   * - ``score_*``
+     - 350 ps
+     - 350 ps
+     - ``clk``
+   * - ``fill_*``
+     - 500 ps
+     - 500 ps
+     - ``clk``
+   * - ``res_*``
+     - 450 ps
+     - 450 ps
+     - ``clk``
+   * - ``act_*``
+     - 400 ps
+     - 400 ps
+     - ``clk``
+   * - ``ring_in_*``, ``ring_out_*``
+     - 4.5 ns (45%)
+     - 4.5 ns (45%)
+     - ``ring_clk``
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and are bounded by a maximum delay into the first flop of their synchronizer. ``scan_en`` is static in func mode. The crossings inside the block keep a maximum-delay bound of one ``clk`` period, with the clock latencies ignored and hold not checked, because the synchronizer resolves the arrival time.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile input is registered at the west pins and every output comes straight from a register at the east pins. The tile's budgets are the designers' split of the 1 ns cycle between the top's driving flop and wire and the tile's own pin paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - tile ports
+     - top's share
+     - tile's share
+     - tile constraint
+   * - every input
+     - 600 ps
+     - 400 ps
+     - input delay 600 ps max, 0 min
+   * - ``res_valid``, ``res_data``, ``scan_out``
+     - 700 ps
+     - 300 ps
+     - output delay 700 ps max, 0 min
+
+The top's 600 ps on the input side covers its flop's clock-to-output (about 70 to 110 ps in the SS Liberty), the longest wire and the skew between the top's registers and the tile's. The longest wire runs from the value register to the farthest tile pin, about 350 um. A 350 um M6 route is about 4.2 kOhm and 62 fF from the kit's layer values, which two or three repeaters bring to about 200 ps at SS (an estimate). The score path has two pipe registers on the way, so its segments are no longer. The flags reach all sixteen tiles from score pipe register 2 at the centre of the array. The tile's 400 ps leaves its pin-to-register path one buffer and the register's setup.
+
+On the output side the tile needs only its register's clock-to-output and a pin buffer within 300 ps. The top's 700 ps covers the result wire to the collector, about 290 um from grid column 0, and the collector register's setup. Flat timing across the hierarchy checks both sides with the real clock arrivals.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+The update acc_j = (clear ? 0 : acc_j >>> dc) + product must complete in one cycle, because the next key's term depends on it at the next edge. The loop runs from the accumulator, the registered dc, the registered clear flag and the registered product, through the clamped arithmetic shift and the clear select, into the W-bit add and back to the accumulator. No multicycle or false path may cover it, because the loop carries a new operand every cycle and a relaxed check would accept a wrong sum.
+
+The dc and clear registers are copied seventeen times, one copy in each lane and one in the row sum, so that the fanout inside the loop is one lane's shifter. The copies carry keep attributes so that synthesis does not merge them. The loop is estimated at about 870 ps of the 1,000 ps at SS in LVT cells. The worst slack of the loop is reported for every tile instance at both corners from flat timing.
+
+Threshold voltage mix
+~~~~~~~~~~~~~~~~~~~~~
+
+SLVT cells are limited to 28% of the cells at each level, following the product's Vt mix. They are used on the accumulator loop cone, and LVT and RVT cells everywhere else, with a swap by slack. The seventeen loop cones are estimated at about a quarter of the tile's cells, so the cap holds even if the whole cone were SLVT. The share is measured for each level from the routed netlist.

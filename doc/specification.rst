@@ -511,11 +511,11 @@ The two clocks are asynchronous to each other. Every crossing goes through ``syn
 Resets
 ~~~~~~
 
-``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Both are active low and may be asserted asynchronously at the port. Each is synchronized by ``sync_2ff`` on its own clock (two flops, D from the port level) and applied synchronously, because no flop in the design has an asynchronous reset. The tiles take the top's synchronized reset and register it once more.
+``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Both are active low and may be asserted asynchronously at the port. Each is synchronized by ``sync_2ff`` on its own clock (two flops, D from the port level) and applied synchronously, because no flop in the design has an asynchronous reset. The tiles take the top's synchronized reset through a register in the front end and register it once more.
 
 The synchronized reset also gates each port's handshake directly, through one gate, so that no transfer completes at the edge at which the reset is first applied. While the compute domain is in reset ``score_ready``, ``fill_credit`` and ``res_valid`` are low and fill beats are dropped without a flag. While the ring domain is in reset ``ring_out_valid`` is low. A clock gate in front of registers that hold control state is opened during reset, so that the synchronous reset reaches them.
 
-The minimum assertion of ``rst_n`` is 8 ``clk`` cycles. The longest chain that must see the reset is the synchronizer (two edges, three when the release is close to an edge), the tile's reset register and one applied edge in the tile, five edges in all. The remaining cycles cover the neighbours on the compute side, which restart with the block. The minimum assertion of ``ring_rst_n`` is 4 ``ring_clk`` cycles, which covers its synchronizer and one applied edge.
+The minimum assertion of ``rst_n`` is 8 ``clk`` cycles. The longest chain that must see the reset is the synchronizer (two edges, three when the port changes close to an edge), the front end's tile reset register, the tile's own reset register and one applied edge in the tile, six edges in all. The remaining cycles are margin for the neighbours on the compute side, which restart with the block. The minimum assertion of ``ring_rst_n`` is 4 ``ring_clk`` cycles, which covers its synchronizer and one applied edge.
 
 A reset of the compute domain alone does the following.
 
@@ -577,7 +577,7 @@ A lock-up latch on ``clk`` joins each tile's scan output to the next element of 
 Clock gating
 ~~~~~~~~~~~~
 
-Every register group with an enable sits behind a ``clock_gate`` (a wrapper of ``ICGx1_ASAP7_75t_R`` or a larger drive), with its test enable on ``scan_en``. The main gated groups are the tile's data input registers (on its valid), the snapshot bank (on a row end), the normalizer stages, the fill input register, the value register, the entries of the result buffer and the activation data stages. Gates in front of control state are opened by the reset, as above.
+Every register group with an enable sits behind a ``clock_gate`` (a wrapper of ``ICGx1_ASAP7_75t_R`` or a larger drive), with its test enable on ``scan_en``. The data stages of the pipelines are gated by the valid of the beat they capture, the accumulators by their update, the snapshot bank by a row end, the result buffer entries by their write and the activation data stages by their valid. Gates in front of control state are opened by the reset, as above.
 
 
 Floorplan
@@ -657,7 +657,7 @@ West of the array a strip holds, from the west edge, the input column (score fro
 
 The SRAM stack sets the height as long as the tile outline stays below about 77 um (the array height 4T + 36 um then stays below 345 um). The array sets the width. The outline is fixed from the tile's measured size.
 
-Values run east along grid row c on M6, from the value register in pair c's channel to the west pins of the four tiles of that row. The farthest tile pin is about 350 um away. Scores run east from the front end on M6 to score pipe register 2 near the centre of the array, and from there on M7 along grid column r. No segment of the score path is longer than about 350 um. Results run east on M6 from each tile's east pins to the collector, about 290 um from grid column 0.
+Values run east along grid row c on M6, from the value register in pair c's channel to the west pins of the four tiles of that row. The farthest tile pin is about 350 um away. Scores run east from the front end on M6. Score pipe register 2 has one copy for each query row, with its copy of the row flags and the valid, placed at the middle of grid column r. From there the score runs on M7 along grid column r to its four tiles. No segment of the score path is longer than about 350 um. Results run east on M6 from each tile's east pins to the collector, about 290 um from grid column 0.
 
 The activation bus rises north on M7 over the array. Its first register stage lies in the channel between grid rows 0 and 1 and its second in the channel between grid rows 2 and 3, with each bit under its own track. The three segments are then about 90, 170 and 90 um. Values keep M6 and the bus keeps M7, and the power straps are spaced to leave the tracks they need.
 
@@ -780,7 +780,7 @@ Every tile input is registered at the west pins and every output comes straight 
      - 300 ps
      - output delay 700 ps max, 0 min
 
-The top's 600 ps on the input side covers its flop's clock-to-output (about 70 to 110 ps in the SS Liberty), the longest wire and the skew between the top's registers and the tile's. The longest wire runs from the value register to the farthest tile pin, about 350 um. A 350 um M6 route is about 4.2 kOhm and 62 fF from the kit's layer values, which two or three repeaters bring to about 200 ps at SS (an estimate). The score path has two pipe registers on the way, so its segments are no longer. The flags reach all sixteen tiles from score pipe register 2 at the centre of the array. The tile's 400 ps leaves its pin-to-register path one buffer and the register's setup.
+The top's 600 ps on the input side covers its flop's clock-to-output (about 70 to 110 ps in the SS Liberty), the longest wire and the skew between the top's registers and the tile's. The longest wire runs from the value register to the farthest tile pin, about 350 um. A 350 um M6 route is about 4.2 kOhm and 62 fF from the kit's layer values, which two or three repeaters bring to about 200 ps at SS (an estimate). The score path has two pipe registers on the way, and each copy of pipe register 2 feeds only the four tiles of its grid column, so its segments are no longer. The tile's 400 ps leaves its pin-to-register path one buffer and the register's setup.
 
 On the output side the tile needs only its register's clock-to-output and a pin buffer within 300 ps. The top's 700 ps covers the result wire to the collector, about 290 um from grid column 0, and the collector register's setup. Flat timing across the hierarchy checks both sides with the real clock arrivals.
 

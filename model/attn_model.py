@@ -23,6 +23,7 @@ RECIP = recip_seeds()
 SCORE_MASK = (1 << 64) - 1
 VALUE_MASK = (1 << 512) - 1
 ROW_END_SHIFT = 576
+MARK_SHIFT = 577
 SCORE_SHIFT = 512
 INPUT_DIGITS = 145
 RESULT_DIGITS = 64
@@ -224,7 +225,9 @@ def run(beats, width=DEFAULT_WIDTH, trace=None):
 
 
 def format_beat(row_end, score_word, value_word):
-    word = (int(bool(row_end)) << ROW_END_SHIFT) | ((score_word & SCORE_MASK) << SCORE_SHIFT) | (value_word & VALUE_MASK)
+    # bit 577 marks a beat, so that a bench finds the end of a file in memory left at 0 or x
+    word = (1 << MARK_SHIFT) | (int(bool(row_end)) << ROW_END_SHIFT)
+    word |= ((score_word & SCORE_MASK) << SCORE_SHIFT) | (value_word & VALUE_MASK)
     return f"{word:0{INPUT_DIGITS}x}"
 
 
@@ -245,8 +248,10 @@ def read_words(path):
 def read_beats(path):
     beats = []
     for word in read_words(path):
-        row_end = (word >> ROW_END_SHIFT) & 0xF
-        beats.append((row_end != 0, (word >> SCORE_SHIFT) & SCORE_MASK, word & VALUE_MASK))
+        if not (word >> MARK_SHIFT) & 1:
+            raise ValueError(f"{path}: beat without its mark bit")
+        row_end = (word >> ROW_END_SHIFT) & 1
+        beats.append((row_end == 1, (word >> SCORE_SHIFT) & SCORE_MASK, word & VALUE_MASK))
     return beats
 
 

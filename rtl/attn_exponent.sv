@@ -22,6 +22,7 @@ module attn_exponent #(
     logic signed [7:0] exponent;
     logic signed [7:0] max_q;
     logic              greater;
+    logic signed [7:0] new_max;
     logic [7:0]        rise;
     logic [7:0]        fall;
     logic [7:0]        rescale_q;
@@ -54,6 +55,7 @@ module attn_exponent #(
     assign greater = exponent > max_q;
     assign rise = exponent - max_q;
     assign fall = max_q - exponent;
+    assign new_max = (row_start | greater) ? exponent : max_q;
 
     clock_gate u_max_gate (
         .clk         (clk),
@@ -63,18 +65,9 @@ module attn_exponent #(
     );
 
     always_ff @(posedge max_clk) begin
-        if (row_start) begin
-            max_q <= exponent;
-            rescale_q <= 8'd0;
-            distance_q <= 8'd0;
-        end else if (greater) begin
-            max_q <= exponent;
-            rescale_q <= rise;
-            distance_q <= 8'd0;
-        end else begin
-            rescale_q <= 8'd0;
-            distance_q <= fall;
-        end
+        max_q <= new_max;
+        rescale_q <= (row_start | ~greater) ? 8'd0 : rise;
+        distance_q <= (row_start | greater) ? 8'd0 : fall;
         fraction_q <= score[7:0];
         clear_max_q <= row_start;
         last_max_q <= row_end;

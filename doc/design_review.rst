@@ -9,7 +9,7 @@ The covering runs are runs of the top-level testbench, selected by their plusarg
    :header-rows: 1
    :widths: 4 34 8 30 24
 
-   * - #
+   * - row
      - failing case
      - severity
      - fix or reason for none

@@ -583,6 +583,8 @@ Every register group with an enable sits behind a ``clock_gate`` (a wrapper of `
 Floorplan
 ---------
 
+The design is hardened as two partitions, each with its own sign-off level. ``attn_tile`` is placed and routed once and used sixteen times as a macro, with its abstract and a timing model for each corner. ``attn_top`` holds the tiles, the SRAMs and the shared logic, and is timed flat across the hierarchy with the tiles' extracted parasitics.
+
 Tile outline
 ~~~~~~~~~~~~
 

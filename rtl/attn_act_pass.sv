@@ -53,6 +53,6 @@ module attn_act_pass (
         assign out_data[64*s +: 64] = data_2_q;
     end
 
-    assign out_valid = valid_2_q;
+    assign out_valid = valid_2_q & rst_n;
 
 endmodule

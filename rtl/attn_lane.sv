@@ -18,7 +18,7 @@ module attn_lane #(
     logic signed [20:0]          product_q;
     (* keep *) logic [SW-1:0]    shift_q;
     (* keep *) logic             clear_q;
-    logic signed [ACC_WIDTH-1:0] shifted;
+    logic signed [ACC_WIDTH-1:0] level [SW+1];
     logic signed [ACC_WIDTH-1:0] retained;
     logic signed [ACC_WIDTH-1:0] addend;
 
@@ -37,8 +37,15 @@ module attn_lane #(
     end
 
     // accumulator update
-    assign shifted = accumulator >>> shift_q;
-    assign retained = shifted & {ACC_WIDTH{~clear_q}};
+    // The shift is written as one mux level per shift bit, smallest first, and the clear
+    // gates its output; this maps the loop faster than a plain shift operator.
+    assign level[0] = accumulator;
+
+    for (genvar bit_index = 0; bit_index < SW; bit_index++) begin : shift_level
+        assign level[bit_index+1] = shift_q[bit_index] ? (level[bit_index] >>> (2 ** bit_index)) : level[bit_index];
+    end
+
+    assign retained = level[SW] & {ACC_WIDTH{~clear_q}};
     assign addend = ACC_WIDTH'(product_q);
 
     clock_gate u_update_gate (

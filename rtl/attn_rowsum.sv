@@ -18,7 +18,7 @@ module attn_rowsum #(
     logic [12:0]              weight_q;
     (* keep *) logic [SW-1:0] shift_q;
     (* keep *) logic          clear_q;
-    logic [LW-1:0]            shifted;
+    logic [LW-1:0]            level [SW+1];
     logic [LW-1:0]            retained;
 
     // weight and own shift copies
@@ -35,9 +35,14 @@ module attn_rowsum #(
         clear_q <= clear;
     end
 
-    // row sum update
-    assign shifted = row_sum >> shift_q;
-    assign retained = shifted & {LW{~clear_q}};
+    // row sum update, shaped as in the lanes
+    assign level[0] = row_sum;
+
+    for (genvar bit_index = 0; bit_index < SW; bit_index++) begin : shift_level
+        assign level[bit_index+1] = shift_q[bit_index] ? (level[bit_index] >> (2 ** bit_index)) : level[bit_index];
+    end
+
+    assign retained = level[SW] & {LW{~clear_q}};
 
     clock_gate u_update_gate (
         .clk         (clk),

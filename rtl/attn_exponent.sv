@@ -2,16 +2,16 @@ module attn_exponent #(
     parameter int ACC_WIDTH = 32,
     localparam int SW = $clog2(ACC_WIDTH)
 ) (
-    input  logic          clk,
-    input  logic          scan_en,
-    input  logic [6:3]    beat_valid,
-    input  logic [15:0]   score,
-    input  logic          row_start,
-    input  logic          row_end,
-    output logic [12:0]   weight,
-    output logic [SW-1:0] shift,
-    output logic          clear,
-    output logic          last
+    input  logic             clk,
+    input  logic             scan_en,
+    input  logic [6:3]       beat_valid,
+    input  logic [15:0]      score,
+    input  logic             row_start,
+    input  logic             row_end,
+    output logic [3:0][12:0] weight,
+    output logic [SW-1:0]    shift,
+    output logic             clear,
+    output logic             last
 );
 
     logic              max_clk;
@@ -49,6 +49,9 @@ module attn_exponent #(
     logic [3:0]        distance_interp_q;
     logic              clear_interp_q;
     logic              last_interp_q;
+
+    logic [12:0]       shifted_weight;
+    (* keep *) logic [3:0][12:0] weight_q;
 
     // running max and distances
     assign exponent = score[15:8];
@@ -123,6 +126,8 @@ module attn_exponent #(
     end
 
     // weight shift
+    assign shifted_weight = underflow_interp_q ? 13'd0 : interpolated_q >> distance_interp_q;
+
     clock_gate u_weight_gate (
         .clk         (clk),
         .enable      (beat_valid[6]),
@@ -130,15 +135,14 @@ module attn_exponent #(
         .gated_clk   (weight_clk)
     );
 
+    // one kept weight copy per group of four lanes, to keep the broadcast off the product path
     always_ff @(posedge weight_clk) begin
-        if (underflow_interp_q) begin
-            weight <= 13'd0;
-        end else begin
-            weight <= interpolated_q >> distance_interp_q;
-        end
+        weight_q <= {4{shifted_weight}};
         shift <= shift_interp_q;
         clear <= clear_interp_q;
         last <= last_interp_q;
     end
+
+    assign weight = weight_q;
 
 endmodule

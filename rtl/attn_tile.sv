@@ -34,7 +34,7 @@ module attn_tile #(
     logic [127:0]               value_interp_q;
     logic [127:0]               value_weight_q;
 
-    logic [12:0]                weight;
+    logic [3:0][12:0]           weight;
     logic [SW-1:0]              shift;
     logic                       clear;
     logic                       last;
@@ -130,7 +130,7 @@ module attn_tile #(
             .scan_en     (scan_en),
             .capture     (beat_valid[7]),
             .update      (beat_valid[8]),
-            .weight      (weight),
+            .weight      (weight[index/4]),
             .value       (value_weight_q[8*index+7:8*index]),
             .shift       (shift),
             .clear       (clear),
@@ -145,7 +145,7 @@ module attn_tile #(
         .scan_en (scan_en),
         .capture (beat_valid[7]),
         .update  (beat_valid[8]),
-        .weight  (weight),
+        .weight  (weight[0]),
         .shift   (shift),
         .clear   (clear),
         .row_sum (row_sum)

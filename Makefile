@@ -1,0 +1,171 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.DEFAULT_GOAL := ci
+
+# machine
+THREADS ?= 8
+CPUS ?= 0-7
+PIN := taskset -c $(CPUS)
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+liberty = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIBERTY_SS := $(call liberty,SS)
+LIBERTY_FF := $(call liberty,FF)
+
+# cells kept out of synthesis and repair
+# Flops without a scan twin (DFFHQx4 and the others) are barred, so that every register can become an SDFH.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN*
+
+# build tree
+BUILD := build
+STAMPS := $(BUILD)/stamps
+
+include tools/tools.mk
+
+# content stamps
+# $(call content_stamp,NAME,FILES,SETTINGS) defines $(STAMPS)/NAME.sha, which is rewritten only when the
+# content of the files or the settings change, so that a stage that depends on it is redone on content alone.
+define content_stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) | cut -d' ' -f1; printf '%s\n' '$(subst ','"'"',$(3))'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# $(call run_logged,LOG,COMMAND) runs a stage into its log and shows the log's end if it fails
+run_logged = mkdir -p $(dir $(1)) && { $(2); } > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
+
+.PHONY: FORCE
+FORCE:
+
+# tile
+TILE := attn_tile
+TILE_BUILD := $(BUILD)/$(TILE)
+TILE_DESIGN := designs/$(TILE).json
+TILE_RTL_PLAN := $(addprefix rtl/,attn_tile.sv attn_exponent.sv attn_lane.sv attn_rowsum.sv attn_snapshot.sv attn_reciprocal.sv \
+	attn_normalizer.sv attn_interp_table.sv attn_recip_table.sv clock_gate.sv)
+TILE_RTL ?= $(if $(wildcard $(TILE_DESIGN)),$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_DESIGN)),$(wildcard $(TILE_RTL_PLAN)))
+TILE_SDC_FUNC := constraints/$(TILE)/func.sdc
+TILE_SDC_SHIFT := constraints/$(TILE)/shift.sdc
+TILE_FLOW := flow/tile
+TILE_COMMON := $(TILE_FLOW)/common.tcl $(TILE_FLOW)/settings.tcl
+
+export FLOW_PLATFORM_DIR := $(PLATFORM_DIR)
+export FLOW_TECH_LEF := $(TECH_LEF)
+export FLOW_CELL_LEFS := $(CELL_LEFS)
+export FLOW_LIBERTY := $(LIBERTY_SS)
+export FLOW_HOOKS := $(PNR_HOOKS)
+export FLOW_DONT_USE := $(DONT_USE)
+
+# synthesis
+$(eval $(call content_stamp,tile_synth,$(TILE_RTL) $(TILE_SDC_FUNC) tools/synth.tcl,$(SYNTH) $(DONT_USE) $(SYNTH_LEAK_PRICE) $(TILE_RTL)))
+$(TILE_BUILD)/synth/synth.v: $(STAMPS)/tile_synth.sha
+	@echo "synthesis of $(TILE)"
+	@rm -rf $(TILE_BUILD)/synth/stages
+	@$(call run_logged,$(TILE_BUILD)/logs/1_synth.log,SYNTH_TOP=$(TILE) SYNTH_OUT=$(TILE_BUILD)/synth \
+		SYNTH_LIBERTY="$(LIBERTY_SS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" \
+		SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+		SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC_FUNC) $(PIN) $(SYNTH))
+	@$(PYTHON) flow/cell_report.py $@ > $(TILE_BUILD)/synth/vt_share.txt
+	@cat $(TILE_BUILD)/synth/vt_share.txt
+
+# layout stages: $(call tile_stage,NUMBER_NAME,INPUT,SCRIPT,SDC)
+define tile_stage
+$(eval $(call content_stamp,tile_$(1),$(2) $(TILE_FLOW)/$(3).tcl $(TILE_COMMON) $(4) $(wildcard $(PNR_HOOKS)/$(3).tcl),$(PNR) $(LIBERTY_SS) $(DONT_USE)))
+$(TILE_BUILD)/$(1).odb: $(STAMPS)/tile_$(1).sha
+	@echo "$(TILE): $(3)"
+	@$$(call run_logged,$(TILE_BUILD)/logs/$(1).log,FLOW_IN=$(2) FLOW_OUT=$(TILE_BUILD)/$(1) FLOW_SDC=$(4) \
+		FLOW_TOP=$(TILE) FLOW_REPORTS=$(TILE_BUILD)/reports $(PIN) $(PNR) $(TILE_FLOW)/$(3).tcl)
+endef
+
+$(eval $(call tile_stage,1_floorplan,$(TILE_BUILD)/synth/synth.v,floorplan,$(TILE_SDC_FUNC)))
+$(eval $(call tile_stage,2_power_grid,$(TILE_BUILD)/1_floorplan.odb,power_grid,$(TILE_SDC_FUNC)))
+$(eval $(call tile_stage,3_scan_swap,$(TILE_BUILD)/2_power_grid.odb,scan_swap,$(TILE_SDC_FUNC)))
+$(eval $(call tile_stage,4_global_place,$(TILE_BUILD)/3_scan_swap.odb,global_place,$(TILE_SDC_FUNC)))
+$(eval $(call tile_stage,5_scan_stitch,$(TILE_BUILD)/4_global_place.odb,scan_stitch,$(TILE_SDC_FUNC)))
+$(eval $(call tile_stage,6_detail_place,$(TILE_BUILD)/5_scan_stitch.odb,detail_place,$(TILE_SDC_FUNC)))
+
+TILE_PLACED_DEF := $(TILE_BUILD)/6_detail_place.def
+TILE_PLACED_NETLIST := $(TILE_BUILD)/6_detail_place.v
+
+# pictures of the placed tile: the layout, and the cells coloured by unit
+$(TILE_BUILD)/placed.png: $(TILE_BUILD)/6_detail_place.odb flow/picture.tcl
+	@$(call run_logged,$(TILE_BUILD)/logs/picture.log,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_PLACED_DEF) \
+		PICTURE_OUT=$@ $(PIN) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/picture.tcl)
+$(TILE_BUILD)/units.png: $(TILE_BUILD)/6_detail_place.odb flow/unit_map.py flow/defread.py
+	@$(PYTHON) flow/unit_map.py --def $(TILE_PLACED_DEF) -o $@
+
+.PHONY: tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place tile-scan-stitch tile-place tile-picture
+tile-synth: $(TILE_BUILD)/synth/synth.v
+tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
+tile-power-grid: $(TILE_BUILD)/2_power_grid.odb
+tile-scan-swap: $(TILE_BUILD)/3_scan_swap.odb
+tile-global-place: $(TILE_BUILD)/4_global_place.odb
+tile-scan-stitch: $(TILE_BUILD)/5_scan_stitch.odb
+tile-place: $(TILE_BUILD)/6_detail_place.odb
+tile-picture: $(TILE_BUILD)/placed.png $(TILE_BUILD)/units.png
+
+# floorplan and scan check
+TILE_CHECK := $(PYTHON) flow/check_floorplan.py --def $(TILE_PLACED_DEF) --settings $(TILE_FLOW)/settings.tcl \
+	--limits signoff/$(TILE).limits.toml
+.PHONY: tile-check-floorplan test-check-floorplan
+tile-check-floorplan: $(TILE_BUILD)/6_detail_place.odb
+	$(TILE_CHECK)
+
+# each case moves the placed layout away from a target; the check must fail on every one
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan/*.json)
+test-check-floorplan: $(TILE_BUILD)/6_detail_place.odb
+	@mkdir -p $(TILE_BUILD)/tests
+	@test -n "$(FLOORPLAN_CASES)"
+	@for case in $(FLOORPLAN_CASES); do \
+		name=$$(basename $$case .json); \
+		expect=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["expect"])' $$case); \
+		$(PYTHON) flow/break_def.py --case $$case --def $(TILE_PLACED_DEF) -o $(TILE_BUILD)/tests/$$name.def; \
+		if $(PYTHON) flow/check_floorplan.py --def $(TILE_BUILD)/tests/$$name.def --settings $(TILE_FLOW)/settings.tcl \
+			--limits signoff/$(TILE).limits.toml > $(TILE_BUILD)/tests/$$name.log 2>&1; then \
+			echo "$$name: the check passed a broken layout"; exit 1; \
+		fi; \
+		grep -q "^FAIL $$expect" $(TILE_BUILD)/tests/$$name.log || { echo "$$name: '$$expect' did not fail"; exit 1; }; \
+		echo "$$name: failed as it must"; grep "^FAIL" $(TILE_BUILD)/tests/$$name.log | sed 's/^/  /'; \
+	done
+
+# equivalence of the placed, stitched netlist with the RTL
+TILE_EQUIV := $(TILE_BUILD)/equiv
+$(TILE_EQUIV)/pass: $(TILE_BUILD)/6_detail_place.odb $(TILE_BUILD)/synth/synth.v $(EQUIV_JOB) $(TILE_RTL)
+	@rm -rf $(TILE_EQUIV) && mkdir -p $(TILE_EQUIV)/in
+	@$(call run_logged,$(TILE_EQUIV)/reference.log,$(call equiv_reference,$(TILE),$(TILE_EQUIV)/in/reference.v,$(TILE_RTL),$(LIBERTY_SS)))
+	@$(PYTHON) flow/drop_ports.py $(TILE_BUILD)/6_detail_place.v --port scan_out -o $(TILE_EQUIV)/in/netlist.v
+	@cp -r $(TILE_BUILD)/synth/stages $(TILE_EQUIV)/in/stages
+	@sed -e 's|@TOP@|$(TILE)|g' -e 's|@LIBERTY@|$(shell echo $(LIBERTY_SS) | sed "s/ /, /g")|' \
+		-e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(TILE_EQUIV)/job.yaml
+	@cd $$(realpath $(TILE_EQUIV)) && $(call run_logged,equiv.log,$(PIN) $(EQUIV) job.yaml)
+	@tail -n 3 $(TILE_EQUIV)/equiv.log
+	@touch $@
+.PHONY: tile-equiv
+tile-equiv: $(TILE_EQUIV)/pass
+
+# early sign-off on the placed layout
+.PHONY: tile-early
+tile-early: $(TILE_BUILD)/6_detail_place.odb
+	signoff run signoff/$(TILE).toml --early $(TILE_PLACED_DEF)
+
+# continuous integration; the top's rules add their targets to CI_TARGETS
+CI_TARGETS := tile-place tile-check-floorplan test-check-floorplan tile-equiv tile-early
+
+-include mk/attn_top.mk
+
+.PHONY: ci
+ci: $(CI_TARGETS)

@@ -1,0 +1,77 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+proc read_libraries {} {
+    foreach lib $::env(FLOW_LIBERTY) { read_liberty $lib }
+}
+
+proc read_stage {} {
+    read_libraries
+    read_db $::env(FLOW_IN)
+    read_sdc $::env(FLOW_SDC)
+    source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_routing_layer-$::max_routing_layer
+}
+
+proc write_stage {} {
+    write_db $::env(FLOW_OUT).odb
+    write_def $::env(FLOW_OUT).def
+}
+
+proc run_hook {name} {
+    set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $hook]} { source $hook }
+}
+
+proc report_file {name} {
+    file mkdir $::env(FLOW_REPORTS)
+    return [file join $::env(FLOW_REPORTS) $name]
+}
+
+# instances whose supply pins are on no net
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open }
+        }
+    }
+    if {$open} { error "$open supply pins are on no net" }
+}
+
+# timing at the stage's parasitics
+proc report_stage_timing {stage} {
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "%s: setup wns %.1f ps tns %.1f ps, hold wns %.1f ps" $stage $wns $tns $hold]
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > [report_file $stage.setup.rpt]
+    report_checks -path_delay min -group_path_count 5 -digits 1 > [report_file $stage.hold.rpt]
+    report_checks -path_delay max -to [get_pins -hierarchical $::loop_pins] -group_path_count 5 \
+        -fields {slew cap fanout} -digits 1 > [report_file $stage.loop.rpt]
+    set loop 1e30
+    foreach pin [get_pins -hierarchical $::loop_pins] {
+        set slack [get_property $pin slack_max]
+        if {$slack < $loop} { set loop $slack }
+    }
+    report_design_area
+    set figures [open [report_file $stage.figures] w]
+    puts $figures [format "wns_ps %.1f\ntns_ps %.1f\nhold_ps %.1f\nloop_slack_ps %.1f" $wns $tns $hold $loop]
+    close $figures
+    puts [format "%s: worst accumulator-loop slack %.1f ps" $stage $loop]
+}
+
+# endpoints without a constraint; scan inputs are left out until the chains are stitched
+proc check_constrained {{skip_scan_inputs 0}} {
+    with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
+    set open {}
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {![regexp {^\S+/\S+$} $line]} continue
+        if {$skip_scan_inputs && [string match */SI $line]} continue
+        lappend open $line
+    }
+    if {[llength $open]} {
+        puts [join $open \n]
+        error "[llength $open] unconstrained endpoints"
+    }
+}

@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_lef $env(FLOW_TECH_LEF)
+foreach lef $env(FLOW_CELL_LEFS) { read_lef $lef }
+read_libraries
+read_verilog $env(FLOW_IN)
+link_design $env(FLOW_TOP)
+read_sdc $env(FLOW_SDC)
+
+# core size
+# Flops count at the size of their scan twin, which replaces them before placement, so that the utilization holds at the start of placement.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive suffix]} {
+        set master [$db findMaster SDFHx${drive}_$suffix]
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set site [[lindex [$db getLibs] 1] findSite $row_site]
+if {$site eq "NULL"} { foreach lib [$db getLibs] { if {[set site [$lib findSite $row_site]] ne "NULL"} break } }
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set side [expr {sqrt($cell_area / $core_utilization)}]
+set rows [expr {int(round($side / $row_height))}]
+set sites [expr {int(round($rows * $row_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "cell area %.1f um2, core %.3f x %.3f um (%d rows of %d sites), utilization %.3f" \
+    $cell_area $core_width $core_height $rows $sites [expr {$cell_area / $core_width / $core_height}]]
+
+initialize_floorplan -site $row_site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $env(FLOW_PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# pins
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_io_pin_constraint -direction input -region $input_edge:*
+set_io_pin_constraint -direction output -region $output_edge:*
+place_pins -hor_layers $pin_layer -ver_layers $strap_layer -corner_avoidance 1
+
+write_stage

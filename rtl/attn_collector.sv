@@ -16,13 +16,18 @@ module attn_collector (
     logic [3:0]   capture_count_q;
     logic [255:0] entry [1:15];
     logic [3:0]   stored_count_q;
+    logic [3:0]   stored_count_next;
+    logic         stored_q;
     logic [3:0]   send_count_q;
+    logic [3:0]   send_count_next;
+    logic [15:0]  select_q;
+    logic [15:0]  select_ready;
+    logic [15:0]  select_waiting;
     logic         out_valid_q;
     logic         out_last_q;
     logic [255:0] out_data_q;
     logic [255:0] next_data;
     logic         out_free;
-    logic         from_store;
     logic         load;
     logic         store_write;
     logic         store_read;
@@ -31,6 +36,32 @@ module attn_collector (
     logic         stored_count_clk;
     logic         send_count_clk;
     logic         out_data_clk;
+
+    // one-hot source of the next output beat: bit 0 the collector register, bit k entry k
+    function automatic logic [15:0] next_select(
+        input logic       free,
+        input logic       stored,
+        input logic       capture_valid,
+        input logic [3:0] stored_count,
+        input logic [3:0] send_count
+    );
+        logic       next_load;
+        logic       next_read;
+        logic       next_write;
+        logic [3:0] next_stored;
+        logic [3:0] next_send;
+        logic [15:0] select;
+        next_load = free & (stored | capture_valid);
+        next_read = free & stored;
+        next_write = capture_valid & ~(free & ~stored);
+        next_stored = stored_count + {3'd0, next_write} - {3'd0, next_read};
+        next_send = send_count + {3'd0, next_load};
+        select[0] = next_stored == 4'd0;
+        for (int k = 1; k < 16; k++) begin
+            select[k] = (next_stored != 4'd0) && (next_send == 4'(k));
+        end
+        return select;
+    endfunction
 
     // collector register
     clock_gate u_capture_gate (
@@ -65,10 +96,9 @@ module attn_collector (
 
     // output register, fed from the collector while the buffer is empty
     assign out_free = ~out_valid_q | res_ready;
-    assign from_store = stored_count_q != 4'd0;
-    assign load = out_free & (from_store | capture_valid_q);
-    assign store_read = out_free & from_store;
-    assign store_write = capture_valid_q & ~(out_free & ~from_store);
+    assign load = out_free & (stored_q | capture_valid_q);
+    assign store_read = out_free & stored_q;
+    assign store_write = capture_valid_q & ~(out_free & ~stored_q);
 
     // result buffer, entry k holds beat k; beat 0 always finds the output register empty,
     // because a row end is accepted only after the previous row group has left
@@ -90,6 +120,8 @@ module attn_collector (
         assign entry[k] = entry_q;
     end
 
+    assign stored_count_next = stored_count_q + {3'd0, store_write} - {3'd0, store_read};
+
     clock_gate u_stored_count_gate (
         .clk         (clk),
         .enable      ((store_write ^ store_read) | ~rst_n),
@@ -100,20 +132,34 @@ module attn_collector (
     always_ff @(posedge stored_count_clk) begin
         if (!rst_n) begin
             stored_count_q <= 4'd0;
-        end else if (store_write) begin
-            stored_count_q <= stored_count_q + 4'd1;
         end else begin
-            stored_count_q <= stored_count_q - 4'd1;
+            stored_count_q <= stored_count_next;
+        end
+    end
+
+    // the select is registered a cycle ahead because it steers 256 bits, and is formed for
+    // both values of res_ready so that the late port only picks one
+    assign select_ready = next_select(1'b1, stored_q, capture_valid_q, stored_count_q, send_count_q);
+    assign select_waiting = next_select(~out_valid_q, stored_q, capture_valid_q, stored_count_q, send_count_q);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            select_q <= 16'd1;
+            stored_q <= 1'b0;
+        end else if (res_ready) begin
+            select_q <= select_ready;
+            stored_q <= ~select_ready[0];
+        end else begin
+            select_q <= select_waiting;
+            stored_q <= ~select_waiting[0];
         end
     end
 
     // output register
     always_comb begin
-        next_data = capture_data_q;
+        next_data = {256{select_q[0]}} & capture_data_q;
         for (int k = 1; k < 16; k++) begin
-            if (from_store && send_count_q == 4'(k)) begin
-                next_data = entry[k];
-            end
+            next_data = next_data | ({256{select_q[k]}} & entry[k]);
         end
     end
 
@@ -128,6 +174,8 @@ module attn_collector (
         out_data_q <= next_data;
     end
 
+    assign send_count_next = send_count_q + {3'd0, load};
+
     clock_gate u_send_count_gate (
         .clk         (clk),
         .enable      (load | ~rst_n),
@@ -139,7 +187,7 @@ module attn_collector (
         if (!rst_n) begin
             send_count_q <= 4'd0;
         end else begin
-            send_count_q <= send_count_q + 4'd1;
+            send_count_q <= send_count_next;
         end
     end
 

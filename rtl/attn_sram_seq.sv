@@ -33,6 +33,22 @@ module attn_sram_seq (
     logic               fill_order_q;
     logic               loading_q;
     logic               dropping_q;
+    logic [1:0]         write_target_q;
+    logic               drop_target_q;
+    logic               fill_order_next;
+    logic               loading_next;
+    logic               dropping_next;
+    logic [1:0]         free_next;
+    logic [1:0]         target_case [4];
+    logic [3:0]         drop_case;
+    logic               case_valid;
+    logic               case_last;
+    logic               case_write;
+    logic               case_close;
+    logic               case_order;
+    logic               case_loading;
+    logic               case_dropping;
+    logic [1:0]         closed_next;
     logic [7:0]         write_address_q;
     logic               close_q;
     logic               read_buffer_q;
@@ -48,12 +64,9 @@ module attn_sram_seq (
     logic [1:0]         clear_pulse;
 
     logic               fill_beat;
-    logic               first_beat;
-    logic               target_free;
     logic               accept_first;
     logic               drop_first;
     logic               write_beat;
-    logic               write_buffer;
     logic               end_of_buffer;
     logic               close_beat;
     logic               overlength;
@@ -67,38 +80,84 @@ module attn_sram_seq (
     logic               write_address_clk;
     logic               read_address_clk;
 
-    // fill beat decode
+    // fill beat decode; where a beat would go is registered a cycle ahead, so that the
+    // late fill port meets only a gate before the sram requests and clock gates
     assign fill_beat = fill_valid & rst_n;
-    assign first_beat = fill_beat & ~loading_q & ~dropping_q;
-    assign target_free = state_q[fill_order_q] == free;
-    assign accept_first = first_beat & target_free;
-    assign drop_first = first_beat & ~target_free;
-    assign write_beat = accept_first | (fill_beat & loading_q);
-    assign write_buffer = loading_q ? ~fill_order_q : fill_order_q;
+    assign write_request = {2{fill_beat}} & write_target_q;
+    assign write_beat = fill_beat & (|write_target_q);
+    assign accept_first = write_beat & ~loading_q;
+    assign drop_first = fill_beat & drop_target_q;
     assign end_of_buffer = write_address_q == 8'd255;
     assign close_beat = write_beat & (fill_last | end_of_buffer);
     assign overlength = write_beat & end_of_buffer & ~fill_last;
 
     // load tracking
+    always_comb begin
+        fill_order_next = fill_order_q;
+        if (accept_first) begin
+            fill_order_next = ~fill_order_q;
+        end
+        loading_next = loading_q;
+        if (write_beat) begin
+            loading_next = ~close_beat;
+        end
+        dropping_next = dropping_q;
+        if (drop_first) begin
+            dropping_next = ~fill_last;
+        end else if (overlength) begin
+            dropping_next = 1'b1;
+        end else if (fill_beat && fill_last) begin
+            dropping_next = 1'b0;
+        end
+    end
+
+    // targets of the next beat, formed for each value of fill_valid and fill_last of this
+    // beat; a buffer accepted now is never the next target, so free_next ignores that case
+    for (genvar b = 0; b < 2; b++) begin : g_free_next
+        assign free_next[b] = (state_q[b] == free) | ((state_q[b] == uncredited) & initial_credit[b]) | ((state_q[b] == closed) & read_done_q[b]);
+    end
+
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            case_valid = c[1];
+            case_last = c[0];
+            case_write = case_valid & (|write_target_q);
+            case_close = case_write & (case_last | end_of_buffer);
+            case_order = (case_write & ~loading_q) ? ~fill_order_q : fill_order_q;
+            case_loading = case_write ? ~case_close : loading_q;
+            if (case_valid && drop_target_q) begin
+                case_dropping = ~case_last;
+            end else if (case_write && end_of_buffer && !case_last) begin
+                case_dropping = 1'b1;
+            end else if (case_valid && case_last) begin
+                case_dropping = 1'b0;
+            end else begin
+                case_dropping = dropping_q;
+            end
+            for (int b = 0; b < 2; b++) begin
+                if (case_loading) begin
+                    target_case[c][b] = case_order != b[0];
+                end else begin
+                    target_case[c][b] = ~case_dropping & (case_order == b[0]) & free_next[b];
+                end
+            end
+            drop_case[c] = ~case_loading & ~case_dropping & ~free_next[case_order];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             fill_order_q <= 1'b0;
             loading_q <= 1'b0;
             dropping_q <= 1'b0;
+            write_target_q <= 2'b00;
+            drop_target_q <= 1'b0;
         end else begin
-            if (accept_first) begin
-                fill_order_q <= ~fill_order_q;
-            end
-            if (write_beat) begin
-                loading_q <= ~close_beat;
-            end
-            if (drop_first) begin
-                dropping_q <= ~fill_last;
-            end else if (overlength) begin
-                dropping_q <= 1'b1;
-            end else if (fill_beat && fill_last) begin
-                dropping_q <= 1'b0;
-            end
+            fill_order_q <= fill_order_next;
+            loading_q <= loading_next;
+            dropping_q <= dropping_next;
+            write_target_q <= target_case[{fill_valid, fill_last}];
+            drop_target_q <= drop_case[{fill_valid, fill_last}];
         end
     end
 
@@ -124,7 +183,7 @@ module attn_sram_seq (
 
         clock_gate u_last_address_gate (
             .clk         (clk),
-            .enable      (close_beat & (write_buffer == b)),
+            .enable      (close_beat & write_target_q[b]),
             .test_enable (scan_en),
             .gated_clk   (last_address_clk)
         );
@@ -188,7 +247,6 @@ module attn_sram_seq (
 
     // sram requests, registered one edge ahead of the sram
     for (genvar b = 0; b < 2; b++) begin : g_request
-        assign write_request[b] = write_beat & (write_buffer == b);
         assign read_request[b] = accept & (read_buffer_q == b);
 
         logic       addr_clk;
@@ -266,6 +324,10 @@ module attn_sram_seq (
         end
     end
 
+    for (genvar b = 0; b < 2; b++) begin : g_closed_next
+        assign closed_next[b] = ((state_q[b] == closed) & ~read_done_q[b]) | ((state_q[b] == filling) & close_q & we_q[b]);
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state_q[0] <= uncredited;
@@ -275,7 +337,7 @@ module attn_sram_seq (
         end else begin
             state_q[0] <= state_next[0];
             state_q[1] <= state_next[1];
-            word_available_q <= state_next[read_buffer_next] == closed;
+            word_available_q <= closed_next[read_buffer_next];
             credit_q <= (|initial_credit) | (|read_done_q);
         end
     end

@@ -99,6 +99,12 @@ $(eval $(call tile_stage,5_scan_stitch,$(TILE_BUILD)/4_global_place.odb,scan_sti
 $(eval $(call tile_stage,6_detail_place,$(TILE_BUILD)/5_scan_stitch.odb,detail_place,$(TILE_SDC_FUNC)))
 
 TILE_PLACED_DEF := $(TILE_BUILD)/6_detail_place.def
+
+# timing of the placed tile in the shift mode
+$(TILE_BUILD)/reports/6_detail_place.shift.figures: $(TILE_BUILD)/6_detail_place.odb $(TILE_SDC_SHIFT) $(TILE_FLOW)/report_timing.tcl
+	@$(call run_logged,$(TILE_BUILD)/logs/6_detail_place.shift.log,FLOW_IN=$< FLOW_SDC=$(TILE_SDC_SHIFT) \
+		FLOW_REPORT_NAME=6_detail_place.shift FLOW_REPORTS=$(TILE_BUILD)/reports $(PIN) $(PNR) $(TILE_FLOW)/report_timing.tcl)
+	@cat $@
 TILE_PLACED_NETLIST := $(TILE_BUILD)/6_detail_place.v
 
 # pictures of the placed tile: the layout, and the cells coloured by unit
@@ -108,7 +114,8 @@ $(TILE_BUILD)/placed.png: $(TILE_BUILD)/6_detail_place.odb flow/picture.tcl
 $(TILE_BUILD)/units.png: $(TILE_BUILD)/6_detail_place.odb flow/unit_map.py flow/defread.py
 	@$(PYTHON) flow/unit_map.py --def $(TILE_PLACED_DEF) -o $@
 
-.PHONY: tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place tile-scan-stitch tile-place tile-picture
+.PHONY: tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place tile-scan-stitch tile-place tile-picture \
+	tile-timing-shift
 tile-synth: $(TILE_BUILD)/synth/synth.v
 tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
 tile-power-grid: $(TILE_BUILD)/2_power_grid.odb
@@ -117,6 +124,7 @@ tile-global-place: $(TILE_BUILD)/4_global_place.odb
 tile-scan-stitch: $(TILE_BUILD)/5_scan_stitch.odb
 tile-place: $(TILE_BUILD)/6_detail_place.odb
 tile-picture: $(TILE_BUILD)/placed.png $(TILE_BUILD)/units.png
+tile-timing-shift: $(TILE_BUILD)/reports/6_detail_place.shift.figures
 
 # floorplan and scan check
 TILE_CHECK := $(PYTHON) flow/check_floorplan.py --def $(TILE_PLACED_DEF) --settings $(TILE_FLOW)/settings.tcl \

@@ -37,8 +37,8 @@ module attn_lane #(
     end
 
     // accumulator update
-    // The shift is written as one mux level per shift bit, smallest first, and the clear
-    // gates its output; this maps the loop faster than a plain shift operator.
+    // the shift is one mux level per shift bit, smallest first, with the clear on its output,
+    // because synthesis maps the loop faster in this form than from a shift operator
     assign level[0] = accumulator;
 
     for (genvar bit_index = 0; bit_index < SW; bit_index++) begin : shift_level

@@ -112,6 +112,7 @@ module attn_normalizer #(
     end
 
     // product sum and alignment
+    // a left shift by the leading zeros of the magnitude leaves the leading one at bit ACC_WIDTH+15 or +14
     assign product = {upper_q, 8'd0} + (ACC_WIDTH+16)'(lower_q);
     assign aligned = product << zeros_q;
 

@@ -105,6 +105,7 @@ module attn_reciprocal #(
     end
 
     // refined product in two halves
+    // sum bits above 19 never reach the reciprocal, so the upper half is kept to 20 bits
     assign lower = seed_error_q * error_q[12:0];
 
     always_ff @(posedge stage_clk[15]) begin
@@ -114,6 +115,8 @@ module attn_reciprocal #(
     end
 
     // reciprocal and exponent base
+    // a zero row sum gives 0x1fc00 here, cut to 16 bits like every other value
+    // the base is the biased exponent of a product whose leading one sits at bit ACC_WIDTH+14
     assign refined = upper_q + 20'(lower_q);
 
     always_ff @(posedge stage_clk[16]) begin

@@ -150,6 +150,30 @@ test-check-floorplan: $(TILE_BUILD)/6_detail_place.odb
 		echo "$$name: failed as it must"; grep "^FAIL" $(TILE_BUILD)/tests/$$name.log | sed 's/^/  /'; \
 	done
 
+# the flow's own checks, each seen to fail: a constraint that matches nothing, the scan inputs left open
+# before stitching, and the supply pins of the floorplan, which the grid stage connects
+CHECK_CONSTRAINTS = FLOW_IN=$(1) FLOW_SDC=$(2) $(PIN) $(PNR) $(TILE_FLOW)/check_constraints.tcl
+CHECK_SUPPLIES = FLOW_IN=$(1) $(PIN) $(PNR) $(TILE_FLOW)/check_supplies.tcl
+.PHONY: test-flow-checks
+test-flow-checks: $(TILE_BUILD)/6_detail_place.odb
+	@mkdir -p $(TILE_BUILD)/tests
+	@$(call CHECK_CONSTRAINTS,$(TILE_BUILD)/6_detail_place.odb,$(TILE_SDC_FUNC)) > $(TILE_BUILD)/tests/constrained.log 2>&1 \
+		|| { tail -5 $(TILE_BUILD)/tests/constrained.log; exit 1; }
+	@echo "placed tile: constraints read, every endpoint constrained"
+	@! $(call CHECK_CONSTRAINTS,$(TILE_BUILD)/6_detail_place.odb,tests/cases/constraints/unmatched_port.sdc) \
+		> $(TILE_BUILD)/tests/unmatched_port.log 2>&1
+	@grep -q "matches nothing" $(TILE_BUILD)/tests/unmatched_port.log
+	@echo "unmatched_port: failed as it must:"; grep "matches nothing" $(TILE_BUILD)/tests/unmatched_port.log | sed 's/^/  /'
+	@! $(call CHECK_CONSTRAINTS,$(TILE_BUILD)/4_global_place.odb,$(TILE_SDC_FUNC)) > $(TILE_BUILD)/tests/unstitched.log 2>&1
+	@grep -q "unconstrained endpoints" $(TILE_BUILD)/tests/unstitched.log
+	@echo "unstitched scan inputs: failed as they must:"; grep "unconstrained endpoints" $(TILE_BUILD)/tests/unstitched.log | sed 's/^/  /'
+	@$(call CHECK_SUPPLIES,$(TILE_BUILD)/6_detail_place.odb) > $(TILE_BUILD)/tests/supplies.log 2>&1 \
+		|| { tail -5 $(TILE_BUILD)/tests/supplies.log; exit 1; }
+	@echo "placed tile: every supply pin on its net"
+	@! $(call CHECK_SUPPLIES,$(TILE_BUILD)/1_floorplan.odb) > $(TILE_BUILD)/tests/floorplan_supplies.log 2>&1
+	@grep -q "supply pins are on no net" $(TILE_BUILD)/tests/floorplan_supplies.log
+	@echo "floorplan before the grid: failed as it must:"; grep "on no net" $(TILE_BUILD)/tests/floorplan_supplies.log | sed 's/^/  /'
+
 # equivalence of the placed, stitched netlist with the RTL
 TILE_EQUIV := $(TILE_BUILD)/equiv
 $(TILE_EQUIV)/pass: $(TILE_BUILD)/6_detail_place.odb $(TILE_BUILD)/synth/synth.v $(EQUIV_JOB) $(TILE_RTL)
@@ -171,7 +195,7 @@ tile-early: $(TILE_BUILD)/6_detail_place.odb
 	signoff run signoff/$(TILE).toml --early $(TILE_PLACED_DEF)
 
 # continuous integration; the top's rules add their targets to CI_TARGETS
-CI_TARGETS := tile-place tile-check-floorplan test-check-floorplan tile-equiv tile-early
+CI_TARGETS := tile-place tile-check-floorplan test-check-floorplan test-flow-checks tile-equiv tile-early
 
 -include mk/attn_top.mk
 

@@ -4,10 +4,29 @@ proc read_libraries {} {
     foreach lib $::env(FLOW_LIBERTY) { read_liberty $lib }
 }
 
+# constraints, where a query that matches nothing is an error
+proc read_constraints {path} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks}
+    foreach query $queries {
+        rename ::$query ::strict_$query
+        proc ::$query args [string map [list QUERY $query] {
+            set found [::strict_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} { error "QUERY $args matches nothing" }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $path} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::strict_$query ::$query
+    }
+    if {$failed} { error "$path: $message" }
+}
+
 proc read_stage {} {
     read_libraries
     read_db $::env(FLOW_IN)
-    read_sdc $::env(FLOW_SDC)
+    read_constraints $::env(FLOW_SDC)
     source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_routing_layer-$::max_routing_layer
 }

@@ -5,7 +5,7 @@ foreach lef $env(FLOW_CELL_LEFS) { read_lef $lef }
 read_libraries
 read_verilog $env(FLOW_IN)
 link_design $env(FLOW_TOP)
-read_sdc $env(FLOW_SDC)
+read_constraints $env(FLOW_SDC)
 
 # core size
 # Flops count at the size of their scan twin, which replaces them before placement, so that the utilization holds at the start of placement.

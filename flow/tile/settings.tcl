@@ -13,7 +13,7 @@ set rail_layers {M1 M2}
 set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 5.4
+set strap_pitch 2.7
 set supply_pin_layer M5
 
 # routing

@@ -4,4 +4,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 002_tile_place,attn_tile,scan stitching,0.0522,0.0,-0.0068,,,2451.0,,6c18a83
 002_tile_place,attn_tile,detailed placement,0.0489,0.0,-0.0067,,,2430.4,16047,6c18a83
 003_tile_early,attn_tile,early sign-off,,,,,,,,6c18a83
-004_tile_grid,attn_tile,detailed placement,0.0489,0.0,-0.0067,,,2430.4,16047,46330b8
+004_tile_grid,attn_tile,detailed placement,0.0489,0.0,-0.0067,,,2430.4,16047,d65513e

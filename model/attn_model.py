@@ -7,7 +7,7 @@ import sys
 
 from gen_tables import interp_points, recip_seeds
 
-DEFAULT_WIDTH = 32
+DEFAULT_WIDTH = 36
 MIN_WIDTH = 28
 MAX_WIDTH = 36
 LANES = 16

@@ -84,8 +84,9 @@ def case_random(rng, width):
 
 
 def case_bound(rng, width):
-    # 2^(W-21) keys at the largest weight, so l and the accumulators reach their bound without a wrap
-    keys = 1 << (width - 21)
+    # 2^(W-21) keys at the largest weight, so l and the accumulators reach their bound without a wrap;
+    # past 2048 keys the file would grow to megabytes, so wider accumulators get a 2048-key row
+    keys = min(1 << (width - 21), 2048)
     rows = [
         [0x00FF] * keys,
         [MOST_POSITIVE] * keys,

@@ -1,5 +1,5 @@
 module attn_tile #(
-    parameter int ACC_WIDTH = 32
+    parameter int ACC_WIDTH = 36
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -5,3 +5,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 002_tile_place,attn_tile,detailed placement,0.0489,0.0,-0.0067,,,2430.4,16047,6c18a83
 003_tile_early,attn_tile,early sign-off,,,,,,,,6c18a83
 004_tile_grid,attn_tile,detailed placement,0.0489,0.0,-0.0067,,,2430.4,16047,d65513e
+005_acc_width,attn_tile,synthesis,,,,,,2386,16923,7f73ec4

@@ -6,3 +6,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 003_tile_early,attn_tile,early sign-off,,,,,,,,6c18a83
 004_tile_grid,attn_tile,detailed placement,0.0489,0.0,-0.0067,,,2430.4,16047,d65513e
 005_acc_width,attn_tile,synthesis,,,,,,2386,16923,7f73ec4
+005_tile_route_trial,attn_tile,global route trial,0.0218,0.0,-0.0071,0.0000,,2430.4,16047,d65513e

@@ -101,17 +101,19 @@ $(eval $(call tile_stage,6_detail_place,$(TILE_BUILD)/5_scan_stitch.odb,detail_p
 TILE_PLACED_DEF := $(TILE_BUILD)/6_detail_place.def
 
 # timing of the placed tile in the shift mode
-$(TILE_BUILD)/reports/6_detail_place.shift.figures: $(TILE_BUILD)/6_detail_place.odb $(TILE_SDC_SHIFT) $(TILE_FLOW)/report_timing.tcl
-	@$(call run_logged,$(TILE_BUILD)/logs/6_detail_place.shift.log,FLOW_IN=$< FLOW_SDC=$(TILE_SDC_SHIFT) \
+$(eval $(call content_stamp,tile_timing_shift,$(TILE_BUILD)/6_detail_place.odb $(TILE_SDC_SHIFT) $(TILE_FLOW)/report_timing.tcl $(TILE_COMMON),$(PNR)))
+$(TILE_BUILD)/reports/6_detail_place.shift.figures: $(STAMPS)/tile_timing_shift.sha
+	@$(call run_logged,$(TILE_BUILD)/logs/6_detail_place.shift.log,FLOW_IN=$(TILE_BUILD)/6_detail_place.odb FLOW_SDC=$(TILE_SDC_SHIFT) \
 		FLOW_REPORT_NAME=6_detail_place.shift FLOW_REPORTS=$(TILE_BUILD)/reports $(PIN) $(PNR) $(TILE_FLOW)/report_timing.tcl)
 	@cat $@
 TILE_PLACED_NETLIST := $(TILE_BUILD)/6_detail_place.v
 
 # pictures of the placed tile: the layout, and the cells coloured by unit
-$(TILE_BUILD)/placed.png: $(TILE_BUILD)/6_detail_place.odb flow/picture.tcl
+$(eval $(call content_stamp,tile_picture,$(TILE_BUILD)/6_detail_place.odb flow/picture.tcl flow/unit_map.py flow/defread.py,$(OPENROAD)))
+$(TILE_BUILD)/placed.png: $(STAMPS)/tile_picture.sha
 	@$(call run_logged,$(TILE_BUILD)/logs/picture.log,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_PLACED_DEF) \
 		PICTURE_OUT=$@ $(PIN) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/picture.tcl)
-$(TILE_BUILD)/units.png: $(TILE_BUILD)/6_detail_place.odb flow/unit_map.py flow/defread.py
+$(TILE_BUILD)/units.png: $(STAMPS)/tile_picture.sha
 	@$(PYTHON) flow/unit_map.py --def $(TILE_PLACED_DEF) -o $@
 
 .PHONY: tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place tile-scan-stitch tile-place tile-picture \
@@ -176,7 +178,8 @@ test-flow-checks: $(TILE_BUILD)/6_detail_place.odb
 
 # equivalence of the placed, stitched netlist with the RTL
 TILE_EQUIV := $(TILE_BUILD)/equiv
-$(TILE_EQUIV)/pass: $(TILE_BUILD)/6_detail_place.odb $(TILE_BUILD)/synth/synth.v $(EQUIV_JOB) $(TILE_RTL)
+$(eval $(call content_stamp,tile_equiv,$(TILE_BUILD)/6_detail_place.odb $(TILE_BUILD)/synth/synth.v $(EQUIV_JOB) $(TILE_RTL) flow/drop_ports.py,$(EQUIV) $(EQUIV_BUDGET_S) $(LIBERTY_SS)))
+$(TILE_EQUIV)/pass: $(STAMPS)/tile_equiv.sha
 	@rm -rf $(TILE_EQUIV) && mkdir -p $(TILE_EQUIV)/in
 	@$(call run_logged,$(TILE_EQUIV)/reference.log,$(call equiv_reference,$(TILE),$(TILE_EQUIV)/in/reference.v,$(TILE_RTL),$(LIBERTY_SS)))
 	@$(PYTHON) flow/drop_ports.py $(TILE_BUILD)/6_detail_place.v --port scan_out -o $(TILE_EQUIV)/in/netlist.v
@@ -192,7 +195,7 @@ tile-equiv: $(TILE_EQUIV)/pass
 # early sign-off on the placed layout
 .PHONY: tile-early
 tile-early: $(TILE_BUILD)/6_detail_place.odb
-	signoff run signoff/$(TILE).toml --early $(TILE_PLACED_DEF)
+	$(PIN) signoff run signoff/$(TILE).toml --early $(TILE_PLACED_DEF)
 
 # continuous integration; the top's rules add their targets to CI_TARGETS
 CI_TARGETS := tile-place tile-check-floorplan test-check-floorplan test-flow-checks tile-equiv tile-early

@@ -1,9 +1,9 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 001_tile_synth,attn_tile,synthesis,,,,,,2207.2,15711,6c18a83
-002_tile_place,attn_tile,global placement,0.0646,0.0,-0.0067,0.0986,,2451.0,,6c18a83
+002_tile_place,attn_tile,global placement,0.0646,0.0,-0.0067,,,2451.0,,6c18a83
 002_tile_place,attn_tile,scan stitching,0.0522,0.0,-0.0068,,,2451.0,,6c18a83
 002_tile_place,attn_tile,detailed placement,0.0489,0.0,-0.0067,,,2430.4,16047,6c18a83
 003_tile_early,attn_tile,early sign-off,,,,,,,,6c18a83
 004_tile_grid,attn_tile,detailed placement,0.0489,0.0,-0.0067,,,2430.4,16047,d65513e
 005_acc_width,attn_tile,synthesis,,,,,,2386,16923,7f73ec4
-005_tile_route_trial,attn_tile,global route trial,0.0218,0.0,-0.0071,0.0000,,2430.4,16047,d65513e
+005_tile_route_trial,attn_tile,global route trial,0.0218,0.0,-0.0071,1,,2430.4,16047,d65513e

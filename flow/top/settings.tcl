@@ -1,0 +1,44 @@
+# floorplan
+set row_site asap7sc7p5t
+set die_margin 1.08
+set tile_channel 12.0
+set sram_channel 20.0
+set sram_gap 2.7
+set sram_margin 2.7
+set input_column 16.2
+set array_gap 8.1
+set strip_min 8.1
+set collector_min 16.2
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set sram_channel_density 60
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_track_pitch 0.048
+set pin_track_offset 0.012
+
+# power grid
+set bump_pitch 50.0
+set mid_strap_pitch 10.8
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# placement
+set place_density 0.65
+
+# scan
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set compute_chains 8
+set ring_chain 8
+set lockup_cell DLLx1_ASAP7_75t_R
+set sync_first_stage {*.meta*}
+
+# timing checks
+set reset_first_stages {u_*rst_sync.meta*/D}

@@ -1,0 +1,114 @@
+# top
+TOP := attn_top
+TOP_BUILD := $(BUILD)/$(TOP)
+TOP_DESIGN := designs/$(TOP).json
+TOP_RTL_PLAN := $(addprefix rtl/,attn_top.sv attn_front_end.sv attn_sram_seq.sv attn_value_dist.sv sram_256x128.sv \
+	attn_collector.sv attn_act_pass.sv attn_ring_node.sv sync_2ff.sv clock_gate.sv attn_tile.sv)
+TOP_RTL ?= $(if $(wildcard $(TOP_DESIGN)),$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN)),$(wildcard $(TOP_RTL_PLAN)))
+TOP_SDC_FUNC := constraints/$(TOP)/func.sdc
+TOP_SDC_SHIFT := constraints/$(TOP)/shift.sdc
+TOP_FLOW := flow/top
+TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl
+SYNTH_TOP_SCRIPT := $(firstword $(SYNTH)) tools/synth_top.tcl
+LIBERTY_TT := $(call liberty,TT)
+
+SRAM := fakeram_256x128
+SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
+SRAM_LIB := $(LIB_DIR)/$(SRAM).lib
+
+# tile abstract
+# The tile's LEF and one Liberty view for each corner come from its latest placed stage, each view
+# in a session of its own and from constraints without set_driving_cell, whose cell delay the
+# model would otherwise count into every arc.
+TILE_ABSTRACT := $(TILE_BUILD)/abstract
+TILE_ABSTRACT_SOURCE ?= $(TILE_BUILD)/6_detail_place.odb
+TILE_LEF := $(TILE_ABSTRACT)/$(TILE).lef
+TILE_LIB_SS := $(TILE_ABSTRACT)/$(TILE)_SS.lib
+TILE_LIB_TT := $(TILE_ABSTRACT)/$(TILE)_TT.lib
+TILE_LIB_FF := $(TILE_ABSTRACT)/$(TILE)_FF.lib
+TILE_ABSTRACT_SDC := $(TILE_ABSTRACT)/func.sdc
+
+$(TILE_ABSTRACT_SDC): $(TILE_SDC_FUNC)
+	@mkdir -p $(@D)
+	@sed '/set_driving_cell/d' $< > $@
+
+# $(call tile_view,CORNER,LIBERTY)
+define tile_view
+$(TILE_LIB_$(1)): $(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SDC) $(TOP_FLOW)/tile_abstract.tcl
+	@echo "$(TILE): timing view $(1)"
+	@$$(call run_logged,$(TILE_ABSTRACT)/$(1).log,FLOW_IN=$(TILE_ABSTRACT_SOURCE) FLOW_SDC=$(TILE_ABSTRACT_SDC) \
+		FLOW_LIBERTY="$(2)" ABSTRACT_CORNER=$(1) ABSTRACT_OUT=$(TILE_ABSTRACT) $(PIN) $(PNR) $(TOP_FLOW)/tile_abstract.tcl)
+endef
+$(eval $(call tile_view,SS,$(LIBERTY_SS)))
+$(eval $(call tile_view,TT,$(LIBERTY_TT)))
+$(eval $(call tile_view,FF,$(LIBERTY_FF)))
+$(TILE_LEF): $(TILE_LIB_SS)
+
+.PHONY: tile-abstract
+tile-abstract: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
+
+export FLOW_MACRO_LEFS := $(TILE_LEF) $(SRAM_LEF)
+export FLOW_MACRO_LIBERTY := $(TILE_LIB_SS) $(SRAM_LIB)
+
+# synthesis, with the tiles as instances timed by their slow view
+$(eval $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_SDC_FUNC) tools/synth_top.tcl $(TILE_LIB_SS),$(SYNTH_TOP_SCRIPT) $(DONT_USE) $(SYNTH_LEAK_PRICE) $(TOP_RTL)))
+$(TOP_BUILD)/synth/synth.v: $(STAMPS)/top_synth.sha
+	@echo "synthesis of $(TOP)"
+	@rm -rf $(TOP_BUILD)/synth/stages
+	@$(call run_logged,$(TOP_BUILD)/logs/1_synth.log,SYNTH_TOP=$(TOP) SYNTH_OUT=$(TOP_BUILD)/synth \
+		SYNTH_LIBERTY="$(LIBERTY_SS)" SYNTH_MACRO_LIBERTY="$(TILE_LIB_SS) $(SRAM_LIB)" SYNTH_TECH_LEF=$(TECH_LEF) \
+		SYNTH_CELL_LEFS="$(CELL_LEFS)" SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE)" \
+		SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_BLACKBOX=$(TILE) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC_FUNC) \
+		$(PIN) $(SYNTH_TOP_SCRIPT))
+	@$(PYTHON) flow/cell_report.py $@ > $(TOP_BUILD)/synth/vt_share.txt
+	@cat $(TOP_BUILD)/synth/vt_share.txt
+
+# layout stages: $(call top_stage,NUMBER_NAME,INPUT,SCRIPT,SDC)
+define top_stage
+$(eval $(call content_stamp,top_$(1),$(2) $(TOP_FLOW)/$(3).tcl $(TOP_COMMON) $(4) $(TILE_LEF) $(TILE_LIB_SS),$(PNR) $(LIBERTY_SS) $(DONT_USE)))
+$(TOP_BUILD)/$(1).odb: $(STAMPS)/top_$(1).sha
+	@echo "$(TOP): $(3)"
+	@$$(call run_logged,$(TOP_BUILD)/logs/$(1).log,FLOW_IN=$(2) FLOW_OUT=$(TOP_BUILD)/$(1) FLOW_SDC=$(4) \
+		FLOW_TOP=$(TOP) FLOW_REPORTS=$(TOP_BUILD)/reports $(PIN) $(PNR) $(TOP_FLOW)/$(3).tcl)
+endef
+
+$(eval $(call top_stage,1_floorplan,$(TOP_BUILD)/synth/synth.v,floorplan,$(TOP_SDC_FUNC)))
+$(eval $(call top_stage,2_power_grid,$(TOP_BUILD)/1_floorplan.odb,power_grid,$(TOP_SDC_FUNC)))
+$(eval $(call top_stage,3_scan_swap,$(TOP_BUILD)/2_power_grid.odb,scan_swap,$(TOP_SDC_FUNC)))
+$(eval $(call top_stage,4_global_place,$(TOP_BUILD)/3_scan_swap.odb,global_place,$(TOP_SDC_FUNC)))
+$(eval $(call top_stage,5_scan_stitch,$(TOP_BUILD)/4_global_place.odb,scan_stitch,$(TOP_SDC_FUNC)))
+$(eval $(call top_stage,6_detail_place,$(TOP_BUILD)/5_scan_stitch.odb,detail_place,$(TOP_SDC_FUNC)))
+
+TOP_PLACED_DEF := $(TOP_BUILD)/6_detail_place.def
+
+# pictures of the placed top, as drawn and by unit
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/6_detail_place.odb $(TOP_FLOW)/picture.tcl
+	@$(call run_logged,$(TOP_BUILD)/logs/picture.log,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_PLACED_DEF) \
+		PICTURE_OUT=$@ $(PIN) $(OPENROAD) -exit -no_splash -threads $(THREADS) $(TOP_FLOW)/picture.tcl)
+$(TOP_BUILD)/units.png: $(TOP_BUILD)/6_detail_place.odb $(TOP_FLOW)/unit_map.py flow/defread.py flow/unit_map.py
+	@$(PYTHON) $(TOP_FLOW)/unit_map.py --def $(TOP_PLACED_DEF) -o $@
+
+# power sources from the bump map, written into the sign-off configuration
+.PHONY: top-power-sources
+top-power-sources: $(TOP_BUILD)/2_power_grid.odb
+	$(PYTHON) $(TOP_FLOW)/bump_sources.py --def $(TOP_BUILD)/2_power_grid.def --config signoff/$(TOP).toml
+
+.PHONY: top-synth top-floorplan top-power-grid top-scan-swap top-global-place top-scan-stitch top-place top-picture
+top-synth: $(TOP_BUILD)/synth/synth.v
+top-floorplan: $(TOP_BUILD)/1_floorplan.odb
+top-power-grid: $(TOP_BUILD)/2_power_grid.odb
+top-scan-swap: $(TOP_BUILD)/3_scan_swap.odb
+top-global-place: $(TOP_BUILD)/4_global_place.odb
+top-scan-stitch: $(TOP_BUILD)/5_scan_stitch.odb
+top-place: $(TOP_BUILD)/6_detail_place.odb
+top-picture: $(TOP_BUILD)/placed.png $(TOP_BUILD)/units.png
+
+# continuous integration: the top through detailed placement
+CI_TARGETS += top-place
+
+# early sign-off, on the synthesized netlist or on the placed layout
+.PHONY: top-early top-early-synth
+top-early: $(TOP_BUILD)/6_detail_place.odb $(TILE_LIB_TT) $(TILE_LIB_FF)
+	signoff run signoff/$(TOP).toml --early $(TOP_PLACED_DEF)
+top-early-synth: $(TOP_BUILD)/synth/synth.v $(TILE_LIB_TT) $(TILE_LIB_FF)
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth/synth.v

@@ -108,6 +108,13 @@ $(TILE_BUILD)/reports/6_detail_place.shift.figures: $(STAMPS)/tile_timing_shift.
 	@cat $@
 TILE_PLACED_NETLIST := $(TILE_BUILD)/6_detail_place.v
 
+# trial global route of the placed tile
+$(eval $(call content_stamp,tile_route_trial,$(TILE_BUILD)/6_detail_place.odb $(TILE_SDC_FUNC) $(TILE_FLOW)/route_trial.tcl $(TILE_COMMON),$(PNR)))
+$(TILE_BUILD)/reports/route_trial.figures: $(STAMPS)/tile_route_trial.sha
+	@$(call run_logged,$(TILE_BUILD)/logs/route_trial.log,FLOW_IN=$(TILE_BUILD)/6_detail_place.odb FLOW_SDC=$(TILE_SDC_FUNC) \
+		FLOW_REPORT_NAME=route_trial FLOW_REPORTS=$(TILE_BUILD)/reports $(PIN) $(PNR) $(TILE_FLOW)/route_trial.tcl)
+	@cat $@
+
 # pictures of the placed tile: the layout, and the cells coloured by unit
 $(eval $(call content_stamp,tile_picture,$(TILE_BUILD)/6_detail_place.odb flow/picture.tcl flow/unit_map.py flow/defread.py,$(OPENROAD)))
 $(TILE_BUILD)/placed.png: $(STAMPS)/tile_picture.sha
@@ -117,7 +124,7 @@ $(TILE_BUILD)/units.png: $(STAMPS)/tile_picture.sha
 	@$(PYTHON) flow/unit_map.py --def $(TILE_PLACED_DEF) -o $@
 
 .PHONY: tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place tile-scan-stitch tile-place tile-picture \
-	tile-timing-shift
+	tile-timing-shift tile-route-trial
 tile-synth: $(TILE_BUILD)/synth/synth.v
 tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
 tile-power-grid: $(TILE_BUILD)/2_power_grid.odb
@@ -127,6 +134,7 @@ tile-scan-stitch: $(TILE_BUILD)/5_scan_stitch.odb
 tile-place: $(TILE_BUILD)/6_detail_place.odb
 tile-picture: $(TILE_BUILD)/placed.png $(TILE_BUILD)/units.png
 tile-timing-shift: $(TILE_BUILD)/reports/6_detail_place.shift.figures
+tile-route-trial: $(TILE_BUILD)/reports/route_trial.figures
 
 # floorplan and scan check
 TILE_CHECK := $(PYTHON) flow/check_floorplan.py --def $(TILE_PLACED_DEF) --settings $(TILE_FLOW)/settings.tcl \

@@ -6,4 +6,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 003_tile_early,attn_tile,early sign-off,,,,,,,,6c18a83
 004_tile_grid,attn_tile,detailed placement,0.0489,0.0,-0.0067,,,2430.4,16047,d65513e
 005_acc_width,attn_tile,synthesis,,,,,,2386,16923,7f73ec4
-005_tile_route_trial,attn_tile,global route trial,0.0218,0.0,-0.0071,1,,2430.4,16047,d65513e
+006_tile_width36,attn_tile,global placement,0.0338,0.0,-0.0067,,,,,1ce400b
+006_tile_width36,attn_tile,scan stitching,0.0253,0.0,-0.0067,,,,,1ce400b
+006_tile_width36,attn_tile,detailed placement,0.0209,0.0,-0.0066,,,2626.1,17292,1ce400b
+006_tile_width36,attn_tile,global route trial,0.0218,0.0,-0.0071,1,,2626.1,17292,1ce400b

@@ -20,8 +20,10 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set site [[lindex [$db getLibs] 1] findSite $row_site]
-if {$site eq "NULL"} { foreach lib [$db getLibs] { if {[set site [$lib findSite $row_site]] ne "NULL"} break } }
+foreach lib [$db getLibs] {
+    set site [$lib findSite $row_site]
+    if {$site ne "NULL"} break
+}
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set side [expr {sqrt($cell_area / $core_utilization)}]

@@ -10,3 +10,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 006_tile_width36,attn_tile,scan stitching,0.0253,0.0,-0.0067,,,,,1ce400b
 006_tile_width36,attn_tile,detailed placement,0.0209,0.0,-0.0066,,,2626.1,17292,1ce400b
 006_tile_width36,attn_tile,global route trial,0.0218,0.0,-0.0071,1,,2626.1,17292,1ce400b
+007_tile_checks,attn_tile,detailed placement,,,,,,2626.1,17292,1ce400b

@@ -81,6 +81,23 @@ $(eval $(call top_stage,6_detail_place,$(TOP_BUILD)/5_scan_stitch.odb,detail_pla
 
 TOP_PLACED_DEF := $(TOP_BUILD)/6_detail_place.def
 
+# timing of the placed top in the shift mode
+$(eval $(call content_stamp,top_timing_shift,$(TOP_BUILD)/6_detail_place.odb $(TOP_SDC_SHIFT) $(TOP_FLOW)/report_timing.tcl $(TOP_COMMON),$(PNR)))
+$(TOP_BUILD)/reports/6_detail_place.shift.figures: $(STAMPS)/top_timing_shift.sha
+	@$(call run_logged,$(TOP_BUILD)/logs/6_detail_place.shift.log,FLOW_IN=$(TOP_BUILD)/6_detail_place.odb FLOW_SDC=$(TOP_SDC_SHIFT) \
+		FLOW_REPORT_NAME=6_detail_place.shift FLOW_REPORTS=$(TOP_BUILD)/reports $(PIN) $(PNR) $(TOP_FLOW)/report_timing.tcl)
+	@grep wns $(TOP_BUILD)/logs/6_detail_place.shift.log
+
+# static drop estimate of the placed top, fed at the bump pads
+TILE_POWER := $(TILE_BUILD)/reports/6_detail_place.power.rpt
+$(eval $(call content_stamp,top_ir,$(TOP_BUILD)/6_detail_place.odb $(TOP_FLOW)/ir_estimate.tcl $(TOP_FLOW)/bump_sources.py $(TOP_COMMON) $(TILE_POWER),$(PNR)))
+$(TOP_BUILD)/reports/6_detail_place.ir_VSS.csv: $(STAMPS)/top_ir.sha
+	@mkdir -p $(TOP_BUILD)/vsrc
+	@$(PYTHON) $(TOP_FLOW)/bump_sources.py --def $(TOP_BUILD)/2_power_grid.def --vsrc $(TOP_BUILD)/vsrc
+	@$(call run_logged,$(TOP_BUILD)/logs/ir_estimate.log,FLOW_IN=$(TOP_BUILD)/6_detail_place.odb FLOW_SDC=$(TOP_SDC_FUNC) \
+		FLOW_VSRC=$(TOP_BUILD)/vsrc FLOW_TILE_POWER=$(TILE_POWER) FLOW_REPORTS=$(TOP_BUILD)/reports $(PIN) $(PNR) $(TOP_FLOW)/ir_estimate.tcl)
+	@grep -E "^tile|Worstcase|Percentage" $(TOP_BUILD)/logs/ir_estimate.log
+
 # pictures of the placed top, as drawn and by unit
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/6_detail_place.odb $(TOP_FLOW)/picture.tcl
 	@$(call run_logged,$(TOP_BUILD)/logs/picture.log,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_PLACED_DEF) \
@@ -93,7 +110,8 @@ $(TOP_BUILD)/units.png: $(TOP_BUILD)/6_detail_place.odb $(TOP_FLOW)/unit_map.py 
 top-power-sources: $(TOP_BUILD)/2_power_grid.odb
 	$(PYTHON) $(TOP_FLOW)/bump_sources.py --def $(TOP_BUILD)/2_power_grid.def --config signoff/$(TOP).toml
 
-.PHONY: top-synth top-floorplan top-power-grid top-scan-swap top-global-place top-scan-stitch top-place top-picture
+.PHONY: top-synth top-floorplan top-power-grid top-scan-swap top-global-place top-scan-stitch top-place top-picture \
+	top-timing-shift top-ir
 top-synth: $(TOP_BUILD)/synth/synth.v
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-power-grid: $(TOP_BUILD)/2_power_grid.odb
@@ -102,6 +120,8 @@ top-global-place: $(TOP_BUILD)/4_global_place.odb
 top-scan-stitch: $(TOP_BUILD)/5_scan_stitch.odb
 top-place: $(TOP_BUILD)/6_detail_place.odb
 top-picture: $(TOP_BUILD)/placed.png $(TOP_BUILD)/units.png
+top-timing-shift: $(TOP_BUILD)/reports/6_detail_place.shift.figures
+top-ir: $(TOP_BUILD)/reports/6_detail_place.ir_VSS.csv
 
 # continuous integration: the top through detailed placement
 CI_TARGETS += top-place

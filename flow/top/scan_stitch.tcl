@@ -52,8 +52,14 @@ proc output_net {iterm name} {
     return $net
 }
 
+# the nets that the chains take pins or ports from, whose drivers may be left without loads
+set released {}
 proc connect_input {iterm net} {
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        lappend ::released [$old getName]
+    }
     $iterm connect $net
 }
 
@@ -111,7 +117,7 @@ proc lockup {net chain near} {
     $latch setPlacementStatus PLACED
     [$latch findITerm D] connect $net
     [$latch findITerm CLK] connect $::tile_clock
-    return [output_net [$latch findITerm Q] $name]
+    return [output_net [$latch findITerm Q] ${name}_q]
 }
 
 proc pin_center {iterm} {
@@ -164,28 +170,37 @@ puts $report "chain $ring_chain (ring_clk): [llength $path] top flops; ends on [
 # each scan output leaves its tie cell for the end of its chain
 dict for {chain net} $chain_ends {
     set port [$block findBTerm $scan_out_port\[$chain\]]
+    if {[$port getNet] ne "NULL"} { lappend released [[$port getNet] getName] }
     $port disconnect
     $port connect $net
 }
 
-# tie cells and nets that nothing reads any more
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    set loads 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
-        foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
-        incr loads [llength [$net getBTerms]]
-    }
-    if {!$loads} {
+# The tie cells and the buffers behind them that held the scan outputs and the tiles' scan inputs
+# low now drive nothing. They go, with their nets, so that no net named after a scan output keeps
+# a driver of its own.
+proc loads_of {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    return $loads
+}
+set removed 0
+while {[llength $released]} {
+    set net [$block findNet [lindex $released 0]]
+    set released [lrange $released 1 end]
+    if {$net eq "NULL" || [$net isSpecial] || [loads_of $net]} continue
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        if {![regexp {^(TIE|BUF|HB|INV)} [[$inst getMaster] getName]]} continue
         foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$iterm isOutputSignal]} { odb::dbNet_destroy $net }
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend released [[$iterm getNet] getName] }
         }
         odb::dbInst_destroy $inst
+        incr removed
     }
+    odb::dbNet_destroy $net
 }
+puts $report "$removed tie cells and buffers removed from the scan outputs and the tiles' scan inputs"
 puts $report "$lockups lock-up latches ($lockup_cell)"
 close $report
 puts "stitched [expr {$compute_chains + 1}] chains with $lockups lock-up latches"

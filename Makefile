@@ -209,6 +209,8 @@ tile-early: $(TILE_BUILD)/6_detail_place.odb
 CI_TARGETS := tile-place tile-check-floorplan test-check-floorplan test-flow-checks tile-equiv tile-early
 
 -include mk/attn_top.mk
+-include mk/checks.mk
+-include mk/ci.mk
 
 .PHONY: ci
 ci: $(CI_TARGETS)

@@ -123,8 +123,30 @@ top-picture: $(TOP_BUILD)/placed.png $(TOP_BUILD)/units.png
 top-timing-shift: $(TOP_BUILD)/reports/6_detail_place.shift.figures
 top-ir: $(TOP_BUILD)/reports/6_detail_place.ir_VSS.csv
 
-# continuous integration: the top through detailed placement
-CI_TARGETS += top-place
+# floorplan and scan check, and its own test: each case moves the placed top away from one target,
+# and the check must fail on that target
+TOP_CHECK = $(PYTHON) $(TOP_FLOW)/check_floorplan.py --settings $(TOP_FLOW)/settings.tcl --limits signoff/$(TOP).limits.toml
+TOP_FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_top/*.json)
+.PHONY: top-check-floorplan test-check-floorplan-top
+top-check-floorplan: $(TOP_BUILD)/6_detail_place.odb
+	$(TOP_CHECK) --def $(TOP_PLACED_DEF)
+test-check-floorplan-top: $(TOP_BUILD)/6_detail_place.odb
+	@mkdir -p $(TOP_BUILD)/tests
+	@for case in $(TOP_FLOORPLAN_CASES); do \
+		name=$$(basename $$case .json); \
+		expect=$$($(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["expect"])' $$case); \
+		$(PYTHON) flow/break_def.py --case $$case --def $(TOP_PLACED_DEF) -o $(TOP_BUILD)/tests/$$name.def; \
+		if $(TOP_CHECK) --def $(TOP_BUILD)/tests/$$name.def > $(TOP_BUILD)/tests/$$name.log 2>&1; then \
+			echo "$$name: the check passed a broken layout"; exit 1; \
+		elif ! grep -q "^FAIL $$expect" $(TOP_BUILD)/tests/$$name.log; then \
+			echo "$$name: the check failed, but not on $$expect"; exit 1; \
+		else \
+			echo "$$name: failed as it must:"; grep "^FAIL" $(TOP_BUILD)/tests/$$name.log | sed 's/^/  /'; \
+		fi; \
+	done
+
+# continuous integration: the top through detailed placement, held to its floorplan and scan targets
+CI_TARGETS += top-place top-check-floorplan test-check-floorplan-top
 
 # early sign-off, on the synthesized netlist or on the placed layout
 .PHONY: top-early top-early-synth

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_stage
+set_dont_use $env(FLOW_DONT_USE)
 
 set db [ord::get_db]
 set block [ord::get_db_block]

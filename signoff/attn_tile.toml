@@ -17,7 +17,7 @@ sdc = ["constraints/attn_tile/shift.sdc"]
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.3]
+output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -10,7 +10,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # boundary electrical
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written with tile_timing_view set (view.sdc), and so without a driving cell,
+# whose delay the model would otherwise count into every arc.
+if {![info exists ::tile_timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 set_max_transition 320 [current_design]
 
@@ -30,9 +34,11 @@ set_input_delay {*}$outside -max 600 $tile_inputs
 set_input_delay {*}$outside -min 0 $tile_inputs
 
 # results, registered at the east pins
-set_output_delay {*}$outside -max 300 [get_ports {res_valid res_data[*]}]
+# The top takes 700 ps for the result wire to the collector, about 290 um from grid column 0, and the
+# collector register's setup, which leaves the tile 300 ps for its register's clock-to-output and pin buffer.
+set_output_delay {*}$outside -max 700 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data[*]}]
 
 # scan outputs, driven by the last flop of each chain
-set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -30,9 +30,10 @@ set_input_delay {*}$outside -max 600 $tile_inputs
 set_input_delay {*}$outside -min 0 $tile_inputs
 
 # results, registered at the east pins
-set_output_delay {*}$outside -max 300 [get_ports {res_valid res_data[*]}]
+# The budgets are those of the func mode, so that the shift clock leaves every port path the same room.
+set_output_delay {*}$outside -max 700 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data[*]}]
 
 # scan outputs, driven by the last flop of each chain
-set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

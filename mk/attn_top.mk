@@ -18,23 +18,19 @@ SRAM_LIB := $(LIB_DIR)/$(SRAM).lib
 
 # tile abstract
 # The tile's LEF and one Liberty view for each corner come from its latest placed stage, each view
-# in a session of its own and from constraints without set_driving_cell, whose cell delay the
-# model would otherwise count into every arc.
+# in a session of its own and from the tile's view constraints, which leave out set_driving_cell,
+# whose cell delay the model would otherwise count into every arc.
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
 TILE_ABSTRACT_SOURCE ?= $(TILE_BUILD)/6_detail_place.odb
 TILE_LEF := $(TILE_ABSTRACT)/$(TILE).lef
 TILE_LIB_SS := $(TILE_ABSTRACT)/$(TILE)_SS.lib
 TILE_LIB_TT := $(TILE_ABSTRACT)/$(TILE)_TT.lib
 TILE_LIB_FF := $(TILE_ABSTRACT)/$(TILE)_FF.lib
-TILE_ABSTRACT_SDC := $(TILE_ABSTRACT)/func.sdc
-
-$(TILE_ABSTRACT_SDC): $(TILE_SDC_FUNC)
-	@mkdir -p $(@D)
-	@sed '/set_driving_cell/d' $< > $@
+TILE_ABSTRACT_SDC := constraints/$(TILE)/view.sdc
 
 # $(call tile_view,CORNER,LIBERTY)
 define tile_view
-$(TILE_LIB_$(1)): $(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SDC) $(TOP_FLOW)/tile_abstract.tcl
+$(TILE_LIB_$(1)): $(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SDC) $(TILE_SDC_FUNC) $(TOP_FLOW)/tile_abstract.tcl
 	@echo "$(TILE): timing view $(1)"
 	@$$(call run_logged,$(TILE_ABSTRACT)/$(1).log,FLOW_IN=$(TILE_ABSTRACT_SOURCE) FLOW_SDC=$(TILE_ABSTRACT_SDC) \
 		FLOW_LIBERTY="$(2)" ABSTRACT_CORNER=$(1) ABSTRACT_OUT=$(TILE_ABSTRACT) $(PIN) $(PNR) $(TOP_FLOW)/tile_abstract.tcl)

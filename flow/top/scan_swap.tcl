@@ -4,7 +4,7 @@ read_stage
 
 # every flop of the top becomes its scan twin
 # SDFH has only QN, as DFFHQN has, so the functional pins carry over one for one; SI is chained
-# after global placement
+# after global placement. A flop keeps the placement group of its register row.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set enable_net [[$block findBTerm $scan_enable] getNet]
@@ -15,10 +15,12 @@ foreach inst [$block getInsts] {
     set twin [$db findMaster SDFHx${drive}_$suffix]
     if {$twin eq "NULL"} { error "no scan twin for [[$inst getMaster] getName]" }
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {CLK D QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} { $group addInst $flop }
     dict for {pin net} $nets {
         if {$net ne "NULL"} { [$flop findITerm $pin] connect $net }
     }

@@ -82,13 +82,14 @@ $(TILE_BUILD)/synth/synth.v: $(STAMPS)/tile_synth.sha
 	@$(PYTHON) flow/cell_report.py $@ > $(TILE_BUILD)/synth/vt_share.txt
 	@cat $(TILE_BUILD)/synth/vt_share.txt
 
-# layout stages: $(call tile_stage,NUMBER_NAME,INPUT,SCRIPT,SDC)
+# layout stages: $(call tile_stage,NUMBER_NAME,INPUT,SCRIPT,SDC[,FAST_LIBERTY])
+# Stages from the clock tree on are timed and repaired at the fast corner too.
 define tile_stage
-$(eval $(call content_stamp,tile_$(1),$(2) $(TILE_FLOW)/$(3).tcl $(TILE_COMMON) $(4) $(wildcard $(PNR_HOOKS)/$(3).tcl),$(PNR) $(LIBERTY_SS) $(DONT_USE)))
+$(eval $(call content_stamp,tile_$(1),$(2) $(TILE_FLOW)/$(3).tcl $(TILE_COMMON) $(4) $(wildcard $(PNR_HOOKS)/$(3).tcl),$(PNR) $(LIBERTY_SS) $(DONT_USE)$(if $(5), $(5))))
 $(TILE_BUILD)/$(1).odb: $(STAMPS)/tile_$(1).sha
 	@echo "$(TILE): $(3)"
 	@$$(call run_logged,$(TILE_BUILD)/logs/$(1).log,FLOW_IN=$(2) FLOW_OUT=$(TILE_BUILD)/$(1) FLOW_SDC=$(4) \
-		FLOW_TOP=$(TILE) FLOW_REPORTS=$(TILE_BUILD)/reports $(PIN) $(PNR) $(TILE_FLOW)/$(3).tcl)
+		FLOW_LIBERTY_FAST="$(5)" FLOW_TOP=$(TILE) FLOW_REPORTS=$(TILE_BUILD)/reports $(PIN) $(PNR) $(TILE_FLOW)/$(3).tcl)
 endef
 
 $(eval $(call tile_stage,1_floorplan,$(TILE_BUILD)/synth/synth.v,floorplan,$(TILE_SDC_FUNC)))
@@ -97,6 +98,9 @@ $(eval $(call tile_stage,3_scan_swap,$(TILE_BUILD)/2_power_grid.odb,scan_swap,$(
 $(eval $(call tile_stage,4_global_place,$(TILE_BUILD)/3_scan_swap.odb,global_place,$(TILE_SDC_FUNC)))
 $(eval $(call tile_stage,5_scan_stitch,$(TILE_BUILD)/4_global_place.odb,scan_stitch,$(TILE_SDC_FUNC)))
 $(eval $(call tile_stage,6_detail_place,$(TILE_BUILD)/5_scan_stitch.odb,detail_place,$(TILE_SDC_FUNC)))
+$(eval $(call tile_stage,7_clock_tree,$(TILE_BUILD)/6_detail_place.odb,clock_tree,$(TILE_SDC_FUNC),$(LIBERTY_FF)))
+$(eval $(call tile_stage,8_global_route,$(TILE_BUILD)/7_clock_tree.odb,global_route,$(TILE_SDC_FUNC),$(LIBERTY_FF)))
+$(eval $(call tile_stage,9_detail_route,$(TILE_BUILD)/8_global_route.odb,detail_route,$(TILE_SDC_FUNC),$(LIBERTY_FF)))
 
 TILE_PLACED_DEF := $(TILE_BUILD)/6_detail_place.def
 
@@ -124,7 +128,8 @@ $(TILE_BUILD)/units.png: $(STAMPS)/tile_picture.sha
 	@$(PYTHON) flow/unit_map.py --def $(TILE_PLACED_DEF) -o $@
 
 .PHONY: tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place tile-scan-stitch tile-place tile-picture \
-	tile-timing-shift tile-route-trial
+	tile-timing-shift tile-route-trial tile-clock-tree \
+	tile-global-route tile-detail-route
 tile-synth: $(TILE_BUILD)/synth/synth.v
 tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
 tile-power-grid: $(TILE_BUILD)/2_power_grid.odb
@@ -132,6 +137,9 @@ tile-scan-swap: $(TILE_BUILD)/3_scan_swap.odb
 tile-global-place: $(TILE_BUILD)/4_global_place.odb
 tile-scan-stitch: $(TILE_BUILD)/5_scan_stitch.odb
 tile-place: $(TILE_BUILD)/6_detail_place.odb
+tile-clock-tree: $(TILE_BUILD)/7_clock_tree.odb
+tile-global-route: $(TILE_BUILD)/8_global_route.odb
+tile-detail-route: $(TILE_BUILD)/9_detail_route.odb
 tile-picture: $(TILE_BUILD)/placed.png $(TILE_BUILD)/units.png
 tile-timing-shift: $(TILE_BUILD)/reports/6_detail_place.shift.figures
 tile-route-trial: $(TILE_BUILD)/reports/route_trial.figures
@@ -213,4 +221,5 @@ CI_TARGETS := tile-place tile-check-floorplan test-check-floorplan test-flow-che
 -include mk/ci.mk
 
 .PHONY: ci
-ci: $(CI_TARGETS)
+ci:
+	@bash .ci/run_targets.sh $(CI_TARGETS)

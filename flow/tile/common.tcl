@@ -1,7 +1,14 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# the slow corner alone, or slow and fast where the stage repairs hold at both
 proc read_libraries {} {
-    foreach lib $::env(FLOW_LIBERTY) { read_liberty $lib }
+    if {![info exists ::env(FLOW_LIBERTY_FAST)] || $::env(FLOW_LIBERTY_FAST) eq ""} {
+        foreach lib $::env(FLOW_LIBERTY) { read_liberty $lib }
+        return
+    }
+    define_corners slow fast
+    foreach lib $::env(FLOW_LIBERTY) { read_liberty -corner slow $lib }
+    foreach lib $::env(FLOW_LIBERTY_FAST) { read_liberty -corner fast $lib }
 }
 
 # constraints, where a query that matches nothing is an error
@@ -27,8 +34,9 @@ proc read_stage {} {
     read_libraries
     read_db $::env(FLOW_IN)
     read_constraints $::env(FLOW_SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
     source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
-    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_routing_layer-$::max_routing_layer
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::clock_min_routing_layer-$::max_routing_layer
 }
 
 proc write_stage {} {
@@ -93,4 +101,46 @@ proc check_constrained {{skip_scan_inputs 0}} {
         puts [join $open \n]
         error "[llength $open] unconstrained endpoints"
     }
+}
+
+# timing of each corner once the tree is built, and the clock tree's insertion delay and skew
+proc report_corner_timing {stage} {
+    set figures [open [report_file $stage.figures] w]
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set wns [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        set loop_paths [find_timing_paths -to [get_pins -hierarchical $::loop_pins] -scenes $corner -path_delay max]
+        set loop [get_property [lindex $loop_paths 0] slack]
+        set sinks [dict get [::clock_arrival::sinks clk] $corner]
+        set latencies [dict values $sinks]
+        set earliest [tcl::mathfunc::min {*}$latencies]
+        set latest [tcl::mathfunc::max {*}$latencies]
+        set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+        puts [format "%s %s: setup wns %.1f ps tns %.1f ps, hold wns %.1f ps, accumulator loop %.1f ps" \
+            $stage $corner $wns $tns $hold $loop]
+        puts [format "%s %s: clock insertion %.1f ps mean, %.1f to %.1f ps over %d registers" \
+            $stage $corner $mean $earliest $latest [llength $latencies]]
+        puts $figures [format "%s_wns_ps %.1f\n%s_tns_ps %.1f\n%s_hold_ps %.1f\n%s_loop_slack_ps %.1f" \
+            $corner $wns $corner $tns $corner $hold $corner $loop]
+        puts $figures [format "%s_insertion_ps %.1f\n%s_arrival_spread_ps %.1f" $corner $mean $corner [expr {$latest - $earliest}]]
+        report_checks -path_delay max -scenes $corner -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+            > [report_file $stage.$corner.setup.rpt]
+        report_checks -path_delay min -scenes $corner -group_path_count 20 -digits 1 > [report_file $stage.$corner.hold.rpt]
+        report_checks -path_delay max -scenes $corner -to [get_pins -hierarchical $::loop_pins] -group_path_count 5 \
+            -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [report_file $stage.$corner.loop.rpt]
+        with_output_to_variable skew { report_clock_skew -scenes $corner -digits 1 }
+        with_output_to_variable latency { report_clock_latency -scenes $corner -digits 1 }
+        set report [open [report_file $stage.$corner.clock.rpt] w]
+        puts $report $skew
+        puts $report $latency
+        close $report
+        if {[regexp {clk\s+(-?[0-9.]+)} $skew -> value]} {
+            puts $figures [format "%s_skew_ps %.1f" $corner $value]
+            puts [format "%s %s: clock skew %.1f ps" $stage $corner $value]
+        }
+    }
+    report_design_area
+    close $figures
 }

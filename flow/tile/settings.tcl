@@ -19,15 +19,33 @@ set supply_pin_layer M5
 # routing
 set min_routing_layer M2
 set max_routing_layer M5
+set clock_min_routing_layer M4
+set route_adjustment 0.25
+set route_iterations 64
 
 # placement
 set place_density 0.70
+
+# clock tree
+# Clock wires are priced as M5, whose 19 ohm/um the tree's trunks will see, in place of the platform's 51 ohm/um.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_max_slew 50
+
+# repair after the tree, at the slow and fast corners
+set setup_margin 10
+set hold_margin 10
 
 # scan
 set scan_chains 2
 set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # timing reports
 set loop_pins {*u_lane.accumulator*/D *u_rowsum.row_sum*/D}

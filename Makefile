@@ -101,6 +101,10 @@ $(eval $(call tile_stage,6_detail_place,$(TILE_BUILD)/5_scan_stitch.odb,detail_p
 $(eval $(call tile_stage,7_clock_tree,$(TILE_BUILD)/6_detail_place.odb,clock_tree,$(TILE_SDC_FUNC),$(LIBERTY_FF)))
 $(eval $(call tile_stage,8_global_route,$(TILE_BUILD)/7_clock_tree.odb,global_route,$(TILE_SDC_FUNC),$(LIBERTY_FF)))
 $(eval $(call tile_stage,9_detail_route,$(TILE_BUILD)/8_global_route.odb,detail_route,$(TILE_SDC_FUNC),$(LIBERTY_FF)))
+$(eval $(call tile_stage,10_fill,$(TILE_BUILD)/9_detail_route.odb,fill,$(TILE_SDC_FUNC),$(LIBERTY_FF)))
+$(eval $(call tile_stage,11_eco,$(TILE_BUILD)/10_fill.odb,eco,$(TILE_SDC_FUNC),$(LIBERTY_FF)))
+
+TILE_FINAL := $(TILE_BUILD)/11_eco
 
 TILE_PLACED_DEF := $(TILE_BUILD)/6_detail_place.def
 
@@ -129,7 +133,7 @@ $(TILE_BUILD)/units.png: $(STAMPS)/tile_picture.sha
 
 .PHONY: tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place tile-scan-stitch tile-place tile-picture \
 	tile-timing-shift tile-route-trial tile-clock-tree \
-	tile-global-route tile-detail-route
+	tile-global-route tile-detail-route tile-fill tile-eco
 tile-synth: $(TILE_BUILD)/synth/synth.v
 tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
 tile-power-grid: $(TILE_BUILD)/2_power_grid.odb
@@ -140,6 +144,8 @@ tile-place: $(TILE_BUILD)/6_detail_place.odb
 tile-clock-tree: $(TILE_BUILD)/7_clock_tree.odb
 tile-global-route: $(TILE_BUILD)/8_global_route.odb
 tile-detail-route: $(TILE_BUILD)/9_detail_route.odb
+tile-fill: $(TILE_BUILD)/10_fill.odb
+tile-eco: $(TILE_BUILD)/11_eco.odb
 tile-picture: $(TILE_BUILD)/placed.png $(TILE_BUILD)/units.png
 tile-timing-shift: $(TILE_BUILD)/reports/6_detail_place.shift.figures
 tile-route-trial: $(TILE_BUILD)/reports/route_trial.figures

@@ -45,7 +45,8 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 
 # fill
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The fillers come in each threshold voltage, because a gap takes the implant of its neighbours.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # timing reports
 set loop_pins {*u_lane.accumulator*/D *u_rowsum.row_sum*/D}

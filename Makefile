@@ -106,6 +106,35 @@ $(eval $(call tile_stage,11_eco,$(TILE_BUILD)/10_fill.odb,eco,$(TILE_SDC_FUNC),$
 
 TILE_FINAL := $(TILE_BUILD)/11_eco
 
+# GDS, streamed from the final DEF with the cells' layouts as instances
+TILE_GDS := $(TILE_BUILD)/$(TILE).gds
+$(TILE_GDS): $(TILE_FINAL).odb flow/gds_merge.py
+	@$(call run_logged,$(TILE_BUILD)/logs/gds.log,$(PIN) $(PYTHON) flow/gds_merge.py --def $(TILE_FINAL).def --top $(TILE) \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) \
+		--gds $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) -o $@)
+	@tail -n 1 $(TILE_BUILD)/logs/gds.log
+
+# hand-off views of the final layout: abstract, netlist and constraints, then a timing model and
+# parasitics for each corner, each corner in a session of its own, from the constraints without the driving cell
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_SDC_VIEW := constraints/$(TILE)/view.sdc
+TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/$(TILE),.lef .v .sdc _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef)
+view_run = $(call run_logged,$(TILE_VIEWS)/$(1).log,FLOW_IN=$(TILE_FINAL).odb FLOW_SDC=$(2) FLOW_LIBERTY="$(3)" \
+	FLOW_TOP=$(TILE) FLOW_REPORTS=$(TILE_BUILD)/reports VIEW_CORNER=$(1) VIEW_OUT=$(TILE_VIEWS) $(PIN) $(PNR) $(TILE_FLOW)/write_views.tcl)
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_FINAL).odb $(TILE_FLOW)/write_views.tcl $(TILE_SDC_FUNC)
+	@mkdir -p $(@D)
+	@$(call view_run,layout,$(TILE_SDC_FUNC),$(LIBERTY_SS))
+$(TILE_VIEWS)/$(TILE).v $(TILE_VIEWS)/$(TILE).sdc: $(TILE_VIEWS)/$(TILE).lef
+define tile_corner_view
+$(TILE_VIEWS)/$(TILE)_$(1).lib: $(TILE_FINAL).odb $(TILE_FLOW)/write_views.tcl $(TILE_SDC_VIEW) $(TILE_SDC_FUNC)
+	@mkdir -p $$(@D)
+	@$$(call view_run,$(1),$(TILE_SDC_VIEW),$(2))
+$(TILE_VIEWS)/$(TILE)_$(1).spef: $(TILE_VIEWS)/$(TILE)_$(1).lib
+endef
+$(eval $(call tile_corner_view,SS,$(LIBERTY_SS)))
+$(eval $(call tile_corner_view,TT,$(call liberty,TT)))
+$(eval $(call tile_corner_view,FF,$(LIBERTY_FF)))
+
 TILE_PLACED_DEF := $(TILE_BUILD)/6_detail_place.def
 
 # timing of the placed tile in the shift mode
@@ -133,7 +162,7 @@ $(TILE_BUILD)/units.png: $(STAMPS)/tile_picture.sha
 
 .PHONY: tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place tile-scan-stitch tile-place tile-picture \
 	tile-timing-shift tile-route-trial tile-clock-tree \
-	tile-global-route tile-detail-route tile-fill tile-eco
+	tile-global-route tile-detail-route tile-fill tile-eco tile-gds tile-views
 tile-synth: $(TILE_BUILD)/synth/synth.v
 tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
 tile-power-grid: $(TILE_BUILD)/2_power_grid.odb
@@ -146,6 +175,8 @@ tile-global-route: $(TILE_BUILD)/8_global_route.odb
 tile-detail-route: $(TILE_BUILD)/9_detail_route.odb
 tile-fill: $(TILE_BUILD)/10_fill.odb
 tile-eco: $(TILE_BUILD)/11_eco.odb
+tile-gds: $(TILE_GDS)
+tile-views: $(TILE_VIEW_FILES) $(TILE_GDS)
 tile-picture: $(TILE_BUILD)/placed.png $(TILE_BUILD)/units.png
 tile-timing-shift: $(TILE_BUILD)/reports/6_detail_place.shift.figures
 tile-route-trial: $(TILE_BUILD)/reports/route_trial.figures

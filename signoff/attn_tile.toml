@@ -3,7 +3,8 @@ design = "designs/attn_tile.json"
 
 [files]
 synth = "build/attn_tile/synth/synth.v"
-def = "build/attn_tile/6_detail_place.def"
+def = "build/attn_tile/11_eco.def"
+gds = "build/attn_tile/attn_tile.gds"
 
 [[mode]]
 name = "func"

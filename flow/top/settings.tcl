@@ -21,6 +21,7 @@ set pin_track_offset 0.012
 
 # power grid
 set bump_pitch 50.0
+set m5_strap_pitch 2.7
 set m6_strap_pitch 5.4
 set m7_strap_pitch 10.8
 set sram_power 0.005

@@ -1,8 +1,17 @@
 foreach lib $env(FLOW_LIBERTY) { read_liberty $lib }
 read_db $env(FLOW_IN)
+
+# a tile with its clock tree is timed with propagated clocks, and a routed one on extracted wires
+set routed [expr {$env(ABSTRACT_ROUTED) eq "1"}]
+if {$routed} { set ::clock_tree_built 1 }
 read_sdc $env(FLOW_SDC)
 source $env(FLOW_PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -for_timing -ext_model_file $env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set name [$block getName]

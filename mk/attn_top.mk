@@ -10,41 +10,16 @@ TOP_SDC_SHIFT := constraints/$(TOP)/shift.sdc
 TOP_FLOW := flow/top
 TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl
 SYNTH_TOP_SCRIPT := $(firstword $(SYNTH)) tools/synth_top.tcl
-LIBERTY_TT := $(call liberty,TT)
 
 SRAM := fakeram_256x128
 SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
 SRAM_LIB := $(LIB_DIR)/$(SRAM).lib
 
-# tile abstract
-# The tile's LEF and one Liberty view for each corner come from its latest stage, each view in a
-# session of its own and from the tile's view constraints, which leave out set_driving_cell, whose
-# cell delay the model would otherwise count into every arc. A routed tile is timed with its clock
-# tree on extracted wires.
-TILE_ABSTRACT := $(TILE_BUILD)/abstract
-TILE_ABSTRACT_SOURCE ?= $(TILE_FINAL).odb
-TILE_ABSTRACT_ROUTED ?= 1
-TILE_LEF := $(TILE_ABSTRACT)/$(TILE).lef
-TILE_LIB_SS := $(TILE_ABSTRACT)/$(TILE)_SS.lib
-TILE_LIB_TT := $(TILE_ABSTRACT)/$(TILE)_TT.lib
-TILE_LIB_FF := $(TILE_ABSTRACT)/$(TILE)_FF.lib
-TILE_ABSTRACT_SDC := constraints/$(TILE)/view.sdc
-
-# $(call tile_view,CORNER,LIBERTY)
-define tile_view
-$(TILE_LIB_$(1)): $(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SDC) $(TILE_SDC_FUNC) $(TOP_FLOW)/tile_abstract.tcl
-	@echo "$(TILE): timing view $(1)"
-	@$$(call run_logged,$(TILE_ABSTRACT)/$(1).log,FLOW_IN=$(TILE_ABSTRACT_SOURCE) FLOW_SDC=$(TILE_ABSTRACT_SDC) \
-		FLOW_LIBERTY="$(2)" ABSTRACT_CORNER=$(1) ABSTRACT_ROUTED=$(TILE_ABSTRACT_ROUTED) ABSTRACT_OUT=$(TILE_ABSTRACT) \
-		$(PIN) $(PNR) $(TOP_FLOW)/tile_abstract.tcl)
-endef
-$(eval $(call tile_view,SS,$(LIBERTY_SS)))
-$(eval $(call tile_view,TT,$(LIBERTY_TT)))
-$(eval $(call tile_view,FF,$(LIBERTY_FF)))
-$(TILE_LEF): $(TILE_LIB_SS)
-
-.PHONY: tile-abstract
-tile-abstract: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
+# tile views: the abstract and the Liberty view of each corner, written from the tile's final stage
+TILE_LEF := $(TILE_VIEWS)/$(TILE).lef
+TILE_LIB_SS := $(TILE_VIEWS)/$(TILE)_SS.lib
+TILE_LIB_TT := $(TILE_VIEWS)/$(TILE)_TT.lib
+TILE_LIB_FF := $(TILE_VIEWS)/$(TILE)_FF.lib
 
 export FLOW_MACRO_LEFS := $(TILE_LEF) $(SRAM_LEF)
 export FLOW_MACRO_LIBERTY := $(TILE_LIB_SS) $(SRAM_LIB)

@@ -160,9 +160,15 @@ $(TILE_BUILD)/placed.png: $(STAMPS)/tile_picture.sha
 $(TILE_BUILD)/units.png: $(STAMPS)/tile_picture.sha
 	@$(PYTHON) flow/unit_map.py --def $(TILE_PLACED_DEF) -o $@
 
+# picture of the routed tile
+$(TILE_BUILD)/routed.png: $(TILE_BUILD)/11_eco.odb flow/picture.tcl
+	@$(call run_logged,$(TILE_BUILD)/logs/routed_picture.log,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_BUILD)/11_eco.def \
+		PICTURE_OUT=$@ $(PIN) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/picture.tcl)
+
 .PHONY: tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place tile-scan-stitch tile-place tile-picture \
 	tile-timing-shift tile-route-trial tile-clock-tree \
-	tile-global-route tile-detail-route tile-fill tile-eco tile-gds tile-views
+	tile-global-route tile-detail-route tile-fill tile-eco tile-gds tile-views \
+	tile-picture-routed
 tile-synth: $(TILE_BUILD)/synth/synth.v
 tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
 tile-power-grid: $(TILE_BUILD)/2_power_grid.odb
@@ -178,6 +184,7 @@ tile-eco: $(TILE_BUILD)/11_eco.odb
 tile-gds: $(TILE_GDS)
 tile-views: $(TILE_VIEW_FILES) $(TILE_GDS)
 tile-picture: $(TILE_BUILD)/placed.png $(TILE_BUILD)/units.png
+tile-picture-routed: $(TILE_BUILD)/routed.png
 tile-timing-shift: $(TILE_BUILD)/reports/6_detail_place.shift.figures
 tile-route-trial: $(TILE_BUILD)/reports/route_trial.figures
 

@@ -3,6 +3,27 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage
 set_dont_use $env(FLOW_DONT_USE)
 
+# port buffers
+# An input that meets logic, here the enable of the input registers' clock gate, gets a buffer of its own at the
+# pin, because every switching port must have one; inputs into registers and buffers need none.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getName] eq $clock_port} continue
+    set net [$port getNet]
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[string match ICG* [$master getName]] || (![$master isSequential] && ![regexp $repeater_pattern [$master getName]])} {
+            incr logic
+        }
+    }
+    if {!$logic} continue
+    set name [string map {[ _ ] {}} [$port getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer_$name -net_name ${name}_pin
+    set_dont_touch [get_cells port_buffer_$name*]
+    puts "buffer at input [$port getName]"
+}
+
 # scan enable tree
 # scan_en is held by case analysis in func, so the repair would leave its net unbuffered without -case_ports.
 estimate_parasitics -placement

@@ -136,9 +136,14 @@ proc report_corner_timing {stage} {
         puts $report $skew
         puts $report $latency
         close $report
-        if {[regexp {clk\s+(-?[0-9.]+)} $skew -> value]} {
+        # The setup skew of the timer counts the clock gates, whose clock pins lie near the root, so the skew
+        # between registers is taken from the latencies, derates included.
+        if {[regexp {(-?[0-9.]+) setup skew} $skew -> gated]} {
+            puts $figures [format "%s_skew_with_gates_ps %.1f" $corner $gated]
+        }
+        if {[regexp {rise -> rise.*?(-?[0-9.]+) skew} $latency -> value]} {
             puts $figures [format "%s_skew_ps %.1f" $corner $value]
-            puts [format "%s %s: clock skew %.1f ps" $stage $corner $value]
+            puts [format "%s %s: clock skew %.1f ps between registers, %s ps with the clock gates" $stage $corner $value $gated]
         }
     }
     report_design_area

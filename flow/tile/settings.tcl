@@ -26,6 +26,11 @@ set route_iterations 64
 # placement
 set place_density 0.70
 
+# port buffers
+set clock_port clk
+set port_buffer BUFx4f_ASAP7_75t_R
+set repeater_pattern {^(BUF|INV|HB)}
+
 # clock tree
 # Clock wires are priced as M5, whose 19 ohm/um the tree's trunks will see, in place of the platform's 51 ohm/um.
 set clock_wire_layer M5

@@ -18,3 +18,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 009_top_place,attn_top,global route trial,0.0891,0.0,-0.0062,0,,4983.9,31370,973216e
 010_top_grid,attn_top,detailed placement,0.0985,0.0,-0.0060,,,4983.9,31370,973216e
 011_top_checks,attn_top,early sign-off,,,,,,4983.9,31370,973216e
+012_tile_output_budget,attn_tile,synthesis,,,,,,2410.9,17241,eaded10
+012_tile_output_budget,attn_tile,detailed placement,0.0176,0.0,-0.0068,,,2649.2,17586,eaded10
+013_tile_route,attn_tile,clock tree,0.0307,0.0,0.0097,,,2745.5,18280,75fd1fa
+013_tile_route,attn_tile,global route,0.0253,0.0,0.0106,0,,2763.5,18475,75fd1fa
+013_tile_route,attn_tile,detailed route,0.0308,0.0,0.0110,0,0,2763.5,18475,75fd1fa

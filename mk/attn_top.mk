@@ -120,11 +120,11 @@ test-check-floorplan-top: $(TOP_BUILD)/6_detail_place.odb
 	done
 
 # continuous integration: the top through detailed placement, held to its floorplan and scan targets
-CI_TARGETS += top-place top-check-floorplan test-check-floorplan-top
+CI_TARGETS += top-place top-check-floorplan test-check-floorplan-top top-early
 
 # early sign-off, on the synthesized netlist or on the placed layout
 .PHONY: top-early top-early-synth
 top-early: $(TOP_BUILD)/6_detail_place.odb $(TILE_LIB_TT) $(TILE_LIB_FF)
-	signoff run signoff/$(TOP).toml --early $(TOP_PLACED_DEF)
+	$(PIN) signoff run signoff/$(TOP).toml --early $(TOP_PLACED_DEF)
 top-early-synth: $(TOP_BUILD)/synth/synth.v $(TILE_LIB_TT) $(TILE_LIB_FF)
-	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth/synth.v
+	$(PIN) signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth/synth.v

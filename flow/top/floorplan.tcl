@@ -111,10 +111,11 @@ set channel_x0 [expr {$sram_a_x + $sram_w}]
 set channel_x1 $sram_b_x
 create_blockage -region [list $channel_x0 $core_y $channel_x1 [expr {$core_y + $core_h}]] -max_density $sram_channel_density
 
-# activation bus register rows: the first stage in the strip south of the array and the second in
-# the strip north of it, each bit under and over its own pins, so that the bus runs straight north;
-# left to timing alone the placer scattered the stages over the channels, some bits 250 um from
-# their pins
+# activation bus register rows: the first stage in the channel between grid rows 0 and 1 and the
+# second in the channel between grid rows 2 and 3, each bit over its own pins, so that the bus runs
+# straight north in three segments of 90 to 160 um. Left to timing alone the placer scattered the
+# stages, some bits 250 um from their pins; in rows by the die's edges the middle segment of 320 um
+# missed by up to 4 ps.
 proc register_row {name pattern box} {
     set region [odb::dbRegion_create $::block $name]
     lassign [lmap value $box {expr {round($value * $::dbu)}}] x0 y0 x1 y1
@@ -131,10 +132,12 @@ proc register_row {name pattern box} {
     if {!$count} { error "no instance for the register row $name" }
     puts "$name: $count instances"
 }
-register_row act_stage_1 {^u_act_pass\..*(data_1_q|valid_1_q|u_data_1_gate)} \
-    [list $array_x $core_y $array_x1 [expr {$array_y - $macro_halo_y}]]
-register_row act_stage_2 {^u_act_pass\..*(data_2_q|valid_2_q|u_data_2_gate)} \
-    [list $array_x [expr {$array_y1 + $macro_halo_y}] $array_x1 [expr {$core_y + $core_h}]]
+proc channel_box {c} {
+    list $::array_x [expr {$::array_y + $c * $::pitch_y + $::tile_h + $::macro_halo_y}] \
+        $::array_x1 [expr {$::array_y + ($c + 1) * $::pitch_y - $::macro_halo_y}]
+}
+register_row act_stage_1 {^u_act_pass\..*(data_1_q|valid_1_q|u_data_1_gate)} [channel_box 0]
+register_row act_stage_2 {^u_act_pass\..*(data_2_q|valid_2_q|u_data_2_gate)} [channel_box 2]
 
 # pins by interface edge
 proc port_names {pattern} {

@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+"""Flat timing of the top with every block instance as its own netlist and parasitics."""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def corner_map(entries, what):
+    found = {}
+    for entry in entries:
+        if "=" not in entry:
+            sys.exit(f"flat: {what} '{entry}' is not CORNER=VALUE")
+        corner, value = entry.split("=", 1)
+        found[corner] = value
+    return found
+
+
+def run(command, environment, log_path, timeout):
+    start = time.time()
+    with open(log_path, "w") as log:
+        try:
+            status = subprocess.run(command, env={**os.environ, **environment}, stdout=log,
+                                    stderr=subprocess.STDOUT, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = "time-out"
+    return status, time.time() - start
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tool", required=True, help="timer command that runs a Tcl script")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", action="append", required=True, help="the top's netlist, then the block's")
+    parser.add_argument("--blocks", required=True, help="pattern of the block instances")
+    parser.add_argument("--liberty", action="append", required=True, help="CORNER=FILES, macros' views included")
+    parser.add_argument("--sdc", action="append", required=True, help="MODE=FILE")
+    parser.add_argument("--top-spef", action="append", default=[], help="CORNER=FILE of the extracted top")
+    parser.add_argument("--block-spef", action="append", default=[], help="CORNER=FILE of the extracted block")
+    parser.add_argument("--top-estimate", nargs=2, metavar=("DB", "SETTINGS"),
+                        help="estimate the top's parasitics from its placed database where no SPEF is given")
+    parser.add_argument("--block-estimate", nargs=2, metavar=("DB", "SETTINGS"),
+                        help="estimate the block's parasitics from its placed database where no SPEF is given")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--loop-from", required=True)
+    parser.add_argument("--loop-to", required=True)
+    parser.add_argument("--loop-mode", default="func")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--timeout", type=int, default=1800)
+    arguments = parser.parse_args()
+
+    tool = shlex.split(arguments.tool)
+    liberty = {corner: value.split() for corner, value in corner_map(arguments.liberty, "liberty").items()}
+    sdc = corner_map(arguments.sdc, "constraints")
+    top_spef = corner_map(arguments.top_spef, "top parasitics")
+    block_spef = corner_map(arguments.block_spef, "block parasitics")
+    corners = list(liberty)
+    os.makedirs(arguments.work, exist_ok=True)
+
+    missing = [path for path in arguments.netlist + list(sdc.values()) + [p for files in liberty.values() for p in files]
+               + list(top_spef.values()) + list(block_spef.values()) if not os.path.isfile(path)]
+    sources = {}
+    for name, spef, estimate in (("top", top_spef, arguments.top_estimate),
+                                 ("block", block_spef, arguments.block_estimate)):
+        if spef:
+            sources[name] = "extracted"
+            missing += [f"{name} parasitics of the {corner} corner" for corner in corners if corner not in spef]
+        elif estimate:
+            sources[name] = "estimated"
+            missing += [path for path in estimate if not os.path.isfile(path)]
+        else:
+            missing.append(f"{name} parasitics: neither SPEF files nor a placed database")
+    if missing:
+        for path in missing:
+            print(f"flat: missing input {path}")
+        print("FLAT FAIL: missing input")
+        return 1
+
+    # estimates from a placed layout serve every corner
+    for name, spef, estimate in (("top", top_spef, arguments.top_estimate),
+                                 ("block", block_spef, arguments.block_estimate)):
+        if sources[name] != "estimated":
+            continue
+        database, settings = estimate
+        path = os.path.join(arguments.work, f"{name}_estimate.spef")
+        environment = {"CHECK_SETTINGS": os.path.abspath(settings), "CHECK_DB": os.path.abspath(database),
+                       "CHECK_LIBERTY": " ".join(liberty[corners[0]]), "CHECK_PLATFORM_DIR": arguments.platform,
+                       "CHECK_SPEF": path}
+        if os.path.exists(path):
+            os.remove(path)
+        status, elapsed = run(tool + [os.path.join(HERE, "estimate_spef.tcl")], environment,
+                              os.path.join(arguments.work, f"{name}_estimate.log"), arguments.timeout)
+        if status != 0 or not os.path.isfile(path):
+            print(f"flat: estimating the {name}'s parasitics failed (status {status})")
+            print("FLAT FAIL: no parasitics")
+            return 1
+        for corner in corners:
+            spef[corner] = path
+    routed = all(source == "extracted" for source in sources.values())
+    source = ", ".join(f"{name} {kind}" for name, kind in sources.items())
+    source = f"parasitics: {source}; clocks {'propagated' if routed else 'ideal'}"
+    print(f"flat: {source}")
+    if not routed:
+        print("flat: not sign-off data: a placed level's wires are estimated from the placement and it has no clock tree")
+
+    failures = []
+    figures = {}
+    loops = {}
+    for mode in sdc:
+        for corner in corners:
+            stem = os.path.join(arguments.work, f"{mode}_{corner}")
+            environment = {"FLAT_LIBERTY": " ".join(liberty[corner]), "FLAT_NETLISTS": " ".join(arguments.netlist),
+                           "FLAT_TOP": arguments.top, "FLAT_ROUTED": "1" if routed else "0", "FLAT_SDC": sdc[mode],
+                           "FLAT_TOP_SPEF": top_spef[corner], "FLAT_BLOCKS": arguments.blocks,
+                           "FLAT_BLOCK_SPEF": block_spef[corner], "FLAT_OUT": stem + ".figures", "FLAT_MODE": mode,
+                           "FLAT_CORNER": corner, "FLAT_REPORTS": stem}
+            if mode == arguments.loop_mode:
+                environment["FLAT_LOOP_FROM"] = arguments.loop_from
+                environment["FLAT_LOOP_TO"] = arguments.loop_to
+            if os.path.exists(stem + ".figures"):
+                os.remove(stem + ".figures")
+            status, elapsed = run(tool + [os.path.join(HERE, "flat_timing.tcl")], environment, stem + ".log",
+                                  arguments.timeout)
+            print(f"FIGURE flat_{mode}_{corner}_session_s {elapsed:.0f}")
+            if status != 0 or not os.path.isfile(stem + ".figures"):
+                with open(stem + ".log", errors="replace") as log:
+                    print("\n".join(log.read().splitlines()[-10:]))
+                failures.append(f"{mode} at {corner}: the timing session failed (status {status}), see {stem}.log")
+                continue
+            with open(stem + ".figures") as handle:
+                for line in handle:
+                    fields = line.split()
+                    if fields[0] == "FIGURE":
+                        figures[fields[1]] = float(fields[2])
+                        print(line.rstrip())
+                    elif fields[0] == "LOOP":
+                        loops.setdefault(fields[1], {})[corner] = (float(fields[4]), float(fields[5]))
+            for key, label in (("setup_wns_ps", "setup"), ("hold_wns_ps", "hold")):
+                value = figures.get(f"flat_{mode}_{corner}_{key}")
+                if value is None:
+                    failures.append(f"{mode} at {corner}: no {label} figure")
+                elif value < 0:
+                    failures.append(f"{mode} at {corner}: {label} misses by {-value:.1f} ps")
+            if figures.get(f"flat_{mode}_{corner}_unconstrained_endpoints", 0) > 0:
+                failures.append(f"{mode} at {corner}: unconstrained endpoints, see {stem}.check_setup.rpt")
+
+    # the loop table, one row for each block instance
+    table = [f"{'instance':<16} " + " ".join(f"{'setup ' + c:>10} {'hold ' + c:>10}" for c in corners)]
+    for name in sorted(loops):
+        cells = []
+        for corner in corners:
+            late, early = loops[name].get(corner, (float("nan"), float("nan")))
+            cells.append(f"{late:>10.1f} {early:>10.1f}")
+        table.append(f"{name:<16} " + " ".join(cells))
+    table.append(f"worst accumulator-loop slack in ps, {arguments.loop_mode} mode, {source}")
+    table_path = os.path.join(arguments.work, "loop_slack.txt")
+    with open(table_path, "w") as handle:
+        handle.write("\n".join(table) + "\n")
+    print("\n".join(table))
+    print(f"flat: table written to {table_path}")
+
+    expected = figures.get(f"flat_{arguments.loop_mode}_{corners[0]}_blocks", 0)
+    if len(loops) != expected or not loops:
+        failures.append(f"loop slack for {len(loops)} of {int(expected)} block instances")
+    for corner in corners:
+        values = [loops[name][corner] for name in loops if corner in loops[name]]
+        if len(values) != len(loops):
+            failures.append(f"loop slack missing at {corner}")
+            continue
+        if values:
+            worst_late = min(value[0] for value in values)
+            worst_early = min(value[1] for value in values)
+            print(f"FIGURE flat_loop_setup_{corner}_ps {worst_late:.1f}")
+            print(f"FIGURE flat_loop_hold_{corner}_ps {worst_early:.1f}")
+            if worst_late < 0 or worst_early < 0:
+                failures.append(f"accumulator loop misses at {corner}: setup {worst_late:.1f} ps, hold {worst_early:.1f} ps")
+
+    for failure in failures:
+        print(f"flat: FAIL {failure}")
+    if failures:
+        print(f"FLAT FAIL: {len(failures)} misses ({source})")
+        return 1
+    print(f"FLAT PASS: {len(sdc)} modes at {len(corners)} corners, {len(loops)} block instances ({source})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

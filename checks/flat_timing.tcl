@@ -1,0 +1,83 @@
+foreach lib $env(FLAT_LIBERTY) { read_liberty $lib }
+foreach netlist $env(FLAT_NETLISTS) { read_verilog $netlist }
+link_design $env(FLAT_TOP)
+
+# After the tree the constraints take the port budgets from the propagated clock arrival.
+set routed [expr {$env(FLAT_ROUTED) eq "1"}]
+if {$routed} { set ::clock_tree_built 1 }
+read_sdc $env(FLAT_SDC)
+if {$routed} { set_propagated_clock [all_clocks] }
+
+# parasitics of the top, then of every block instance from its own file
+read_spef $env(FLAT_TOP_SPEF)
+set blocks [lsort [get_cells $env(FLAT_BLOCKS)]]
+foreach block $blocks {
+    read_spef -path [get_full_name $block] $env(FLAT_BLOCK_SPEF)
+}
+
+set out [open $env(FLAT_OUT) w]
+set mode $env(FLAT_MODE)
+set corner $env(FLAT_CORNER)
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts $out [format "FIGURE flat_%s_%s_setup_wns_ps %.1f" $mode $corner $setup]
+puts $out [format "FIGURE flat_%s_%s_setup_tns_ps %.1f" $mode $corner $tns]
+puts $out [format "FIGURE flat_%s_%s_hold_wns_ps %.1f" $mode $corner $hold]
+puts $out "FIGURE flat_${mode}_${corner}_blocks [llength $blocks]"
+puts $out "FIGURE flat_${mode}_${corner}_cells [llength [get_cells -hierarchical *]]"
+
+check_setup -verbose -unconstrained_endpoints > $env(FLAT_REPORTS).check_setup.rpt
+# Endpoints that only a set_max_delay bounds (the reset synchronizers' first stages) count as constrained.
+set unconstrained 0
+set handle [open $env(FLAT_REPORTS).check_setup.rpt]
+foreach line [split [read $handle] \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin slack_max] eq "" || abs([get_property $pin slack_max]) > 1e20} {
+        incr unconstrained
+    }
+}
+close $handle
+puts $out "FIGURE flat_${mode}_${corner}_unconstrained_endpoints $unconstrained"
+
+report_parasitic_annotation > $env(FLAT_REPORTS).annotation.rpt
+set unannotated -1
+set handle [open $env(FLAT_REPORTS).annotation.rpt]
+foreach line [split [read $handle] \n] {
+    if {[regexp {Found (\d+) unannotated drivers} $line -> count]} { set unannotated $count }
+}
+close $handle
+puts $out "FIGURE flat_${mode}_${corner}_unannotated_drivers $unannotated"
+
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $env(FLAT_REPORTS).setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $env(FLAT_REPORTS).hold.rpt
+
+# The accumulator loop of each block instance: from the lane registers to the accumulators' D pins.
+if {[info exists env(FLAT_LOOP_FROM)]} {
+    set loop_report [open $env(FLAT_REPORTS).loop.rpt w]
+    foreach block $blocks {
+        set name [get_full_name $block]
+        set from {}
+        set to {}
+        foreach cell [get_cells $name/*] {
+            set local [string range [get_full_name $cell] [string length $name/] end]
+            if {![string match $env(FLAT_LOOP_FROM) $local]} continue
+            if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
+            lappend from $cell
+            if {[string match $env(FLAT_LOOP_TO) $local]} {
+                lappend to [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+            }
+        }
+        if {![llength $from] || ![llength $to]} { error "$name: no lane registers or accumulators found" }
+        set late [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
+        set early [find_timing_paths -from $from -to $to -path_delay min -group_path_count 1]
+        if {![llength $late] || ![llength $early]} { error "$name: no timed accumulator path" }
+        set late_slack [get_property [lindex $late 0] slack]
+        set early_slack [get_property [lindex $early 0] slack]
+        puts $out [format "LOOP %s %d %d %.1f %.1f" $name [llength $from] [llength $to] $late_slack $early_slack]
+        puts $loop_report "$name: setup [format %.1f $late_slack] ps to [get_full_name [get_property [lindex $late 0] endpoint]]"
+    }
+    close $loop_report
+}
+close $out

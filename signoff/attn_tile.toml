@@ -22,6 +22,10 @@ output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The tile has no memory, but its bench is the top's, whose value buffers are the kit's SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -33,25 +33,30 @@ is now centred on the die, 17 columns 25 um apart alternating VDD and VSS in 7 r
 VDD and 56 VSS sites, as the integration notes plan), and the sign-off sources were regenerated from it
 (1,694 VDD and 1,008 VSS points on the M8 and M9 straps under the pads).
 
-Two later changes moved the figure. The activation stages now stand in rows by the north and south
-edges (run 009), whose repeaters gather at the mouths of the channels between tile columns, and the
-channels' M5 straps, 5.4 um apart, left some channels with one strap of a rail: the estimate rose to
-1.88% on VSS, all of it within 20 um of the north mouth of the channel between grid columns 0 and 1.
-The core's M5 straps now stand 2.7 um apart, as in the tile.
+Two later changes moved the figure. With the activation stages in rows by the north and south edges
+(an intermediate floorplan of run 009), their repeaters gathered at the mouths of the channels between
+tile columns, and the channels' M5 straps, 5.4 um apart, left some channels with one strap of a rail:
+the estimate rose to 1.88% on VSS, all of it within 20 um of the north mouth of the channel between
+grid columns 0 and 1. The core's M5 straps now stand 2.7 um apart, as in the tile, and the rows have
+since moved into the channels between grid rows.
 
 .. code-block:: text
 
    tile 21.5 mW, SRAM 5.0 mW
-   Net VDD  Worstcase IR drop: 6.02e-03 V  Percentage drop  : 0.96 %
-   Net VSS  Worstcase IR drop: 8.72e-03 V  Percentage drop  : 1.38 %
+   Net VDD  Worstcase IR drop: 6.00e-03 V  Percentage drop  : 0.95 %
+   Net VSS  Worstcase IR drop: 8.73e-03 V  Percentage drop  : 1.38 %
 
 =================================================  ==========  =========  =========
 placed top                                         tile power  VDD drop   VSS drop
 =================================================  ==========  =========  =========
 M5 at 5.4 um, activation stages scattered          20.4 mW     1.04 %     1.47 %
-M5 at 5.4 um, activation stages in rows            21.5 mW     1.13 %     1.88 %
-M5 at 2.7 um, activation stages in rows            21.5 mW     0.96 %     1.38 %
+M5 at 5.4 um, rows by the edges                    21.5 mW     1.13 %     1.88 %
+M5 at 2.7 um, rows by the edges                    21.5 mW     0.96 %     1.38 %
+M5 at 2.7 um, rows in the channels (final)         21.5 mW     0.95 %     1.38 %
 =================================================  ==========  =========  =========
+
+In the final placement the worst pins are the tiles' again, u_tile_r2_c2 on VDD and u_tile_r0_c1 on
+VSS, at the middle of the array, farthest from the bumps' M8 and M9 feeds through M7 and M6.
 
 The estimate is at the slow corner's 0.63 V with guessed activity, and the tiles' grids are not in it
 (their own share is 1.0%). The sign-off figure needs the workload's activity at the typical corner,

@@ -1,16 +1,15 @@
 011 Top checks before routing
 =============================
 
-The sign-off checks that the placed top of run 009 can already answer: the early run
-(``signoff run signoff/attn_top.toml --early build/attn_top/6_detail_place.def``) and the logic and
-layout checks that read the placed DEF, with ``--only``. The design description of the top was not yet
-committed, so both ran on a copy of the configuration that names a stand-in in the build folder (top,
-RTL files, the two clocks and the two resets).
+The sign-off checks that the placed top of run 009 can already answer, with the committed
+configuration and design description: the early run (``make top-early``, which CI now runs) and the
+logic and layout checks that read the placed DEF, with ``--only``. Before the design description was
+committed, the same checks ran on a stand-in for it in the build folder, and found the faults below.
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed
-   PASS  placement    2 of 2 items passed   note: only taps were judged ... 31370 of 31370 cells
+   PASS  placement    2 of 2 items passed   note: only taps were judged ... 29492 of 29492 cells
    PASS  constrained  19 of 19 items passed note: timed by set_max_delay alone, with no port budget:
                                                ring_rst_n, rst_n
    PASS  exceptions   3 of 3 items passed
@@ -23,7 +22,7 @@ RTL files, the two clocks and the two resets).
    PASS  crossings    7 of 7 items passed   note: mode shift only shifts scan chains, and was not searched
    PASS  grid         7 of 7 items passed
    PASS  macros       11 of 11 items passed
-   figures: synth_cells=13079 die_area_um2=1.4852e+05 core_area_um2=1.4686e+05 cell_area_um2=4983.9
+   figures: synth_cells=13079 die_area_um2=1.4852e+05 core_area_um2=1.4686e+05 cell_area_um2=4858.4
 
 The first early runs failed sdc twice. The shift mode's port delays had no budget in the limits, which
 bind func alone, and the scan ports, stitched after placement, had none in func; the configuration now
@@ -38,4 +37,4 @@ into its own synchronizer. The 32 lock-up latches are the only latches, and are 
 ``make top-check-floorplan`` passes on the same DEF, and fails on each of its three broken copies on the
 target that the copy breaks (``make test-check-floorplan-top``). Slack, clocks, electrical limits,
 routing, power, drop and the decks need the clock tree and routing, which the top's flow does not build
-yet, and the function checks need the committed design description.
+yet. The function checks (lock, design, bench) are the testbench's and run in CI apart.

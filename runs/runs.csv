@@ -12,12 +12,12 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 006_tile_width36,attn_tile,global route trial,0.0218,0.0,-0.0071,1,,2626.1,17292,1ce400b
 007_tile_checks,attn_tile,detailed placement,,,,,,2626.1,17292,1ce400b
 008_top_synth,attn_top,synthesis,,,,,,2526.6,13079,973216e
-009_top_place,attn_top,global placement,0.0316,0.0,-0.0061,,,,,973216e
-009_top_place,attn_top,scan stitching,0.0210,0.0,-0.0061,,,,,973216e
-009_top_place,attn_top,detailed placement,0.0985,0.0,-0.0060,,,4983.9,31370,973216e
-009_top_place,attn_top,global route trial,0.0891,0.0,-0.0062,0,,4983.9,31370,973216e
-010_top_grid,attn_top,detailed placement,0.0985,0.0,-0.0060,,,4983.9,31370,973216e
-011_top_checks,attn_top,early sign-off,,,,,,4983.9,31370,973216e
+009_top_place,attn_top,global placement,0.0895,0.0,-0.0063,,,,,b1371ab
+009_top_place,attn_top,scan stitching,0.0756,0.0,-0.0063,,,,,b1371ab
+009_top_place,attn_top,detailed placement,0.1226,0.0,-0.0063,,,4858.4,29492,b1371ab
+009_top_place,attn_top,global route trial,0.1263,0.0,-0.0064,0,,4858.4,29492,b1371ab
+010_top_grid,attn_top,detailed placement,0.1226,0.0,-0.0063,,,4858.4,29492,b1371ab
+011_top_checks,attn_top,early sign-off,,,,,,4858.4,29492,b1371ab
 012_tile_output_budget,attn_tile,synthesis,,,,,,2410.9,17241,eaded10
 012_tile_output_budget,attn_tile,detailed placement,0.0176,0.0,-0.0068,,,2649.2,17586,eaded10
 013_tile_route,attn_tile,clock tree,0.0307,0.0,0.0097,,,2745.5,18280,75fd1fa

@@ -57,13 +57,13 @@ set array_w [expr {4 * $tile_w + 3 * $tile_channel}]
 set array_h [expr {4 * $tile_h + 3 * $tile_channel}]
 set core_h [snap [expr {max($stack_h, $array_h + 2 * $strip_min)}] $row_h]
 set die_h [expr {$core_h + 2 * $die_margin}]
-set die_w [snap [expr {1.2 * $die_h}] $site_w]
+set die_w [snap [expr {$die_aspect * $die_h}] $site_w]
 set core_w [snap_down [expr {$die_w - 2 * $die_margin}] $site_w]
 
 set west_w [expr {$input_column + 2 * $sram_w + $sram_channel + $array_gap}]
 set collector_w [expr {$core_w - $west_w - $array_w}]
 if {$collector_w < $collector_min} {
-    error "collector strip of [format %.1f $collector_w] um is under $collector_min um: the tile is too wide for a die 1.2 times wider than high"
+    error "collector strip of [format %.1f $collector_w] um is under $collector_min um: the tile is too wide for a die $die_aspect times wider than high"
 }
 puts [format "die %.3f x %.3f um, core %.3f x %.3f, tile %.3f x %.3f, collector strip %.1f um" \
     $die_w $die_h $core_w $core_h $tile_w $tile_h $collector_w]
@@ -148,20 +148,22 @@ proc port_names {pattern} {
     return [lsort -dictionary $names]
 }
 set mid_y [expr {$die_h / 2}]
-set west_clock [list clk rst_n ring_clk ring_rst_n]
+set west_clock [list clk rst_n ring_clk ring_rst_n scan_en]
 set west_score [concat score_valid score_ready score_row_end [port_names score_data*]]
 set west_ring [concat [port_names ring_in_*] [port_names ring_out_*]]
-set west_test [list scan_en]
 set_io_pin_constraint -pin_names $west_clock -region [format "left:%.2f-%.2f" [expr {$mid_y - 10}] [expr {$mid_y + 10}]]
 set_io_pin_constraint -pin_names $west_score -region [format "left:%.2f-%.2f" [expr {$mid_y + 10}] [expr {$mid_y + 90}]]
 set_io_pin_constraint -pin_names $west_ring -region [format "left:%.2f-%.2f" [expr {$mid_y - 90}] [expr {$mid_y - 10}]]
-set_io_pin_constraint -pin_names $west_test -region [format "left:%.2f-%.2f" [expr {$mid_y - 10}] [expr {$mid_y + 10}]]
-set_io_pin_constraint -pin_names [concat [port_names fill_*]] -region [format "bottom:%.2f-%.2f" 5.0 [expr {$array_x - 2}]]
+set_io_pin_constraint -pin_names [port_names fill_*] -region [format "bottom:%.2f-%.2f" 5.0 [expr {$array_x - 2}]]
 set_io_pin_constraint -pin_names [port_names res_*] -region right:*
 
 # the activation bus runs straight north over the array: bit i enters and leaves at the same x
-set act_in [concat act_in_valid [lmap i [lsort -integer [lmap n [port_names act_in_data*] {regexp -inline {[0-9]+} $n}]] {set n act_in_data\[$i\]}]]
-set act_out [concat act_out_valid [lmap i [lsort -integer [lmap n [port_names act_out_data*] {regexp -inline {[0-9]+} $n}]] {set n act_out_data\[$i\]}]]
+proc bus_in_order {valid data} {
+    set bits [lsort -integer [lmap name [port_names ${data}*] {regexp -inline {[0-9]+} $name}]]
+    concat $valid [lmap bit $bits { set name $data\[$bit\] }]
+}
+set act_in [bus_in_order act_in_valid act_in_data]
+set act_out [bus_in_order act_out_valid act_out_data]
 set act_step [expr {($array_x1 - $array_x) / [llength $act_in]}]
 set act_step [expr {floor($act_step / $pin_track_pitch) * $pin_track_pitch}]
 for {set i 0} {$i < [llength $act_in]} {incr i} {

@@ -1,5 +1,6 @@
 # floorplan
 set row_site asap7sc7p5t
+set die_aspect 1.2
 set die_margin 1.08
 set tile_channel 12.0
 set sram_channel 20.0

@@ -107,7 +107,8 @@ def main():
     source = f"parasitics: {source}; clocks {'propagated' if routed else 'ideal'}"
     print(f"flat: {source}")
     if not routed:
-        print("flat: not sign-off data: a placed level's wires are estimated from the placement and it has no clock tree")
+        print("flat: not sign-off data: a placed level's wires are estimated from the placement and it has no clock tree, "
+              "so every clock is ideal, a routed block's tree included")
 
     failures = []
     figures = {}

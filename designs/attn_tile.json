@@ -47,7 +47,7 @@
       "tests/cases"
     ],
     "instance": "dut.u_tile_r0_c0",
-    "seconds": 12,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

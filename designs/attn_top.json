@@ -58,7 +58,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -77,6 +77,7 @@
   "spec": "doc/specification.rst",
   "model": "model/attn_model.py",
   "macros": [
+    "attn_tile",
     "fakeram_256x128"
   ],
   "platform": "asap7",

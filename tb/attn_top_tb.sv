@@ -780,8 +780,8 @@ module attn_top_tb;
                 res_ready <= ready_forced;
         endcase
 
-        // activation bus
-        act_in_valid <= chance(act_percent);
+        // activation bus, with a beat in the first cycle after each reset
+        act_in_valid <= chance(act_percent) || (model_valid && cycle == release_edge);
         act_in_data <= rand512();
     end
 
@@ -1303,7 +1303,8 @@ module attn_top_tb;
         $display("loads accepted %0d, dropped %0d, overlength %0d, latency %0d to %0d over %0d rows, %0d resets, %0d activation beats lost to them",
                  loads_accepted, loads_dropped, overlength_loads, best_latency, worst_latency, latency_rows, release_count,
                  act_beats_lost);
-        if (errors == 0 && beats_checked > 0 && groups_checked == groups_issued - groups_lost)
+        if (errors == 0 && beats_checked > 0 && groups_checked == groups_issued - groups_lost
+            && (test_name != "ring" || ring_reads_checked > 20))
             $display("BENCH PASS");
         else
             $display("BENCH FAIL");

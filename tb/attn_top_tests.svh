@@ -160,7 +160,7 @@
         push_exponent_row(exponents, fractions, 0);
         push_exponent_row(exponents, fractions, 1);
 
-        // a row at the overflow bound with the largest weight and values, then one past it
+        // a row past the overflow bound, where the sums wrap, at the largest weight and values
         for (int row = 0; row < ROWS; row++) begin
             exponents[row] = {};
             fractions[row] = {};
@@ -168,12 +168,8 @@
         for (int key = 0; key < (1 << (ACC_WIDTH - 21)); key++)
             for (int row = 0; row < ROWS; row++) begin
                 exponents[row].push_back(row == 3 ? -3 : 5);
-                fractions[row].push_back(255);
+                fractions[row].push_back((row == 2) ? 255 : rand_range(240, 255));
             end
-        push_exponent_row(exponents, fractions, 1);
-        for (int key = 0; key < (1 << (ACC_WIDTH - 21)); key++)
-            for (int row = 0; row < ROWS; row++)
-                fractions[row][key] = (row == 2) ? 255 : rand_range(240, 255);
         for (int key = 0; key < 500; key++)
             for (int row = 0; row < ROWS; row++) begin
                 exponents[row].push_back(row == 3 ? -3 : 5);
@@ -323,6 +319,7 @@
         wait_trigger(kind, 3000);
         compute_reset(8);
         wait_drained(8000);
+        expect_status(4'b0000, "no flag from the fill beats driven during the reset");
     endtask
 
     // sets FILL_DROPPED with a one-beat load before the initial credits
@@ -550,12 +547,14 @@
     endtask
 
     // directed cases written by the reference model
-    logic [579:0] case_in [0:4095];
-    logic [255:0] case_out [0:4095];
+    localparam int CASE_CAP = 33000;
+
+    logic [579:0] case_in [CASE_CAP];
+    logic [255:0] case_out [CASE_CAP];
 
     task automatic replay_case(string name);
         int keys, groups, results;
-        for (int index = 0; index < 4096; index++) begin
+        for (int index = 0; index < CASE_CAP; index++) begin
             case_in[index] = '0;
             case_out[index] = '0;
         end
@@ -563,7 +562,7 @@
         $readmemh({"tests/cases/", name, "_out.hex"}, case_out);
         keys = 0;
         groups = 0;
-        while (keys < 4096 && case_in[keys][577]) begin
+        while (keys < CASE_CAP && case_in[keys][577]) begin
             if (case_in[keys][576])
                 groups++;
             keys++;

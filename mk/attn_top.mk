@@ -15,14 +15,20 @@ SRAM := fakeram_256x128
 SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
 SRAM_LIB := $(LIB_DIR)/$(SRAM).lib
 
-# tile views: the abstract and the Liberty view of each corner, written from the tile's final stage
-TILE_LEF := $(TILE_VIEWS)/$(TILE).lef
-TILE_LIB_SS := $(TILE_VIEWS)/$(TILE)_SS.lib
-TILE_LIB_TT := $(TILE_VIEWS)/$(TILE)_TT.lib
-TILE_LIB_FF := $(TILE_VIEWS)/$(TILE)_FF.lib
+# tile views: the abstract, the layout and the Liberty view of each corner, written from the tile's final stage
+# The top names them by absolute path, which matches none of the tile's own rules, so that a top run
+# reads the tile's views as they stand and never rebuilds the tile.
+TOP_TILE_VIEWS := $(abspath $(TILE_VIEWS))
+TILE_LEF := $(TOP_TILE_VIEWS)/$(TILE).lef
+TILE_LIB_SS := $(TOP_TILE_VIEWS)/$(TILE)_SS.lib
+TILE_LIB_TT := $(TOP_TILE_VIEWS)/$(TILE)_TT.lib
+TILE_LIB_FF := $(TOP_TILE_VIEWS)/$(TILE)_FF.lib
+TOP_TILE_GDS := $(abspath $(TILE_GDS))
 
 export FLOW_MACRO_LEFS := $(TILE_LEF) $(SRAM_LEF)
 export FLOW_MACRO_LIBERTY := $(TILE_LIB_SS) $(SRAM_LIB)
+export FLOW_MACRO_LIBERTY_FAST := $(TILE_LIB_FF) $(SRAM_LIB)
+export FLOW_LIBERTY_FAST := $(LIBERTY_FF)
 
 # synthesis, with the tiles as instances timed by their slow view
 $(eval $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_SDC_FUNC) tools/synth_top.tcl $(TILE_LIB_SS),$(SYNTH_TOP_SCRIPT) $(DONT_USE) $(SYNTH_LEAK_PRICE) $(TOP_RTL)))
@@ -55,6 +61,47 @@ $(eval $(call top_stage,6_detail_place,$(TOP_BUILD)/5_scan_stitch.odb,detail_pla
 
 TOP_PLACED_DEF := $(TOP_BUILD)/6_detail_place.def
 
+# stages from the clock tree on, timed and repaired at SS and FF with the macros' views of both
+define top_routed_stage
+$(eval $(call content_stamp,top_$(1),$(2) $(TOP_FLOW)/$(3).tcl $(TOP_COMMON) $(TOP_FLOW)/routed.tcl $(4) $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF),$(PNR) $(LIBERTY_SS) $(LIBERTY_FF) $(DONT_USE)))
+$(TOP_BUILD)/$(1).odb: $(STAMPS)/top_$(1).sha
+	@echo "$(TOP): $(3)"
+	@$$(call run_logged,$(TOP_BUILD)/logs/$(1).log,FLOW_IN=$(2) FLOW_OUT=$(TOP_BUILD)/$(1) FLOW_SDC=$(4) \
+		FLOW_TOP=$(TOP) FLOW_REPORTS=$(TOP_BUILD)/reports $(PIN) $(PNR) $(TOP_FLOW)/$(3).tcl)
+endef
+
+$(eval $(call top_routed_stage,7_clock_tree,$(TOP_BUILD)/6_detail_place.odb,clock_tree,$(TOP_SDC_FUNC)))
+$(eval $(call top_routed_stage,8_global_route,$(TOP_BUILD)/7_clock_tree.odb,global_route,$(TOP_SDC_FUNC)))
+$(eval $(call top_routed_stage,9_detail_route,$(TOP_BUILD)/8_global_route.odb,detail_route,$(TOP_SDC_FUNC)))
+$(eval $(call top_routed_stage,10_fill,$(TOP_BUILD)/9_detail_route.odb,fill,$(TOP_SDC_FUNC)))
+$(eval $(call top_routed_stage,11_eco,$(TOP_BUILD)/10_fill.odb,eco,$(TOP_SDC_FUNC)))
+
+TOP_FINAL := $(TOP_BUILD)/11_eco
+
+# GDS of the final layout: the standard cells' and the tile's layouts as instances; the kit's SRAM has no
+# layout and stays an empty cell, which sign-off reads as a black box
+TOP_GDS := $(TOP_BUILD)/$(TOP).gds
+$(TOP_GDS): $(TOP_FINAL).odb $(TOP_FLOW)/gds_merge.py $(TOP_TILE_GDS)
+	@$(call run_logged,$(TOP_BUILD)/logs/gds.log,$(PIN) $(PYTHON) $(TOP_FLOW)/gds_merge.py --def $(TOP_FINAL).def --top $(TOP) \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF) \
+		--gds $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--block $(TILE) $(TOP_TILE_GDS) --allow-empty '$(SRAM)' -o $@)
+	@tail -n 1 $(TOP_BUILD)/logs/gds.log
+
+# hand-off views of the final layout: netlist, constraints and parasitics of each corner
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/$(TOP),.v .sdc _SS.spef _FF.spef)
+$(TOP_VIEWS)/$(TOP).v: $(TOP_FINAL).odb $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/routed.tcl $(TOP_COMMON) $(TOP_SDC_FUNC)
+	@mkdir -p $(@D)
+	@$(call run_logged,$(TOP_VIEWS)/views.log,FLOW_IN=$(TOP_FINAL).odb FLOW_SDC=$(TOP_SDC_FUNC) FLOW_TOP=$(TOP) \
+		FLOW_REPORTS=$(TOP_BUILD)/reports VIEW_OUT=$(TOP_VIEWS) $(PIN) $(PNR) $(TOP_FLOW)/write_views.tcl)
+$(TOP_VIEWS)/$(TOP).sdc $(TOP_VIEWS)/$(TOP)_SS.spef $(TOP_VIEWS)/$(TOP)_FF.spef: $(TOP_VIEWS)/$(TOP).v
+
+# picture of the routed top
+$(TOP_BUILD)/routed.png: $(TOP_FINAL).odb $(TOP_FLOW)/picture.tcl
+	@$(call run_logged,$(TOP_BUILD)/logs/routed_picture.log,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL).def \
+		PICTURE_RESOLUTION=0.5 PICTURE_OUT=$@ $(PIN) $(OPENROAD) -exit -no_splash -threads $(THREADS) $(TOP_FLOW)/picture.tcl)
+
 # timing of the placed top in the shift mode
 $(eval $(call content_stamp,top_timing_shift,$(TOP_BUILD)/6_detail_place.odb $(TOP_SDC_SHIFT) $(TOP_FLOW)/report_timing.tcl $(TOP_COMMON),$(PNR)))
 $(TOP_BUILD)/reports/6_detail_place.shift.figures: $(STAMPS)/top_timing_shift.sha
@@ -85,7 +132,8 @@ top-power-sources: $(TOP_BUILD)/2_power_grid.odb
 	$(PYTHON) $(TOP_FLOW)/bump_sources.py --def $(TOP_BUILD)/2_power_grid.def --config signoff/$(TOP).toml
 
 .PHONY: top-synth top-floorplan top-power-grid top-scan-swap top-global-place top-scan-stitch top-place top-picture \
-	top-timing-shift top-ir
+	top-timing-shift top-ir top-clock-tree top-global-route top-detail-route top-fill top-eco top-gds top-views \
+	top-picture-routed
 top-synth: $(TOP_BUILD)/synth/synth.v
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-power-grid: $(TOP_BUILD)/2_power_grid.odb
@@ -96,6 +144,14 @@ top-place: $(TOP_BUILD)/6_detail_place.odb
 top-picture: $(TOP_BUILD)/placed.png $(TOP_BUILD)/units.png
 top-timing-shift: $(TOP_BUILD)/reports/6_detail_place.shift.figures
 top-ir: $(TOP_BUILD)/reports/6_detail_place.ir_VSS.csv
+top-clock-tree: $(TOP_BUILD)/7_clock_tree.odb
+top-global-route: $(TOP_BUILD)/8_global_route.odb
+top-detail-route: $(TOP_BUILD)/9_detail_route.odb
+top-fill: $(TOP_BUILD)/10_fill.odb
+top-eco: $(TOP_BUILD)/11_eco.odb
+top-gds: $(TOP_GDS)
+top-views: $(TOP_VIEW_FILES) $(TOP_GDS)
+top-picture-routed: $(TOP_BUILD)/routed.png
 
 # floorplan and scan check, and its own test: each case moves the placed top away from one target,
 # and the check must fail on that target

@@ -80,16 +80,16 @@ set core_y $die_margin
 set sram_a_x [snap [expr {$core_x + $input_column}] $site_w]
 set sram_b_x [snap [expr {$sram_a_x + $sram_w + $sram_channel}] $site_w]
 for {set c 0} {$c < 4} {incr c} {
-    set y [snap [expr {$core_y + $sram_margin + $c * ($sram_h + $sram_gap)}] $row_h]
+    set y [snap [expr {$core_y + $sram_margin + $c * ($sram_h + $sram_gap)}] $macro_pin_grid]
     place_macro -macro_name [[dict get $srams $c] getName] -location [list $sram_a_x $y] -orientation MY -exact
     place_macro -macro_name [[dict get $srams [expr {$c + 4}]] getName] -location [list $sram_b_x $y] -orientation R0 -exact
 }
 
 # tile array: grid column r is query row r (x), grid row c is column group c (y)
 set array_x [snap [expr {$sram_b_x + $sram_w + $array_gap}] $site_w]
-set array_y [snap [expr {$core_y + ($core_h - $array_h) / 2}] $row_h]
+set array_y [snap [expr {$core_y + ($core_h - $array_h) / 2}] $macro_pin_grid]
 set pitch_x [snap_down [expr {$tile_w + $tile_channel}] $site_w]
-set pitch_y [snap_down [expr {$tile_h + $tile_channel}] $row_h]
+set pitch_y [snap_down [expr {$tile_h + $tile_channel}] $macro_pin_grid]
 dict for {key inst} $tiles {
     lassign [split $key ,] r c
     place_macro -macro_name [$inst getName] \

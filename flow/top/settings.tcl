@@ -10,6 +10,10 @@ set input_column 16.2
 set array_gap 8.1
 set strip_min 8.1
 set collector_min 16.2
+# The tiles' and SRAMs' M4 pins stand 0.012 um above a multiple of the M4 track pitch from their
+# origin, as the die's M4 tracks do, so macros are placed at multiples of that pitch in y. On the row
+# grid instead, the router found no access to any tile pin and to six SRAMs' pins (DRT-0073).
+set macro_pin_grid 0.048
 set macro_halo_x 1.08
 set macro_halo_y 0.54
 set sram_channel_density 60

@@ -68,7 +68,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/tile/settings.tcl",
     "sdc": [
       "constraints/attn_tile/func.sdc",
       "constraints/attn_tile/shift.sdc"

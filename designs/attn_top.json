@@ -82,7 +82,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/top/settings.tcl",
     "sdc": [
       "constraints/attn_top/func.sdc",
       "constraints/attn_top/shift.sdc"

@@ -5,14 +5,15 @@ model-check:
 	$(PYTHON) model/gen_vectors.py --check
 	$(PYTHON) model/test_model.py
 
-# function sign-off of both levels: lock, design and bench, and mutants once the bench passes
-FUNCTION_CHECKS ?= lock,design,bench
+# function sign-off of both levels: lock, design, bench and mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_JOBS ?= 14
 
 .PHONY: tile-function top-function
 tile-function:
-	$(PIN) signoff run signoff/$(TILE).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/$(TILE)_function
+	signoff run signoff/$(TILE).toml -j $(FUNCTION_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/$(TILE)_function
 
 top-function:
-	$(PIN) signoff run signoff/attn_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/attn_top_function
+	signoff run signoff/attn_top.toml -j $(FUNCTION_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/attn_top_function
 
 CI_TARGETS := model-check top-function tile-function $(CI_TARGETS)

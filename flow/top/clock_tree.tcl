@@ -52,8 +52,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # SRAM clock pins onto the register tree
-# Each SRAM gets a leaf buffer of its own beside its pin, driven from the net that feeds the leaf buffer
-# nearest to it, so that it is clocked with the registers of that leaf. The tree is walked down from the
+# Each SRAM gets a leaf buffer of its own beside its pin, driven from the net that feeds the leaf of the
+# register nearest to it, so that it is clocked with the registers of that leaf. The tree is walked down from the
 # clock port through buffers and inverters alone, which keeps the SRAMs off gated branches. An SRAM pin
 # (25 fF) put straight on a leaf net slowed that leaf's registers by up to 60 ps.
 proc ungated_leaf_nets {root} {
@@ -93,16 +93,21 @@ foreach entry $sram_pins {
     set pin_box [$iterm getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    # the leaf of the register nearest to the pin
     set best NULL
     set best_distance 1e30
     foreach net [ungated_leaf_nets [$block findNet $root_name]] {
         set driver [net_driver $net]
         if {$driver eq "NULL"} continue
-        lassign [$driver getLocation] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$distance < $best_distance} {
-            set best $driver
-            set best_distance $distance
+        foreach sink [$net getITerms] {
+            set master [[$sink getInst] getMaster]
+            if {![$sink isInputSignal] || ![$master isSequential] || [$master isBlock]} continue
+            lassign [[$sink getInst] getLocation] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$distance < $best_distance} {
+                set best $driver
+                set best_distance $distance
+            }
         }
     }
     if {$best eq "NULL"} { error "no leaf of the $root_name tree for [$sram getName]" }
@@ -113,7 +118,7 @@ foreach entry $sram_pins {
     set location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]]
     insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [list [$sram getName]/$sram_clock_pin] \
         -location $location -buffer_name sram_clock_buffer_$sram_index -net_name sram_clock_$sram_index
-    puts [format "%s/%s behind its own %s, fed by the net of %s, %.1f um away" [$sram getName] $sram_clock_pin \
+    puts [format "%s/%s behind its own %s, fed by the net of %s, whose nearest register is %.1f um away" [$sram getName] $sram_clock_pin \
         [[$best getMaster] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
     incr sram_index
 }

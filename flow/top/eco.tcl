@@ -4,13 +4,12 @@ set ::clock_tree_built 1
 read_routed_stage
 set_dont_use $env(FLOW_DONT_USE)
 
-# ends that miss setup or hold at either corner, and broken limits
+# ends that miss setup, or hold with the ECO's margin, at either corner, and broken limits
 proc misses {} {
     set found 0
     foreach scene [sta::scenes] {
-        foreach side {max min} {
-            if {[sta::worst_slack_scene $scene $side] < 0} { incr found }
-        }
+        if {[sta::worst_slack_scene $scene max] < 0} { incr found }
+        if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $::eco_hold_margin} { incr found }
     }
     with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     if {[string trim $limits] ne ""} { incr found }
@@ -37,7 +36,7 @@ if {![misses]} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin [expr {$eco_hold_margin + 5}]
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -19,8 +19,12 @@ set port_buffer BUFx4f_ASAP7_75t_R
 set repeater_pattern {^(BUF|INV|HB)}
 
 # repair after the tree, at the slow and fast corners
+# Sign-off's extraction read the input ports' hold at FF 11 ps worse than the router's own (-3.5 ps at the
+# activation bus inputs against +7.4 ps), so hold is repaired to 25 ps, and the ECO stage takes on every
+# end under 10 ps.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 25
+set eco_hold_margin 10
 
 # routing
 set route_adjustment 0.25

@@ -46,7 +46,7 @@ Formats
      - BF16
      - sign, 8-bit exponent (bias 127), 7-bit mantissa
 
-ACC_WIDTH (W below) is a parameter of ``attn_tile``. It is planned at 32 and may be set from 28 to 36 once trial synthesis has given the area. Two widths follow from it.
+ACC_WIDTH (W below) is a parameter of ``attn_tile``, legal from 28 to 36. The block is built at W = 36, the width whose synthesized tile (16,923 cells) comes nearest the planned 26,000 cells (run 005). Two widths follow from it.
 
 .. list-table::
    :header-rows: 1
@@ -56,13 +56,13 @@ ACC_WIDTH (W below) is a parameter of ``attn_tile``. It is planned at 32 and may
      - value
      - use
    * - W
-     - ACC_WIDTH, 32 planned, 28 to 36 legal
+     - ACC_WIDTH, 36 as built, 28 to 36 legal
      - accumulator width
    * - LW
-     - W - 8
+     - W - 8, 28 as built
      - row-sum width
    * - SW
-     - $clog2(W), 5 for W up to 32 and 6 above
+     - $clog2(W), 5 for W up to 32 and 6 above, 6 as built
      - width of the clamped rescale shift
 
 
@@ -127,7 +127,7 @@ The product is bounded by 8191 * 128 < 2^20 in magnitude, so it is a signed 21-b
 
     N <= 2^(W - 21)
 
-which is 2,048 keys at W = 32, 128 at W = 28 and 32,768 at W = 36. A rescale can only shrink the sums. The truncation of ``>>>`` toward minus infinity adds less than one unit to a negative accumulator per rescale, which the halving more than offsets.
+which is 2^15 = 32,768 keys at the built width of 36 (2,048 at W = 32 and 128 at W = 28). A rescale can only shrink the sums. The truncation of ``>>>`` toward minus infinity adds less than one unit to a negative accumulator per rescale, which the halving more than offsets.
 
 The block does not count keys. Past the bound the accumulators and l wrap modulo 2^W and 2^LW with no flag. The results are still exactly what the model gives, but they carry no meaning.
 
@@ -221,7 +221,7 @@ Because r is at least 2^15, nb is at least 15 whenever P is not 0, so the guard 
 Error against exact division
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model's error against exact division is measured by ``model/measure_error.py``. The figures below are from its run at W = 32 with seed 2024, over 205,328 results from realistic rows, one-key rows, rows with l = 4096, rows and row sums near 2^LW, rows with rising maxima and rows of negative and minimum values.
+The model's error against exact division is measured by ``model/measure_error.py``. The figures below are from its run at W = 32 with seed 2024 and were not repeated at the built width, over 205,328 results from realistic rows, one-key rows, rows with l = 4096, rows and row sums near 2^LW, rows with rising maxima and rows of negative and minimum values.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +363,7 @@ Edges are counted from edge 0, the ``clk`` edge at which the top accepts a beat.
      - interp
    * - 7
      - exponent unit
-     - p
+     - p, in four copies, one for each group of four lanes
    * - 8
      - lanes
      - p * v_j in each lane. 17 copies of dc and of the clear flag, one in each lane and one in the row sum
@@ -389,7 +389,7 @@ Edges are counted from edge 0, the ``clk`` edge at which the top accepts a beat.
      - receiver
      - beat 15 is transferred, with ``res_ready`` high
 
-Beat 0 of a row group is transferred at edge 23 and beat 15 at edge 38 after the edge that accepted the row's last key. The limit is 48. No accepted beat waits inside the block, so every row group whose results are not held back by ``res_ready`` meets this latency. The testbench measures it on every row.
+Beat 0 of a row group is transferred at edge 23 and beat 15 at edge 38 after the edge that accepted the row's last key. The limit is 48. No accepted beat waits inside the block, so every row group whose results are not held back by ``res_ready`` meets this latency. The testbench measures it on every row. Its worst figure (``bench_result_latency_cycles``) is 38 in every one of the eleven runs of the sign-off bench of ``signoff/attn_tile.toml``, on the RTL and testbench of commit 05e6762.
 
 
 Score admission
@@ -457,7 +457,21 @@ Each accepted score beat reads the next word of the current read buffer, from ad
 Throughput
 ~~~~~~~~~~
 
-The round trip between the last read of a buffer and its next first read counts the credit register, the fabric's response of at most two cycles, the fill input register, the SRAM write and ``word_available_q``. With full 256-beat loads, gap-free, and a fabric that answers within two cycles, 256 keys are accepted in every 259 or 260 cycles. That gives about 985 keys per 1,000 cycles, planned against a goal of 980. The testbench's workload run measures the figure ``keys_per_kcycle`` over its steady window.
+The round trip between the last read of a buffer and its next first read counts the credit register, the fabric's response of at most two cycles, the fill input register, the SRAM write and ``word_available_q``. Each buffer's round trip overlaps the reading of the other buffer, so the two buffers share one round trip of the fabric's response R plus two cycles for every 512 keys. With full 256-beat loads, gap-free, and a fabric that answers in two cycles, that is 512 keys in 516 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - value
+     - source
+   * - keys per 1,000 cycles, two-cycle fabric
+     - 992 (goal 980)
+     - ``bench_keys_per_kcycle``, workload run of the sign-off bench of ``signoff/attn_tile.toml``, commit 05e6762
+   * - keys per 1,000 cycles, six-cycle fabric
+     - 984.6 expected, checked within 2
+     - the same run
 
 
 Results
@@ -513,16 +527,18 @@ Resets
 
 ``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Both are active low and may be asserted asynchronously at the port. Each is synchronized by ``sync_2ff`` on its own clock (two flops, D from the port level) and applied synchronously, because no flop in the design has an asynchronous reset. The tiles take the top's synchronized reset through a register in the front end and register it once more.
 
-The synchronized reset also gates each port's handshake directly, through one gate, so that no transfer completes at the edge at which the reset is first applied. While the compute domain is in reset ``score_ready``, ``fill_credit`` and ``res_valid`` are low and fill beats are dropped without a flag. While the ring domain is in reset ``ring_out_valid`` is low. A clock gate in front of registers that hold control state is opened during reset, so that the synchronous reset reaches them.
+The synchronized reset also gates each port's handshake directly, through one gate, so that no transfer completes at the edge at which the reset is first applied. While the compute domain is in reset ``score_ready``, ``fill_credit``, ``res_valid`` and ``act_out_valid`` are low and fill beats are dropped without a flag. While the ring domain is in reset ``ring_out_valid`` is low. A clock gate in front of registers that hold control state is opened during reset, so that the synchronous reset reaches them.
 
 The minimum assertion of ``rst_n`` is 8 ``clk`` cycles. The longest chain that must see the reset is the synchronizer (two edges, three when the port changes close to an edge), the front end's tile reset register, the tile's own reset register and one applied edge in the tile, six edges in all. The remaining cycles are margin for the neighbours on the compute side, which restart with the block. The minimum assertion of ``ring_rst_n`` is 4 ``ring_clk`` cycles, which covers its synchronizer and one applied edge.
+
+At power-up both resets must be asserted, and ``ring_rst_n`` must reach the ring node before ``rst_n`` ends. ``ring_rst_n`` must therefore have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. The compute side samples the ring node's clear requests from its first cycle out of reset, and a request that the ring reset has not yet cleared is unknown there for a few ``clk`` cycles, and so are the flag that it may clear and the acknowledge that it returns. The STATUS synchronizers are not reset, so STATUS is defined from 2 to 3 ring cycles after both domains are out of reset. The four-state reset check runs the resets in this order at their minimum lengths.
 
 A reset of the compute domain alone does the following.
 
 * The block and its neighbours on the compute side (the score engine, the fabric's end of the fill link and the result receiver) restart together. Rows in flight and loads in flight are lost.
 * Both buffers become UNCREDITED, the initial credits are sent again in cycles 16 and 17, and FILL_DROPPED and FILL_OVERLENGTH clear.
 * After the reset the first accepted score is the first key of a new row group, the fabric starts a new load and the result receiver expects beat 0.
-* The ring domain runs on. STATUS.COMPUTE_RESET reads 1 while the compute domain is in reset, 2 to 3 ring cycles late. A reset shorter than one ``ring_clk`` period may not be seen in that bit, and one of 20 ``clk`` cycles or more is always seen.
+* The ring domain runs on. STATUS.COMPUTE_RESET is the synchronized compute reset taken through its own ``sync_2ff`` on ``ring_clk``, so it reads 1 while the compute domain is in reset, 2 to 3 ring cycles late. A reset shorter than one ``ring_clk`` period, such as the minimum of 8 ``clk`` cycles, may not be seen in that bit, and one of 20 ``clk`` cycles or more is always seen.
 * A clear request pending across the reset is acknowledged after it.
 
 A reset of the ring domain alone does the following.
@@ -564,15 +580,15 @@ Every flop is on a scan chain, and a chain never mixes clocks. The scan flops ar
      - content
    * - ``attn_tile``
      - 2
-     - every tile flop, on ``clk``, ``scan_in[1:0]`` to ``scan_out[1:0]``
+     - every tile flop, on ``clk``, ``scan_in[1:0]`` to ``scan_out[1:0]``. 1,434 and 1,433 flops (run 006, run 013)
    * - ``attn_top``
      - 0 to 7
-     - on ``clk``. Chain 2c + i is a segment of top flops followed by tile chain i of ``u_tile_r0_c<c>``, ``u_tile_r1_c<c>``, ``u_tile_r2_c<c>`` and ``u_tile_r3_c<c>``, west to east
+     - on ``clk``. Chain k runs from ``scan_in[k]`` through tile chain k mod 2 of the four tiles of grid row k / 2 (``u_tile_r0_c<k/2>`` to ``u_tile_r3_c<k/2>``), west to east, and then back west through 842 or 843 top flops to ``scan_out[k]``. 6,574 to 6,579 flops each
    * - ``attn_top``
      - 8
-     - every flop on ``ring_clk``
+     - the 58 flops on ``ring_clk``, those of the ring node and its side of the crossings
 
-A lock-up latch on ``clk`` joins each tile's scan output to the next element of its chain, because the tiles' clock arrival can differ from the top flops' by more than a hold margin.
+A lock-up latch (DLLx1, 32 in all) follows each tile's scan output. It is transparent while ``clk`` is low, so the next element of the chain captures half a cycle later whatever the skew between the tile's tree and the top's. Each chain's ports sit on the west edge at the height of its grid row. No chain ends on the first stage of a synchronizer. The chain figures are from run 009 and the scan shift check, which shifts a walking one and a random pattern through every chain of both levels.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -588,7 +604,7 @@ The design is hardened as two partitions, each with its own sign-off level. ``at
 Tile outline
 ~~~~~~~~~~~~
 
-``attn_tile`` is a near-square rectangle on M1 to M5 at 58% starting utilization. Its power pins are on M5. The side follows from the synthesized cell area. The present figure is the estimate of about 2,800 um2, which is to be replaced by the measured area from the first full synthesis at the chosen ACC_WIDTH.
+``attn_tile`` is a square on M1 to M5 at 58% starting utilization. Its power pins are its M5 straps. The core is sized from the synthesized cell area with every flop counted at the size of its scan twin, which replaces it before placement.
 
 .. list-table::
    :header-rows: 1
@@ -597,30 +613,35 @@ Tile outline
    * - step
      - value
      - source
-   * - cell area
-     - 2,800 um2
-     - estimate
-   * - core area at 58%
-     - 4,830 um2
-     - 2,800 / 0.58
-   * - core side
-     - 69.9 um
-     - 259 rows of 0.27 um
+   * - synthesized cells
+     - 17,241
+     - run 012
+   * - synthesized cell area
+     - 2,410.9 um2
+     - run 012
+   * - core
+     - 67.23 um square, 249 rows of 1,245 sites
+     - sign-off of the routed tile
    * - margin to the outline
-     - 1 um each side
+     - 1.08 um each side
      - pin and strap access
    * - outline
-     - about 72 x 72 um
-     -
+     - 69.39 x 69.39 um
+     - sign-off of the routed tile, run 013
+   * - routed cell area
+     - 2,763.5 um2, 62% of the core
+     - run 013
 
-The input registers and the exponent unit sit at the west edge beside the input pins. The lanes form a 4 x 4 array with the row sum in the middle, so that the dc and clear copies and p reach every lane over a short distance. The snapshot bank and the normalizer sit at the east, beside the result pins.
+The first 36-bit netlist (16,923 cells, 2,385.6 um2) gave a 66.96 um core of 248 rows at 57.9% (run 006). The netlist that synthesis gives under the 700 ps output budget is larger by 318 cells and takes one row more.
+
+The input registers and the exponent unit sit at the west edge beside the input pins, and the snapshot bank, the reciprocal and the normalizer at the east beside the result pins. Timing-driven placement puts the units in this order without region guides. The lanes form an uneven array between them, and the row sum sits at the north-east beside the reciprocal (run 002, run 006).
 
 Top outline and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``attn_top`` is a rectangle 1.2 times wider than high, on M1 to M7, with M8 and M9 for power. The sixteen tiles, all in orientation R0, form a 4 x 4 array. Grid column r (from the west) holds query row r, and grid row c (from the south) holds column group c. The channels between tiles are 12 um, the largest that the requirements allow. They hold the repeaters of the value and score wires, the hold buffers in front of the tile inputs and the activation registers.
+``attn_top`` is a rectangle 1.2 times wider than high, with signals on M2 to M7 and M8 and M9 for power. The sixteen tiles, all in orientation R0, form a 4 x 4 array. Grid column r (from the west) holds query row r, and grid row c (from the south) holds column group c. The tiles and SRAMs are placed at multiples of the M4 track pitch in y, because their M4 pins stand on that pitch from their origin and the router reaches them only there.
 
-West of the array a strip holds, from the west edge, the input column (score front end, ring node and reset synchronizers) and then the four SRAM pairs stacked from south to north. Pair c lies beside grid row c and contains SRAM c (mirrored, pins east), a 20 um SRAM channel and SRAM c + 4 (pins west). The channel holds the buffer select, the value register of column group c and the hold buffers on the SRAM inputs (the SRAM hold time is 50 ps). The collector strip lies along the east edge.
+West of the array a strip holds, from the west edge, the input column (score front end, ring node and reset synchronizers) and then the four SRAM pairs stacked from south to north. Pair c lies beside grid row c and contains SRAM c (mirrored, pins east), a 20 um SRAM channel and SRAM c + 4 (pins west). The SRAM channel holds the SRAM sequencer with the fill input register, the buffer select and the hold buffers on the SRAM inputs. The value registers lie between SRAM c + 4 and the array. The collector strip lies along the east edge (run 009).
 
 .. list-table::
    :header-rows: 1
@@ -633,35 +654,35 @@ West of the array a strip holds, from the west edge, the input column (score fro
      - 16.72 x 84.0 um
      - macro size
    * - SRAM pair width
-     - 53.4 um
+     - 53.44 um
      - 2 x 16.72 + 20
-   * - SRAM stack height
-     - 345 um
-     - 4 x 84.0 + 3 x 3 um between pairs
+   * - core height
+     - 349.65 um
+     - 4 x 84.0 + 3 x 2.7 between pairs + 2 x 2.7, on the 0.27 um rows
    * - die height
-     - 355 um
-     - stack + 2 x 5 um
+     - 351.810 um
+     - core + 2 x 1.08 um
    * - die width
-     - 426 um
-     - 1.2 x 355, about 430
-   * - array side
-     - 324 um
-     - 4 x 72 + 3 x 12
-   * - west margin and input column
-     - 4 + 12 um
-     -
-   * - gap from the SRAM strip to the array
-     - 8 um
-     -
-   * - collector strip and east margin
-     - 20.6 + 4 um
-     - remainder of the width
+     - 422.172 um
+     - 1.2 x die height, on the site grid
+   * - tile pitch
+     - 81.378 um in x, 81.27 um in y
+     - 69.39 + 12 um, rounded down to the site width in x and the M4 pitch in y
+   * - channels
+     - 11.988 um between grid columns, 11.88 um between grid rows
+     - pitch - 69.39
+   * - input column, gap to the array
+     - 16.2 um, 8.1 um
+     - settings
+   * - collector strip
+     - 28.7 um
+     - remainder of the core width
 
-The SRAM stack sets the height as long as the tile outline stays below about 77 um (the array height 4T + 36 um then stays below 345 um). The array sets the width. The outline is fixed from the tile's measured size.
+The figures are those of run 009. The SRAM stack sets the height as long as the array (4 x 69.39 + 3 x 11.88 = 313.2 um) and two 8.1 um strips stay below it. The array sets the width.
 
-Values run east along grid row c on M6, from the value register in pair c's channel to the west pins of the four tiles of that row. The farthest tile pin is about 350 um away. Scores run east from the front end on M6. Score pipe register 2 has one copy for each query row, with its copy of the row flags and the valid, placed at the middle of grid column r. From there the score runs on M7 along grid column r to its four tiles. No segment of the score path is longer than about 350 um. Results run east on M6 from each tile's east pins to the collector, about 290 um from grid column 0.
+Values run east along grid row c from the value register to the west pins of the four tiles of that row. Scores run east from the front end. Score pipe register 2 has one copy for each query row, with its copy of the row flags and the valid, and each copy feeds only the four tiles of its grid column. Results run east from each tile's east pins to the collector, about 290 um from grid column 0.
 
-The activation bus rises north on M7 over the array. Its first register stage lies in the channel between grid rows 0 and 1 and its second in the channel between grid rows 2 and 3, with each bit under its own track. The three segments are then about 90, 170 and 90 um. Values keep M6 and the bus keeps M7, and the power straps are spaced to leave the tracks they need.
+The activation bus runs straight north over the array, with bit i entering and leaving at the same x. Its pins stand in bit order at a pitch of 0.576 um. The first register stage is a row in the channel between grid rows 0 and 1, and the second a row in the channel between grid rows 2 and 3, each bit over its own pins. The three segments of the bus are then 90 to 160 um long (run 009).
 
 Pins
 ~~~~
@@ -673,32 +694,32 @@ Pins
    * - edge
      - interface
      - pins
-     - layers
+     - layer
      - position
    * - west
      - clocks and resets, score stream, ring, scan
      - 124
-     - M4, M6
-     - score group at the middle, facing the front end
+     - M4
+     - scan chain k at the height of grid row k / 2
    * - south
      - fill link
      - 515
-     - M5, M7
+     - M5
      - under the input column and the SRAM strip
    * - south
      - activation bus in
      - 513
-     - M7
-     - under the array
+     - M5
+     - under the array, in bit order
    * - north
      - activation bus out
      - 513
-     - M7
-     - above the array
+     - M5
+     - above the array, in bit order
    * - east
      - results
      - 259
-     - M4, M6
+     - M4
      - beside the collector strip
 
 The tile has its inputs (152 pins, clock, reset and scan included) on its west edge and its outputs (19 pins) on its east edge, on M4. Data crosses the array from west to east.
@@ -709,11 +730,57 @@ Power grid and IR drop
 
 Static IR drop is held within 3% per rail, shared as 1.0% inside the tile and 2.0% at the top, because the drops of the two levels add. Each SRAM is taken at 5 mW.
 
-The tile's grid has M1 and M2 followpin rails and M5 straps, which are its power pins. The top's grid is a full M8 and M9 mesh fed from the bump sites on M9. Over the tiles it comes down through M7 and M6 straps to the tiles' M5 pins. Over the SRAMs it comes down through M5 straps to the SRAMs' M4 pins. The top's standard cells take their rails from the same M5 and M6 straps.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
 
-The bumps are planned at a pitch of 50 um for each rail, about 56 sites per rail over the die. The sign-off sources are spread over each bump's pad rather than placed at one point, because a single source point per bump roughly doubles the reading. The estimate is about 1.65% at the top with sources over the pads, and about 3.4% with one point per bump.
+   * - level
+     - layer
+     - straps
+   * - tile
+     - M1, M2
+     - followpin rails
+   * - tile
+     - M5
+     - 0.12 um wide at a pitch of 2.7 um, which are the tile's power pins
+   * - top
+     - M1, M2
+     - followpin rails of the top's own cells
+   * - top
+     - M5
+     - 0.12 um at 2.7 um over the top's cells, and 0.12 um at 2.16 um over each SRAM onto its M4 pins
+   * - top
+     - M6
+     - 0.288 um at 5.4 um, which feed the tiles' M5 pins where they cross them
+   * - top
+     - M7
+     - 0.544 um at 10.8 um
+   * - top
+     - M8, M9
+     - 1.6 um at 12.5 um, so that every 16 um bump pad covers a strap of its own rail in each direction
 
-The power estimate is about 250 mW in func mode, of which 40 mW is in the SRAMs. The rest lies mostly in the tiles, about 2 W/mm2 over the array (0.105 mm2). The workload run of the testbench gives the activity for the measured figure.
+The M6 and M7 straps leave 86% of their layers' tracks to signals. M6 has twice the straps of M7, because most of the top's drop lies in the M6 straps that carry the current to the tiles (run 010).
+
+The bumps stand in rows 50 um apart, with VDD and VSS alternating every 25 um along each row, so that each rail's bumps are 50 um apart both ways. The pattern is centred on the die and has 63 VDD and 56 VSS sites with 16 um pads (``flow/top/bump_sources.py``, run 010). The sign-off sources are spread over the M8 and M9 straps under each pad rather than placed at one point, because a single source point per bump roughly doubles the reading (an estimate of the plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - level
+     - VDD drop
+     - VSS drop
+     - source
+   * - tile
+     - 0.115%
+     - 0.101%
+     - tile sign-off, workload activity at TT, fed at its M5 pins
+   * - top
+     - 0.95%
+     - 1.38%
+     - run 010, an estimate at SS with guessed activity and 21.5 mW a tile, fed at the bump pads
+
+The tile draws 8.30 mW on the workload run at TT (tile sign-off). The power of the block is planned at about 250 mW in func mode, of which 40 mW is in the SRAMs (an estimate, since the SRAM model is typical only). The block's measured figure comes from the top's sign-off with the workload run's activity.
 
 
 Timing
@@ -723,6 +790,68 @@ Corners
 ~~~~~~~
 
 Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip variation early and late, on cells and nets. The SRAM model is typical only. It takes a 10% derate, and every figure that rests on it is an estimate.
+
+Clock trees
+~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the registers, so each tree is built for a tight spread of register arrivals rather than for a short insertion delay. The constraints are read again once the tree stands, and setup and hold are then repaired at SS and FF together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - setting
+     - ``attn_tile``
+     - ``attn_top``
+   * - root buffer
+     - BUFx12 (LVT) at the ``clk`` pin
+     - BUFx16f (LVT)
+   * - tree cells
+     - BUFx4f, BUFx6f, BUFx8, BUFx12 (LVT)
+     - BUFx4f, BUFx6f, BUFx8, BUFx12f, BUFx16f (LVT)
+   * - wire priced as
+     - M5
+     - M6 and M7
+   * - tree routed on
+     - M4 and M5
+     - trunks on M6 and M7
+   * - skew bound given to the builder
+     - 20 ps
+     - 70 ps, about 20 ps after the builder's reserve for legalization and routing
+   * - slew aim
+     - 50 ps
+     - 50 ps
+   * - macro sinks
+     - none
+     - tile ``clk`` pins, balanced by their views' insertion delay. SRAM ``clk`` pins off the builder's tree, each behind a leaf buffer of its own
+   * - hold repair margin
+     - 10 ps
+     - 25 ps, and the ECO stage repairs every end under 10 ps
+
+The tree cells are LVT, so that the trees take no share of the SLVT cap. The trunks run on the upper layers, so the builder prices its wires by their resistance (19.3 ohm/um on M5) in place of the platform's 51.4 ohm/um, which would make it insert buffers that the real wire does not need. The tile's 20 ps bound keeps the builder from spending skew on timing. The tile's 54 clock gates are balanced against the free branches, and the bound covers both.
+
+At the top each tile's ``clk`` pin is a sink whose own insertion delay comes from the tile's Liberty view, so the builder balances the top's registers against the tiles' registers rather than against the tiles' pins. The port budgets between the top and the tiles then hold as split below. The SRAMs would otherwise land on the tiles' branch, which is that much earlier than the registers that feed them. Each SRAM clock pin is therefore taken off before the tree is built and hung afterwards on the ungated leaf net that drives the register nearest to it, behind a buffer of its own beside the pin. A 25 fF SRAM pin put straight on a leaf net slowed that leaf's registers by up to 60 ps. Hold into the SRAMs takes about 50 ps at every corner (an estimate on the typical-only model), and its buffers go into the SRAM channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, routed tile
+     - SS
+     - FF
+   * - mean insertion delay over the 2,867 registers
+     - 164.3 ps
+     - 95.7 ps
+   * - skew between registers, derates included
+     - 39.2 ps
+     - 26.6 ps
+   * - spread of register arrivals without derates
+     - 11.1 ps
+     -
+
+The figures are from run 013, where the tree has 153 buffers in six levels. The timer's own skew report reads 131 ps, because it counts the clock gates, whose clock pins lie near the root.
+
+The proposed limits are 30 ps of skew and 300 ps of insertion delay at SS in the tile, and 50 ps of skew and 500 ps of insertion across the hierarchy from the top's clock port (``mk/checks.mk``). The insertion limits keep the 5% derate on the tree within 25 ps. The top's tree figures are taken from its routed run.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
@@ -753,17 +882,21 @@ The budgets are the share of the cycle taken outside the block, in func mode, co
      - 400 ps
      - 400 ps
      - ``clk``
+   * - ``scan_in``, ``scan_out`` (func)
+     - 300 ps
+     - 300 ps
+     - ``clk``
    * - ``ring_in_*``, ``ring_out_*``
      - 4.5 ns (45%)
      - 4.5 ns (45%)
      - ``ring_clk``
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and are bounded by a maximum delay into the first flop of their synchronizer. ``scan_en`` is static in func mode. The crossings inside the block keep a maximum-delay bound of one ``clk`` period, with the clock latencies ignored and hold not checked, because the synchronizer resolves the arrival time.
+In shift mode every port takes 350 ps, which the 10 ns clocks meet with room. ``rst_n`` and ``ring_rst_n`` are asynchronous and are bounded by a maximum delay into the first flop of their synchronizer. ``scan_en`` is static in func mode. The crossings inside the block keep a maximum-delay bound of one ``clk`` period, with the clock latencies ignored and hold not checked, because the synchronizer resolves the arrival time.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
-Every tile input is registered at the west pins and every output comes straight from a register at the east pins. The tile's budgets are the designers' split of the 1 ns cycle between the top's driving flop and wire and the tile's own pin paths.
+Every tile input is registered at the west pins and every output comes straight from a register at the east pins. The tile's budgets are the split of the 1 ns cycle between the top's driving flop and wire and the tile's own pin paths. They are set in the tile's constraints and in its sign-off configuration, counted from the mean clock arrival at the tile's registers, with a BUFx4 driver and a 10 fF load on every port.
 
 .. list-table::
    :header-rows: 1
@@ -784,16 +917,60 @@ Every tile input is registered at the west pins and every output comes straight 
 
 The top's 600 ps on the input side covers its flop's clock-to-output (about 70 to 110 ps in the SS Liberty), the longest wire and the skew between the top's registers and the tile's. The longest wire runs from the value register to the farthest tile pin, about 350 um. A 350 um M6 route is about 4.2 kOhm and 62 fF from the kit's layer values, which two or three repeaters bring to about 200 ps at SS (an estimate). The score path has two pipe registers on the way, and each copy of pipe register 2 feeds only the four tiles of its grid column, so its segments are no longer. The tile's 400 ps leaves its pin-to-register path one buffer and the register's setup.
 
-On the output side the tile needs only its register's clock-to-output and a pin buffer within 300 ps. The top's 700 ps covers the result wire to the collector, about 290 um from grid column 0, and the collector register's setup. Flat timing across the hierarchy checks both sides with the real clock arrivals.
+On the output side the tile needs only its register's clock-to-output and a pin buffer within 300 ps. The placed tile meets the 700 ps budget with 87.2 ps to spare at ``scan_out[1]``, the end of a chain, and the result outputs with 136 ps or more (run 012). The top's 700 ps covers the result wire to the collector and the collector register's setup. Flat timing across the hierarchy checks both sides with the real clock arrivals.
 
 Accumulator loop
 ~~~~~~~~~~~~~~~~
 
 The update acc_j = (clear ? 0 : acc_j >>> dc) + product must complete in one cycle, because the next key's term depends on it at the next edge. The loop runs from the accumulator, the registered dc, the registered clear flag and the registered product, through the clamped arithmetic shift and the clear select, into the W-bit add and back to the accumulator. No multicycle or false path may cover it, because the loop carries a new operand every cycle and a relaxed check would accept a wrong sum.
 
-The dc and clear registers are copied seventeen times, one copy in each lane and one in the row sum, so that the fanout inside the loop is one lane's shifter. The copies carry keep attributes so that synthesis does not merge them. The loop is estimated at about 870 ps of the 1,000 ps at SS in LVT cells. The worst slack of the loop is reported for every tile instance at both corners from flat timing.
+The dc and clear registers are copied seventeen times, one copy in each lane and one in the row sum, so that the fanout inside the loop is one lane's shifter. The weight p is kept in four copies, one for each group of four lanes. The copies carry keep attributes so that synthesis does not merge them. The loop is the tile's worst path after routing, with +30.8 ps at SS and +466.9 ps at FF on extracted wires (run 013). Each lane has a capture gate and an update gate, and the skew between their branches is what the repair after the tree closes. The worst slack of the loop is reported for every tile instance at both corners from flat timing.
 
 Threshold voltage mix
 ~~~~~~~~~~~~~~~~~~~~~
 
-SLVT cells are limited to 28% of the cells at each level, following the product's Vt mix. They are used on the accumulator loop cone, and LVT and RVT cells everywhere else, with a swap by slack. The seventeen loop cones are estimated at about a quarter of the tile's cells, so the cap holds even if the whole cone were SLVT. The share is measured for each level from the routed netlist.
+SLVT cells are limited to 28% of the cells at each level, following the product's Vt mix. They are used on the accumulator loop cone, and LVT and RVT cells everywhere else, with a swap by slack. Synthesis prices the SLVT twin of each cell above its area, so that it is chosen only where a path needs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - level
+     - SLVT share
+     - source
+   * - ``attn_tile``, routed
+     - 4.8%
+     - run 013 (LVT 25.8%, RVT 69.5%)
+   * - ``attn_top``, placed
+     - 2.2%
+     - run 009
+
+Timing results
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - layout
+     - setup WNS, SS
+     - hold WNS, FF
+     - source
+   * - ``attn_tile``, routed and extracted
+     - +30.8 ps
+     - +11.0 ps
+     - run 013
+   * - ``attn_tile``, sign-off timing
+     - +43.7 ps
+     - +10.6 ps
+     - tile sign-off
+   * - ``attn_top``, placed, ideal clocks
+     - +122.6 ps
+     -
+     - run 009
+   * - ``attn_top``, routed
+     - +53.6 ps
+     - +15.7 ps
+     - commit de137b1
+
+The top's figures rest on the SRAM's typical-only view and are estimates. Its sign-off is in progress.

@@ -182,7 +182,7 @@ Ports of attn_top
      - west
      - chain outputs, tied low in the RTL and stitched by the flow
 
-Every output is driven by a register except ``score_ready``. The port budgets are given in the specification's timing section.
+Every output is driven by a register except ``score_ready``. ``fill_credit``, ``res_valid``, ``act_out_valid`` and ``ring_out_valid`` pass through one gate with their domain's synchronized reset after the register. The port budgets are given in the specification's timing section.
 
 
 Ports of attn_tile
@@ -498,7 +498,7 @@ A reset of either domain may begin in any cycle of a transfer. The synchronized 
      - unaffected
      - as ``rst_n`` alone
    * - ring packet
-     - Forwarded as usual. STATUS reads COMPUTE_RESET = 1, 2 to 3 ring cycles late, and is seen only for a reset longer than one ``ring_clk`` period. FILL_DROPPED and FILL_OVERLENGTH read 0 after the reset
+     - Forwarded as usual. STATUS reads COMPUTE_RESET = 1, 2 to 3 ring cycles late. A reset shorter than one ``ring_clk`` period may pass unseen, and one of 20 ``clk`` cycles or more is always seen. FILL_DROPPED and FILL_OVERLENGTH read 0 after the reset
      - ``ring_out_valid`` low and the flits in the node lost. After the reset the first valid flit is a header
      - both as alone
    * - clear request
@@ -509,5 +509,7 @@ A reset of either domain may begin in any cycle of a transfer. The synchronized 
      - The synchronizers keep sampling. STATUS shows the compute domain's reset values 2 to 3 ring cycles after they appear
      - SCRATCH is 0. STATUS is correct from 2 to 3 ring cycles after the reset, since its synchronizers are not reset
      - STATUS is 0x0000 once both are out of reset
+
+At power-up ``ring_rst_n`` must have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released, so that the clear requests are known when the compute side starts sampling them. STATUS is defined from 2 to 3 ring cycles after both domains are out of reset.
 
 After each reset the first cycle accepts transfers as in normal operation. In cycle 0 after ``rst_n`` no score beat is accepted (no word is available yet), a fill beat starts a load that is dropped with FILL_DROPPED because buffer 0 is UNCREDITED, and ``res_valid`` is low. In the first ring cycle after ``ring_rst_n`` a valid flit is taken as a header and forwarded.

@@ -50,7 +50,7 @@ The fabric keeps a count of credits. Each cycle with ``fill_credit`` high adds o
 
 The fabric must answer a credit within two cycles. If ``fill_credit`` is high in cycle n, the fabric samples it at edge n + 1 and the block must sample the first beat of the load at edge n + 3 at the latest (driven in cycle n + 2 at the latest). If the fabric is still sending an earlier load then, the first beat of the new load must follow that load's last beat in the next cycle. Each load must be sent without gaps.
 
-These two rules bound the round trip between the last read of a buffer and the first read of its next load. With full 256-beat loads the block then accepts 256 keys in every 259 or 260 cycles, which meets the throughput goal of 980 keys per 1,000 cycles. A slower fabric or gaps inside a load are functionally harmless and lower the throughput to about 256 / (256 + R), where R is the round trip in cycles.
+These two rules bound the round trip between the last read of a buffer and the first read of its next load. The two buffers share one round trip of the fabric's response R plus two cycles for every 512 keys, so the block accepts about 512 keys in 514 + R cycles. With full 256-beat loads and a two-cycle response the testbench's workload run measures 992 keys per 1,000 cycles against the goal of 980 (sign-off bench of ``signoff/attn_tile.toml``, commit 05e6762). The same run checks a six-cycle response at 984.6. A slower fabric or gaps inside a load are functionally harmless and only lower the throughput.
 
 The values of column j of a key go in ``fill_data[8j+7:8j]``.
 
@@ -60,7 +60,7 @@ Result receiver
 
 The receiver takes beats with ``res_ready``. Beat k of a row group carries column 16c + k of query row r in ``res_data[16(4r+c)+15:16(4r+c)]``, and ``res_last`` marks beat 15. The block holds the beat stable while ``res_ready`` is low.
 
-The latency limit of 48 cycles after a row's last score holds only while ``res_ready`` is high. The block buffers one whole row group, so a receiver that holds ``res_ready`` low loses nothing. The next row-end beat then waits at the score port until ``res_last`` has been transferred, which stalls the score engine.
+The last beat of a row group is transferred 38 cycles after the row's last score while ``res_ready`` is high, as the sign-off bench measures in all its runs, against a limit of 48. The block buffers one whole row group, so a receiver that holds ``res_ready`` low loses nothing. The next row-end beat then waits at the score port until ``res_last`` has been transferred, which stalls the score engine.
 
 
 Activation bus
@@ -115,7 +115,9 @@ Resets
 
 ``rst_n`` may be asserted and released at any time. It must be held low for at least 8 ``clk`` cycles. Each end synchronizes ``rst_n`` on its own, so the ends can release a few cycles apart. The block sends its two initial credits in cycles 16 and 17 after its own release. The fabric's end must be out of reset within 16 cycles of the block's release and must count every credit pulse after that. A fabric that misses a pulse runs on one buffer, and one that misses both sends no load.
 
-``ring_rst_n`` resets the ring node alone. It must be held low for at least 4 ``ring_clk`` cycles. A compute reset shorter than one ``ring_clk`` period can pass without STATUS.COMPUTE_RESET showing it.
+``ring_rst_n`` resets the ring node alone. It must be held low for at least 4 ``ring_clk`` cycles. A compute reset shorter than one ``ring_clk`` period, such as the minimum of 8 ``clk`` cycles, can pass without STATUS.COMPUTE_RESET showing it. A compute reset of 20 ``clk`` cycles or more always shows, 2 to 3 ring cycles late.
+
+At power-up both resets must be asserted, and ``ring_rst_n`` must reach the ring node before ``rst_n`` ends, so ``ring_rst_n`` must have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. Otherwise the clear requests that the compute side samples from its first cycle out of reset are unknown for a few cycles.
 
 
 Register ring
@@ -127,12 +129,12 @@ The node answers to hop count 0 and forwards every other packet one ``ring_clk``
 Power
 -----
 
-The block is planned at about 250 mW in func mode, which is about 2 W/mm2 over the tile array. The figure is an estimate until the workload's activity has been run through power analysis.
+The block is planned at about 250 mW in func mode. Each tile draws 8.30 mW on the workload at the typical corner (tile sign-off), and the block's figure is an estimate until the top's sign-off has run the workload's activity through power analysis.
 
-The bumps are planned at a pitch of 50 um for each rail (VDD and VSS), about 56 sites per rail over the 426 x 355 um die. The block's static IR drop is held within 3% per rail from the bump pads down, 1.0% in the tile and 2.0% at the top. The chip's drop above the bumps is outside this budget. The block's sign-off places the supply sources over the whole pad of each bump. A package that feeds each bump at one point needs the analysis redone, because a single source point roughly doubles the drop.
+The bumps stand in rows 50 um apart, with VDD and VSS alternating every 25 um along each row, so that each rail's bumps are 50 um apart both ways. The pattern is centred on the 422.172 x 351.810 um die and has 63 VDD and 56 VSS sites with 16 um pads (run 010). The block's static IR drop is held within 3% per rail from the bump pads down, 1.0% in the tile and 2.0% at the top. The chip's drop above the bumps is outside this budget. The block's sign-off places the supply sources over the whole pad of each bump. A package that feeds each bump at one point needs the analysis redone, because a single source point roughly doubles the drop.
 
 
 Test
 ----
 
-``scan_en`` high selects shift mode, with both clocks at 100 MHz. The block has nine chains. Chains 0 to 7 are on ``clk`` and chain 8 is on ``ring_clk``. ``scan_en`` must be held low in func mode.
+``scan_en`` high selects shift mode, with both clocks at 100 MHz. The block has nine chains. Chains 0 to 7 are on ``clk`` and hold 6,574 to 6,579 flops each, with a lock-up latch behind each of the four tiles on the chain. Chain 8 is on ``ring_clk`` and holds 58 flops. ``scan_en`` must be held low in func mode.

@@ -5,18 +5,16 @@ set_dont_use $env(FLOW_DONT_USE)
 set block [ord::get_db_block]
 
 # port buffers
-# An input that meets logic gets a buffer of its own at the pin, because every switching port must have
-# one; inputs into registers and buffers need none.
+# Every input that reaches anything but buffers gets a buffer of its own at the pin, because sign-off
+# wants one at each switching port and counts a register as logic; the resets, which reach only their
+# synchronizers' first flop, had none.
 foreach port [$block getBTerms] {
     if {[$port getIoType] ne "INPUT" || [$port getName] in {clk ring_clk}} continue
     set net [$port getNet]
     set logic 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock]} continue
-        if {[string match ICG* [$master getName]] || (![$master isSequential] && ![regexp $repeater_pattern [$master getName]])} {
-            incr logic
-        }
+        if {![regexp $repeater_pattern [$master getName]]} { incr logic }
     }
     if {!$logic} continue
     set name [string map {[ _ ] {}} [$port getName]]

@@ -320,7 +320,6 @@ module attn_top_tb;
     bit           act_data_known;
     bit           act_stage1_known;
     bit           act_prev_reset;
-    longint       act_loss_until;
     int           act_beats_lost;
 
     // triggers for the reset runs
@@ -535,7 +534,7 @@ module attn_top_tb;
         buffer = read_buffer;
         index = read_index;
         available = buffer_state[buffer] == CLOSED && buffer_closed_at[buffer] < cycle && index < buffer_length[buffer];
-        certain = available && buffer_closed_at[buffer] < cycle - 1;
+        certain = available;
         row_end = score_row_end;
         waiting_row = row_end && row_in_flight;
         if (!score_ready) begin
@@ -649,17 +648,19 @@ module attn_top_tb;
     endfunction
 
     function automatic void monitor_act(bit applied);
+        bit expected;
+        // act_out_valid is low in every cycle of the synchronized reset
+        expected = act_stage2_valid && !applied;
         if (cycle > 4) begin
-            // beats still in the two stages when rst_n falls may be lost before the synchronized reset
-            if (!act_out_valid && act_stage2_valid && cycle <= act_loss_until)
-                act_beats_lost++;
-            else if (act_out_valid !== act_stage2_valid)
+            if (act_out_valid !== expected)
                 fail($sformatf("act_out_valid %b, expected %b (cycle %0d after the last release)", act_out_valid,
-                               act_stage2_valid, cycle - release_edge));
-            else if ((act_stage2_valid || act_data_known) && act_out_data !== act_stage2_data)
+                               expected, cycle - release_edge));
+            else if ((expected || act_data_known) && act_out_data !== act_stage2_data)
                 fail($sformatf("act_out_data wrong (valid %b)", act_out_valid));
-            else if (act_stage2_valid)
+            else if (expected)
                 act_beats_checked++;
+            else if (act_stage2_valid)
+                act_beats_lost++;
         end
         if (applied && !act_prev_reset) begin
             act_data_known = 1'b0;
@@ -686,10 +687,8 @@ module attn_top_tb;
 
         was_applied = reset_applied;
         reset_applied = !sync_second;
-        if (!rst_n && rst_seen) begin
+        if (!rst_n && rst_seen)
             flush_compute();
-            act_loss_until = cycle + 3;
-        end
         rst_seen = rst_n;
         sync_second = sync_first;
         sync_first = rst_n;
@@ -1172,7 +1171,6 @@ module attn_top_tb;
         act_data_known = 1'b0;
         act_stage1_known = 1'b0;
         act_prev_reset = 1'b0;
-        act_loss_until = 0;
         act_beats_lost = 0;
         trigger_kind = TRIGGER_NONE;
         trigger_hit = 1'b0;

@@ -16,4 +16,9 @@ tile-function:
 top-function:
 	signoff run signoff/attn_top.toml -j $(FUNCTION_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/attn_top_function
 
-CI_TARGETS := model-check top-function tile-function $(CI_TARGETS)
+# the order of CI: model, tile flow through placement with its checks, the tile's views for the top,
+# the top through placement with its checks, then the function sign-off, which takes longest
+CI_TARGETS := model-check \
+	tile-place tile-check-floorplan test-check-floorplan test-flow-checks tile-equiv tile-early \
+	tile-views top-place top-check-floorplan test-check-floorplan-top top-early \
+	top-function tile-function

@@ -23,3 +23,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 013_tile_route,attn_tile,clock tree,0.0307,0.0,0.0097,,,2745.5,18280,75fd1fa
 013_tile_route,attn_tile,global route,0.0253,0.0,0.0106,0,,2763.5,18475,75fd1fa
 013_tile_route,attn_tile,detailed route,0.0308,0.0,0.0110,0,0,2763.5,18475,75fd1fa
+015_top_route,attn_top,detailed placement,0.1129,0.0,-0.0063,,,,,cc22327
+015_top_route,attn_top,clock tree,0.0380,0.0,0.0235,,,,,cc22327
+015_top_route,attn_top,global route,0.0115,0.0,0.0250,0,,,,cc22327
+015_top_route,attn_top,detailed route,0.0213,0.0,0.0165,0,0,5937.5,45408,cc22327

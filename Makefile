@@ -119,7 +119,7 @@ $(TILE_GDS): $(TILE_FINAL).odb flow/gds_merge.py
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_SDC_VIEW := constraints/$(TILE)/view.sdc
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/$(TILE),.lef .v .sdc _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef)
-view_run = $(call run_logged,$(TILE_VIEWS)/$(1).log,FLOW_IN=$(TILE_FINAL).odb FLOW_SDC=$(2) FLOW_LIBERTY="$(3)" \
+view_run = $(call run_logged,$(TILE_VIEWS)/$(1).log,FLOW_IN=$(TILE_FINAL).odb FLOW_SDC=$(2) FLOW_LIBERTY="$(3)" FLOW_LIBERTY_FAST= \
 	FLOW_TOP=$(TILE) FLOW_REPORTS=$(TILE_BUILD)/reports VIEW_CORNER=$(1) VIEW_OUT=$(TILE_VIEWS) $(PIN) $(PNR) $(TILE_FLOW)/write_views.tcl)
 $(TILE_VIEWS)/$(TILE).lef: $(TILE_FINAL).odb $(TILE_FLOW)/write_views.tcl $(TILE_SDC_FUNC)
 	@mkdir -p $(@D)

@@ -239,11 +239,38 @@ module attn_top_tb;
     bit  status_unknown [4];
     real clear_busy_until [2];
 
+    // changes of the synchronized compute reset, for the lag of STATUS.COMPUTE_RESET
+    real    reset_change_ns [$];
+    bit     reset_change_level [$];
+    longint reset_reads_high;
+    real    last_status_read_ns;
+
     function automatic void set_status(int index, bit value, real when);
         if (status_value[index] != value) begin
             status_value[index] = value;
             status_changed[index] = when;
+            if (index == 2) begin
+                reset_change_ns.push_back(when);
+                reset_change_level.push_back(value);
+                if (reset_change_ns.size() > 64) begin
+                    void'(reset_change_ns.pop_front());
+                    void'(reset_change_level.pop_front());
+                end
+            end
         end
+    endfunction
+
+    // level of the synchronized compute reset over a window of time, -1 if it changed inside it
+    function automatic int reset_level_over(real from_ns, real to_ns);
+        int level;
+        level = 1;
+        foreach (reset_change_ns[index]) begin
+            if (reset_change_ns[index] <= from_ns)
+                level = reset_change_level[index];
+            else if (reset_change_ns[index] <= to_ns)
+                return -1;
+        end
+        return level;
     endfunction
 
     // scoreboard
@@ -274,6 +301,7 @@ module attn_top_tb;
     int  score_valid_percent;
     bit  score_enable;
     int  rows_long_checked;
+    int  first_reads_at_close [3];
 
     // fabric
     longint credit_ready [$];
@@ -284,6 +312,7 @@ module attn_top_tb;
     int     load_max;
     int     load_gap_percent;
     int     credits_seen;
+    int     initial_credits;
 
     typedef struct {
         int beats;
@@ -343,6 +372,7 @@ module attn_top_tb;
     logic [15:0] ring_expect_data;
     logic [15:0] ring_expect_mask;
     bit          ring_expect_read;
+    bit          ring_expect_reset;
     logic [15:0] ring_last_read;
     int          ring_last_address;
     longint      ring_reads_done;
@@ -424,6 +454,7 @@ module attn_top_tb;
         read_index = 0;
         release_edge = cycle;
         release_count++;
+        initial_credits = 0;
         if (trace)
             $display("cycle %0d: compute domain released", cycle);
         model_valid = 1'b1;
@@ -556,6 +587,8 @@ module attn_top_tb;
         if (buffer_word[buffer][index] !== key_value[score_ptr])
             fail($sformatf("bench out of step: key %0d pairs with word %0d of buffer %0d, which holds other values",
                            score_ptr, index, buffer));
+        if (index == 0 && buffer_length[buffer] <= 2 && buffer_closed_at[buffer] == cycle - 1)
+            first_reads_at_close[buffer_length[buffer]]++;
         if (next_first)
             row_first_edge = cycle;
         for (int row = 0; row < ROWS; row++)
@@ -699,6 +732,8 @@ module attn_top_tb;
 
         if (fabric_active && fill_credit)
             credits_seen++;
+        if (fabric_active && fill_credit && cycle <= release_edge + CREDIT_FIRST + 1)
+            initial_credits++;
         if (trace && fill_credit)
             $display("cycle %0d: credit", cycle);
         if (fabric_active && fill_credit)
@@ -858,6 +893,16 @@ module attn_top_tb;
                 || $realtime - ring_release_ns < 3.0 * ring_period_ns)
                 mask[index] = 1'b1;
         end
+
+        // COMPUTE_RESET shows the compute side as it was 2 to 3 ring cycles before this edge. The read is
+        // checked where the reset held one level over that window, widened by one clk period each way.
+        begin
+            int level;
+            level = reset_level_over($realtime - 3.0 * ring_period_ns - period_ns,
+                                     $realtime - 2.0 * ring_period_ns + period_ns);
+            word[2] = level == 1;
+            mask[2] = level < 0 || $realtime - ring_release_ns < 3.0 * ring_period_ns;
+        end
         return word;
     endfunction
 
@@ -913,6 +958,8 @@ module attn_top_tb;
                                    ring_expect_mask));
                 else if (ring_out_valid)
                     ring_flits_checked++;
+                if (ring_out_valid && ring_expect_reset && ring_out_data[2] === 1'b1)
+                    reset_reads_high++;
                 if (ring_out_valid && ring_expect_read) begin
                     ring_last_read = ring_out_data;
                     ring_reads_done++;
@@ -925,6 +972,7 @@ module attn_top_tb;
         ring_expect_valid = 1'b0;
         ring_expect_mask = 16'h0000;
         ring_expect_read = 1'b0;
+        ring_expect_reset = 1'b0;
         if (applied) begin
             node_reset();
         end else if (!ring_in_valid) begin
@@ -953,7 +1001,11 @@ module attn_top_tb;
                 ring_expect_read = 1'b1;
                 ring_last_address = node_address;
                 case (node_address)
-                    4'h0: ring_expect_data = status_word(ring_expect_mask);
+                    4'h0: begin
+                        ring_expect_data = status_word(ring_expect_mask);
+                        ring_expect_reset = ring_expect_data[2] && !ring_expect_mask[2];
+                        last_status_read_ns = $realtime;
+                    end
                     4'h2: ring_expect_data = scratch;
                     4'h3: ring_expect_data = 16'hA771;
                     default: ring_expect_data = 16'h0000;
@@ -1156,6 +1208,11 @@ module attn_top_tb;
         load_max = 256;
         load_gap_percent = 0;
         credits_seen = 0;
+        initial_credits = 0;
+        reset_reads_high = 0;
+        last_status_read_ns = 0.0;
+        for (int index = 0; index < 3; index++)
+            first_reads_at_close[index] = 0;
         load_busy = 1'b0;
         load_gap_left = 0;
         ready_mode = READY_ALWAYS;
@@ -1239,6 +1296,7 @@ module attn_top_tb;
         ring_expect_data = 16'h0000;
         ring_expect_mask = 16'h0000;
         ring_expect_read = 1'b0;
+        ring_expect_reset = 1'b0;
         ring_last_read = 16'h0000;
         ring_last_address = 0;
         clear_written = 1'b0;

@@ -215,6 +215,7 @@
     task automatic test_ring();
         logic [15:0] word;
         logic [15:0] patterns [$];
+        int reset_lengths [$];
 
         // registers
         ring_read(3, word);
@@ -307,10 +308,50 @@
         rst_n = 1'b1;
         wait (model_valid);
         expect_status(4'b0000, "after the compute reset");
+
+        // COMPUTE_RESET from resets of 20 clk cycles up, each read checked for its lag
+        reset_lengths = {20, 20, 21, 24, 30, 64};
+        foreach (reset_lengths[index])
+            polled_compute_reset(reset_lengths[index], 1'b1);
+        reset_lengths = {20, 26, 33, 35, 48};
+        foreach (reset_lengths[index])
+            polled_compute_reset(reset_lengths[index], 1'b0);
         ready_mode = READY_ALWAYS;
         add_random_rows(300, 64, 200, SCORES_NORMAL);
         ring_background(40);
         wait_drained(5000);
+    endtask
+
+    // rst_n is held low while STATUS is read back to back. When aligned, the synchronized reset falls just
+    // ahead of the window that a later read samples, so that read must show it.
+    task automatic polled_compute_reset(int cycles, bit aligned);
+        longint high_before;
+        real queued_ns, target_ns;
+        high_before = reset_reads_high;
+        queued_ns = $realtime;
+        for (int packet = 0; packet < 30; packet++)
+            ring_packet(2'b01, 0, 0, 16'(rand64()));
+        wait (last_status_read_ns > queued_ns);
+        if (aligned) begin
+            target_ns = last_status_read_ns + 6.0 * ring_period_ns;
+            while ($realtime < target_ns - 3.0 * ring_period_ns - 4.5 * period_ns)
+                @(negedge clk);
+        end else begin
+            repeat (rand_range(0, 40)) @(negedge clk);
+        end
+        #(period_ns * 0.1);
+        rst_n = 1'b0;
+        repeat (cycles) @(negedge clk);
+        #(period_ns * 0.1);
+        rst_n = 1'b1;
+        wait (model_valid);
+        ring_settle();
+        $display("compute reset of %0d cycles%s: %0d STATUS reads had to show COMPUTE_RESET and did", cycles,
+                 aligned ? " aligned to a read" : "", reset_reads_high - high_before);
+        if ((aligned || real'(cycles) * period_ns > 3.0 * ring_period_ns + 2.0 * period_ns)
+            && reset_reads_high == high_before)
+            fail($sformatf("no STATUS read showed COMPUTE_RESET during a compute reset of %0d cycles", cycles));
+        expect_status(4'b0000, $sformatf("after a compute reset of %0d cycles", cycles));
     endtask
 
     task automatic traffic_reset(int kind, int keys);
@@ -502,6 +543,11 @@
     endtask
 
     task automatic test_fill_timing();
+        int fabric_delays [$];
+        longint first;
+        int keys;
+        real rate;
+
         // scores waiting before the first load, a one-key row first
         fabric_delay = 1;
         step();
@@ -543,7 +589,38 @@
         push_key(rand64(), rand512(), 1'b1);
         add_random_rows(800, 20, 200, SCORES_NORMAL);
         wait_drained(6000);
+
+        // fabric releases up to the 16 cycles that the integration rule allows, then full loads at full rate
+        load_min = 256;
+        load_max = 256;
+        fabric_delays = {3, 8, 15, 16};
+        foreach (fabric_delays[index]) begin
+            fabric_delay = fabric_delays[index];
+            step();
+            compute_reset(8);
+            first = keys_accepted;
+            keys = stream_len;
+            add_random_rows(1800, 64, 512, SCORES_NORMAL);
+            keys = stream_len - keys;
+            repeat (CREDIT_FIRST + 4) step();
+            if (initial_credits != 2)
+                fail($sformatf("fabric released %0d cycles after the block counted %0d initial credits", fabric_delay,
+                               initial_credits));
+            measure_rate(first + 500, first + keys - 300, rate);
+            $display("fabric released %0d cycles late: %0d initial credits, %0.1f keys per 1000 cycles", fabric_delay,
+                     initial_credits, rate);
+            if (rate < 980.0)
+                fail($sformatf("rate %0.1f keys per 1000 cycles with the fabric released %0d cycles late, goal 980", rate,
+                               fabric_delay));
+            wait_drained(6000);
+        end
         fabric_delay = 0;
+
+        // the first word of one-beat and two-beat loads read in the cycle after the buffer closes
+        $display("first words read right after closure: %0d of one-beat loads, %0d of two-beat loads",
+                 first_reads_at_close[1], first_reads_at_close[2]);
+        if (first_reads_at_close[1] < 10 || first_reads_at_close[2] < 10)
+            fail("too few one-beat or two-beat loads read in the cycle after they closed");
     endtask
 
     // directed cases written by the reference model

@@ -346,8 +346,8 @@
         rst_n = 1'b1;
         wait (model_valid);
         ring_settle();
-        $display("compute reset of %0d cycles%s: %0d STATUS reads had to show COMPUTE_RESET and did", cycles,
-                 aligned ? " aligned to a read" : "", reset_reads_high - high_before);
+        $display("compute reset of %0d cycles (aligned %0d): %0d STATUS reads had to show COMPUTE_RESET and did", cycles,
+                 aligned, reset_reads_high - high_before);
         if ((aligned || real'(cycles) * period_ns > 3.0 * ring_period_ns + 2.0 * period_ns)
             && reset_reads_high == high_before)
             fail($sformatf("no STATUS read showed COMPUTE_RESET during a compute reset of %0d cycles", cycles));

@@ -22,3 +22,14 @@ CI_TARGETS := model-check \
 	tile-place tile-check-floorplan test-check-floorplan test-flow-checks tile-equiv tile-early \
 	tile-views top-place top-check-floorplan test-check-floorplan-top top-early \
 	top-function tile-function
+
+# hand-off views of both levels, then the whole sign-off: each level's run, then the project's own checks
+.PHONY: views signoff
+views: tile-views top-views
+
+signoff: views
+	@status=0; \
+	signoff run signoff/$(TILE).toml -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/$(TILE) || status=1; \
+	signoff run signoff/attn_top.toml -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/attn_top || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -58,7 +58,7 @@ The covering runs are the eleven runs of the top-level testbench named by their 
      - Initial credits can be lost when the fabric leaves reset after the block. Both ends synchronize ``rst_n`` on their own. A fabric that releases one cycle late misses one of two pulses sent right after release and runs at about 500 keys per 1,000 cycles. Two cycles late it misses both and the block waits forever.
      - high
      - The initial credits are sent in cycles 16 and 17 after the block's release. The integration notes require the fabric's end to be out of reset within 16 cycles of the block's release and to count every pulse after that.
-     - ``+test=resets +seed=6`` and ``+test=fill_timing +seed=9`` (fabric model released 0 to 2 cycles after the block, both credits checked at cycles 16 and 17), ``+test=workload``. All pass. A release 3 to 16 cycles late is not run
+     - ``+test=resets +seed=6`` and ``+test=fill_timing +seed=9`` (fabric model released 0 to 2 cycles after the block, both credits checked at cycles 16 and 17, and in ``fill_timing`` released 3, 8, 15 and 16 cycles late with both initial credits counted and full loads after at 989 to 992 keys per 1,000 cycles), ``+test=workload``. All pass
    * - 10
      - A fabric can read the closure at word 256 as making ``fill_last`` optional on full loads. The drop rule then discards the next load, whose credit never returns. If every full load omits it, the link stops with both buffers empty and no credits.
      - high

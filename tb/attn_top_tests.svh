@@ -376,6 +376,26 @@
         expect_status(4'b0000, "clear after a reset in the crossing");
     endtask
 
+    // the port reset falls between the edges offset and offset + 1 after the row end's acceptance
+    task automatic reset_after_row_end(int offset);
+        int issued, waited;
+        wait_drained(6000);
+        issued = groups_issued;
+        add_row(rand_range(40, 60), SCORES_NORMAL);
+        add_random_rows(120, 39, 80, SCORES_NORMAL);
+        waited = 0;
+        while (groups_issued == issued && waited < 3000) begin
+            step();
+            waited++;
+        end
+        if (groups_issued == issued)
+            fail("row end not accepted ahead of a reset in its results");
+        while (cycle < last_row_end_edge + offset)
+            step();
+        compute_reset(8);
+        wait_drained(6000);
+    endtask
+
     task automatic test_resets();
         logic [15:0] word;
         response_min = 1;
@@ -463,6 +483,19 @@
             ring_read(2, word);
             reset_with_dropped_load();
             clear_dropped();
+        end
+
+        // compute reset in each cycle from the reciprocal to the last result of a row group
+        begin
+            int lost_before, checked_before;
+            lost_before = groups_lost;
+            checked_before = groups_checked;
+            for (int offset = 11; offset <= 36; offset++)
+                reset_after_row_end(offset);
+            $display("resets 11 to 36 cycles after a row end: %0d row groups cut, %0d checked after them",
+                     groups_lost - lost_before, groups_checked - checked_before);
+            if (groups_lost - lost_before != 26)
+                fail($sformatf("%0d of 26 row groups cut by a reset in their results", groups_lost - lost_before));
         end
 
         add_random_rows(500, 20, 200, SCORES_NORMAL);

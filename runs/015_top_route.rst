@@ -105,3 +105,52 @@ Hand-off views are ``build/attn_top/attn_top.gds`` (the tile's layout merged as 
 extracted SPEF under the names of SS and FF, which the kit's single set of extraction rules makes equal.
 
 .. image:: 015_top_route.png
+
+Sign-off
+--------
+
+A whole run (``signoff run signoff/attn_top.toml --record``) started on the routed layout of commit
+cc22327, with the configuration of commit 430f7a2. Its lines up to the time of this record:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed      note: latches that are listed: 32
+   PASS  design       14 of 14 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   FAIL  equiv        5 of 6 items passed
+           fail macros: 32 of 3544 macro inputs differ from the synthesised netlist: u_tile_r0_c3/scan_in[0], ...
+   FAIL  rtl          5 of 6 items passed
+           fail macros: 32 of 3544 macro inputs differ from the RTL: u_tile_r0_c3/scan_in[0], ...
+   PASS  crossings    7 of 7 items passed
+   PASS  lvs          7 of 7 items passed      note: traced to their pins, and not checked inside: attn_tile
+   PASS  gatesim      22 of 22 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  power        4 of 4 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  drc          3 of 3 items passed      note: the deck ran on 310 of the die's 1548 windows
+
+The stitched chains run through the tiles' scan inputs, which the RTL ties low, so the comparison saw
+32 tile inputs differ. A tile reads its scan inputs only while ``scan_en`` is high, so the configuration
+now holds them at the RTL's 0 for the comparison, beside ``scan_en``. ``--only equiv`` and ``--only rtl``
+then passed 6 of 6 items each, in runs of their own.
+
+Timing at sign-off, on its own extraction and one corner a session, gives +33.5 ps of setup and
++39.6 ps of hold at SS and +178.5 ps of setup and +15.0 ps of hold at FF in the functional mode, against
++21.3, +41.4, +143.1 and +16.5 ps in the router's last report.
+
+An earlier partial run (``--only timing,routing,placement,macros,grid,antenna``) on the layout before
+the hold margin and the port buffers had found the two faults that the table above lists for sign-off:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: ring_rst_n, rst_n
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.003505 ns (at least 0), act_in_data[19] to u_act_pass.g_group[0].data_1_q[19]$_DFF_P_/D; 14 of 17176 endpoints miss

@@ -596,6 +596,25 @@ Clock gating
 Every register group with an enable sits behind a ``clock_gate`` (a wrapper of ``ICGx1_ASAP7_75t_R`` or a larger drive), with its test enable on ``scan_en``. The data stages of the pipelines are gated by the valid of the beat they capture, the accumulators by their update, the snapshot bank by a row end, the result buffer entries by their write and the activation data stages by their valid. Gates in front of control state are opened by the reset, as above.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e77486f, the commit that set ACC_WIDTH to 36. Later RTL changes need a reason from a report, a review or a failing test, and the bench's coverage is held in CI from the freeze on. The outlines that follow from the frozen RTL are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - outline
+     - derived from
+   * - ``attn_tile``
+     - 69.39 x 69.39 um die, 67.23 um square core
+     - the synthesized area at 58% starting utilization, with 1.08 um of margin on each side
+   * - ``attn_top``
+     - 422.172 x 351.810 um die
+     - the height of the four stacked SRAM pairs and the aspect ratio of 1.2
+
 Floorplan
 ---------
 
@@ -968,9 +987,9 @@ Timing results
      - +122.6 ps
      -
      - run 009
-   * - ``attn_top``, routed
-     - +53.6 ps
-     - +15.7 ps
-     - commit de137b1
+   * - ``attn_top``, routed and extracted
+     - +21.3 ps
+     - +16.5 ps
+     - run 015
 
 The top's figures rest on the SRAM's typical-only view and are estimates. Its sign-off is in progress.

@@ -5,8 +5,8 @@ model-check:
 	$(PYTHON) model/gen_vectors.py --check
 	$(PYTHON) model/test_model.py
 
-# function sign-off of both levels: lock, design, bench and mutants
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# function sign-off of both levels: lock, design, bench, coverage and mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_JOBS ?= 14
 
 .PHONY: tile-function top-function

@@ -28,3 +28,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 015_top_route,attn_top,global route,0.0115,0.0,0.0250,0,,,,cc22327
 015_top_route,attn_top,detailed route,0.0213,0.0,0.0165,0,0,5937.5,45408,cc22327
 014_tile_signoff,attn_tile,sign-off,0.0437,0.0,0.0106,0,0,2763.5,18475,37cc27f
+016_top_signoff,attn_top,sign-off,0.0335,0.0,0.0150,0,0,5937.5,45408,cc22327

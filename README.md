@@ -16,8 +16,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is **not signed off**: `attn_tile` gives SIGNOFF PASS, and `attn_top` is not yet signed
-off (see Open items). Figures below come from commit 7b40a31 and earlier commits named in the table;
+The design is **not signed off**: `attn_tile` gives SIGNOFF PASS, and `attn_top` has no verdict yet,
+because its whole sign-off run (run 016) ended before five of its checks reported (see Open). The RTL
+is frozen at commit e77486f. Figures below come from the commits named in the table, up to 3eafbce;
 each names the run that made it.
 
 | target | limit | measured | run, commit |
@@ -25,17 +26,18 @@ each names the run that made it.
 | tile setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +43.7 ps | sign-off, run 014, 37cc27f |
 | tile hold at FF (and SS, TT) | >= 0 | +10.6 ps (+30.5, +19.4) | sign-off, run 014, 37cc27f |
 | accumulator loop, tile, SS / FF | >= 0, no exception | +44.6 / +474.8 ps | sign-off, run 014, 37cc27f |
-| top setup at SS / hold at FF, router's timer | >= 0 | +21.3 / +16.5 ps | run 015, cc22327 |
+| top setup at SS / hold at FF, sign-off timing | >= 0 | +33.5 / +15.0 ps | run 016, cc22327 |
 | result latency with `res_ready` high | <= 48 cycles | 38 cycles | sign-off bench, run 014 |
 | sustained throughput, two-cycle fabric | >= 980 keys per 1000 cycles | 992 | sign-off bench, run 014 |
 | tile outline, start utilization | near square, 58% | 69.39 um square, 57.9% | runs 012, 014 |
 | die outline, tile channels | 1.2 : 1, <= 12 um | 422.172 x 351.810 um (1.200), 11.988 / 11.88 um | run 009 |
 | routing layers | tile M1 to M5; top M1 to M7, power M8, M9 | as limited, sign-off routing passes at the tile | runs 014, 015 |
 | SLVT share | <= 28% of cells per level | tile 4.8%, top 2.2% (placed) | runs 013, 009 |
-| static IR drop | tile <= 1.0%, top <= 2.0% | tile 0.12%; top 0.95% VDD, 1.38% VSS (estimate) | run 014; run 010 |
+| static IR drop | tile <= 1.0%, top <= 2.0% | tile 0.12%; top 0.96% VDD, 1.04% VSS | runs 014, 016 |
 | tile power | | 8.30 mW on the workload | sign-off, run 014 |
 | coverage, tile | 90% lines and branches | 100% / 100% | sign-off, run 014 |
 | mutants, tile | 85% all, 70% control | 96.7% / 100% | sign-off, run 014 |
+| coverage and mutants, top | as the tile | 100% lines; 100% / 95% mutants | sign-off, run 016 |
 | tile size | 26,000 cells planned | 17,241 synthesized, 18,475 placed | runs 012, 013 |
 | top size | 14,000 cells planned | 13,079 synthesized, 45,408 placed | runs 008, 015 |
 | all placed cells | about 430,000 planned | 341,008 (16 x 18,475 + 45,408) | runs 013, 015 |
@@ -58,9 +60,18 @@ nets and the hold buffers.
 
 ### Open
 
-- The whole sign-off of `attn_top` on the routed top, and the project's own checks on the routed top
-  (flat timing with extracted parasitics, clock skew across the hierarchy); see signoff/pending when it
-  exists.
+- `attn_top`: its whole sign-off run (run 016) passed every check that reported except equiv and rtl,
+  which failed on the 32 stitched tile scan inputs and pass in runs of their own since b9d76a8. Its
+  routing, macros, levels, goals and record checks had not reported. Both items stand in
+  signoff/pending.
+- The project's own checks on the routed top: the flat-timing loop table of every tile instance was
+  last read on the placed top with estimated parasitics (all sixteen at +41.5 ps setup at SS); the
+  routed-top run of `make checks` had not finished.
+- One control mutant of the top survives (`u_tile_r2_c2.rst_n_q` into `last_valid`); it is judged
+  unobservable at the ports by reasoning and simulation, not by proof (run 016). The tile's survivor
+  (the normalizer's reset) has a test that catches it, which the sign-off mutant stage has not rerun.
+- The SRAMs have no layout in the kit, so they are empty cells in the merged GDS and black boxes to
+  drc and lvs.
 - The locked planned sizes (52,000 cells for the tile, 28,000 for the top) are twice the statement of
   work's 26,000 and 14,000; this is listed in signoff/pending.
 - CI takes longer than the 20 minutes it aims at, because the mutant runs of both levels take most of it.

@@ -29,3 +29,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 015_top_route,attn_top,detailed route,0.0213,0.0,0.0165,0,0,5937.5,45408,cc22327
 014_tile_signoff,attn_tile,sign-off,0.0437,0.0,0.0106,0,0,2763.5,18475,37cc27f
 016_top_signoff,attn_top,sign-off,0.0335,0.0,0.0150,0,0,5937.5,45408,cc22327
+017_checks_routed,attn_top,flat timing,0.0011,0.0,0.0110,,,,341623,5255984

@@ -26,6 +26,7 @@ each names the run that made it.
 | tile setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +43.7 ps | sign-off, run 014, 37cc27f |
 | tile hold at FF (and SS, TT) | >= 0 | +10.6 ps (+30.5, +19.4) | sign-off, run 014, 37cc27f |
 | accumulator loop, tile, SS / FF | >= 0, no exception | +44.6 / +474.8 ps | sign-off, run 014, 37cc27f |
+| accumulator loop, every tile instance, flat, SS / FF | >= 0 | +30.8 / +466.9 ps | run 017, 5255984 |
 | top setup at SS / hold at FF, sign-off timing | >= 0 | +33.5 / +15.0 ps | run 016, cc22327 |
 | result latency with `res_ready` high | <= 48 cycles | 38 cycles | sign-off bench, run 014 |
 | sustained throughput, two-cycle fabric | >= 980 keys per 1000 cycles | 992 | sign-off bench, run 014 |
@@ -64,9 +65,10 @@ nets and the hold buffers.
   which failed on the 32 stitched tile scan inputs and pass in runs of their own since b9d76a8. Its
   routing, macros, levels, goals and record checks had not reported. Both items stand in
   signoff/pending.
-- The project's own checks on the routed top: the flat-timing loop table of every tile instance was
-  last read on the placed top with estimated parasitics (all sixteen at +41.5 ps setup at SS); the
-  routed-top run of `make checks` had not finished.
+- The project's own checks on the routed levels (run 017): eight of ten pass. Flat timing meets every
+  mode and corner (+1.1 ps setup at SS, +11.0 ps hold at FF), and the loop slack is +30.8 ps at SS and
+  +466.9 ps at FF in all sixteen tile instances. Two checks fail. Clock skew across the hierarchy is
+  72.6 ps against a proposed 50 ps, and the IR check has no top report to read.
 - One control mutant of the top survives (`u_tile_r2_c2.rst_n_q` into `last_valid`); it is judged
   unobservable at the ports by reasoning and simulation, not by proof (run 016). The tile's survivor
   (the normalizer's reset) has a test that catches it, which the sign-off mutant stage has not rerun.

@@ -148,6 +148,12 @@ def main():
                     failures.append(f"{mode} at {corner}: no {label} figure")
                 elif value < 0:
                     failures.append(f"{mode} at {corner}: {label} misses by {-value:.1f} ps")
+            loaded = figures.get(f"flat_{mode}_{corner}_unannotated_loaded_drivers")
+            if loaded is None:
+                failures.append(f"{mode} at {corner}: no parasitic annotation figure")
+            elif loaded > 0:
+                failures.append(f"{mode} at {corner}: {loaded:.0f} loaded drivers without parasitics, "
+                                f"see {stem}.annotation.rpt")
             if figures.get(f"flat_{mode}_{corner}_unconstrained_endpoints", 0) > 0:
                 failures.append(f"{mode} at {corner}: unconstrained endpoints, see {stem}.check_setup.rpt")
 

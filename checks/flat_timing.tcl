@@ -41,14 +41,27 @@ foreach line [split [read $handle] \n] {
 close $handle
 puts $out "FIGURE flat_${mode}_${corner}_unconstrained_endpoints $unconstrained"
 
-report_parasitic_annotation > $env(FLAT_REPORTS).annotation.rpt
+# Drivers without parasitics are counted only where their net has a load: the tiles' unused adder
+# outputs and tie cells have none, and the extraction writes no net for them.
+report_parasitic_annotation -report_unannotated > $env(FLAT_REPORTS).annotation.rpt
 set unannotated -1
+set loaded 0
 set handle [open $env(FLAT_REPORTS).annotation.rpt]
 foreach line [split [read $handle] \n] {
     if {[regexp {Found (\d+) unannotated drivers} $line -> count]} { set unannotated $count }
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { error "unannotated driver $name is no pin" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] || [llength [get_ports -quiet -of_objects $net]]} {
+        incr loaded
+        puts "unannotated driver with loads: $name"
+    }
 }
 close $handle
 puts $out "FIGURE flat_${mode}_${corner}_unannotated_drivers $unannotated"
+if {$unannotated >= 0} { puts $out "FIGURE flat_${mode}_${corner}_unannotated_loaded_drivers $loaded" }
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $env(FLAT_REPORTS).setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $env(FLAT_REPORTS).hold.rpt

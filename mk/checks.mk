@@ -204,6 +204,10 @@ test-checks:
 		--work $(CHECK_TESTS)/reset_row_in_flight,unknown control output samples)
 	@$(call expect_fail,flat_loop_uncertainty,$(FLAT_TIMING) --liberty SS="$(LIBERTY_SS) $(SRAM_LIB)" \
 		--sdc func=$(CHECK_CASES)/flat_loop_uncertainty.sdc --work $(CHECK_TESTS)/flat_loop_uncertainty,accumulator loop misses at SS)
+	@$(call EDIT_COPY,flat_spef_net_lost) $(TILE_VIEWS)/$(TILE)_SS.spef -o $(CHECK_TESTS)/flat_spef_net_lost.spef > /dev/null
+	@$(call expect_fail,flat_spef_net_lost,$(FLAT_TIMING) --liberty SS="$(LIBERTY_SS) $(SRAM_LIB)" \
+		--block-spef SS=$(CHECK_TESTS)/flat_spef_net_lost.spef --sdc func=$(TOP_SDC_FUNC) \
+		--work $(CHECK_TESTS)/flat_spef_net_lost,loaded drivers without parasitics)
 	@$(call EDIT_COPY,utilization_large_flops) $(CHECK_TILE_START_DEF) -o $(CHECK_TESTS)/utilization_large_flops.def > /dev/null
 	@$(call expect_fail,utilization_large_flops,$(TARGETS_PY) utilization --def $(CHECK_TESTS)/utilization_large_flops.def \
 		--lef $(CHECK_LEFS) --label tile_start --target $(CHECK_TILE_UTILIZATION) --tolerance $(CHECK_UTILIZATION_TOLERANCE),off the 58% target)

@@ -16,16 +16,25 @@ proc misses {} {
     return $found
 }
 
-# Extraction drops the router's patches from the database, so a layout without misses is passed on
-# as the filled stage wrote it.
 extract
 report_corner_timing 11_eco.before
+
+# tree evened out on the routed wires
+# The builder keeps most of its skew limit back for legalization and routing, and builds the same tree at
+# 50 ps as at 70 ps. The repair works on the extracted tree and reroutes only what it changes.
+remove_fillers
+repair_clock_tree -max_skew $eco_clock_max_skew -rounds 2 \
+    -route_args "-bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations -verbose 1" \
+    -extract_args "-ext_model_file $env(FLOW_PLATFORM_DIR)/rcx_patterns.rules"
+report_corner_timing 11_eco.tree
+
 if {![misses]} {
-    puts "no miss on the extracted layout, so the routed database stands as it is"
-    set source [file rootname $env(FLOW_IN)]
-    file copy -force $source.odb $env(FLOW_OUT).odb
-    file copy -force $source.def $env(FLOW_OUT).def
-    foreach suffix {odb def} { file mtime $env(FLOW_OUT).$suffix [clock seconds] }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    write_stage
+    extract
+    report_corner_timing 11_eco
 } else {
     # Cells that stand are locked, so that only new and resized cells move in legalization.
     set block [ord::get_db_block]

@@ -22,6 +22,7 @@ report_corner_timing 11_eco.before
 # tree evened out on the routed wires
 # The builder keeps most of its skew limit back for legalization and routing, and builds the same tree at
 # 50 ps as at 70 ps. The repair works on the extracted tree and reroutes only what it changes.
+set eco_clock_max_skew 40
 remove_fillers
 repair_clock_tree -max_skew $eco_clock_max_skew -rounds 2 \
     -route_args "-bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations -verbose 1" \

@@ -9,7 +9,6 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 70
 set clock_max_slew 50
-set eco_clock_max_skew 40
 set sram_master fakeram_256x128
 set sram_clock_pin clk
 set tile_master attn_tile

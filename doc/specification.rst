@@ -870,6 +870,8 @@ At the top each tile's ``clk`` pin is a sink whose own insertion delay comes fro
 
 The figures are from run 013, where the tree has 153 buffers in six levels. The timer's own skew report reads 131 ps, because it counts the clock gates, whose clock pins lie near the root.
 
+At the top the builder keeps most of its skew limit back for legalization and routing. It builds the same tree at 50 ps as at 70 ps, and a limit of 25 ps gave a later and wider tree (run 015). The ECO stage therefore evens out the routed tree on extracted wires, with a limit of 40 ps, and then repairs the hold that this costs (run 020). The spread of the top's register arrivals at SS fell from 63.6 to 58.0 ps, and the skew across the hierarchy from 72.6 to 61.2 ps. What remains is the top's own register tree, whose registers span about 54 ps, and the tiles' clock pins, which the builder balances within 42 ps. The SRAMs' clock pins stand far from any leaf of the tree, about 25 ps after the registers around them.
+
 The proposed limits are 30 ps of skew and 300 ps of insertion delay at SS in the tile, and 50 ps of skew and 500 ps of insertion across the hierarchy from the top's clock port (``mk/checks.mk``). The insertion limits keep the 5% derate on the tree within 25 ps. The top's tree figures are taken from its routed run.
 
 Top port budgets

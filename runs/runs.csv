@@ -30,3 +30,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 014_tile_signoff,attn_tile,sign-off,0.0437,0.0,0.0106,0,0,2763.5,18475,37cc27f
 016_top_signoff,attn_top,sign-off,0.0335,0.0,0.0150,0,0,5937.5,45408,cc22327
 017_checks_routed,attn_top,flat timing,0.0011,0.0,0.0110,,,,341623,5255984
+018_tile_function,attn_tile,function sign-off,,,,,,,,adfecd6
+019_top_signoff,attn_top,sign-off,0.0335,0.0,0.0150,0,0,6004.5,45999,d3fc298
+020_top_eco_tree,attn_top,ECO,0.0209,0.0,0.0171,0,0,,,247fd71
+020_top_eco_tree,attn_top,flat timing,0.0198,0.0,0.0110,,,,343879,247fd71

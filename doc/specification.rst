@@ -993,5 +993,22 @@ Timing results
      - +21.3 ps
      - +16.5 ps
      - run 015
+   * - ``attn_top``, sign-off timing
+     - +33.5 ps
+     - +15.0 ps
+     - run 019
+   * - ``attn_top``, tree evened out in the ECO stage, extracted
+     - +20.9 ps
+     - +17.1 ps
+     - run 020
+   * - ``attn_top``, tree evened out, sign-off timing
+     - +25.4 ps
+     - +16.9 ps
+     - run 021
+   * - both levels flat, tree evened out
+     - +19.8 ps
+     - +11.0 ps
+     - run 020
 
-The top's figures rest on the SRAM's typical-only view and are estimates. Its sign-off is in progress.
+The top's figures rest on the SRAM's typical-only view and are estimates. The worst setup path at
+sign-off runs from ``res_ready`` to the enable of a result entry's clock gate.

@@ -67,3 +67,7 @@ output_pct = [0.0, 45.0]
 [[goal]]
 figure = "bench_keys_per_kcycle"
 min = 980
+
+[[goal]]
+figure = "die_area_um2"
+max = 148525.0

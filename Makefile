@@ -160,6 +160,29 @@ $(TILE_BUILD)/placed.png: $(STAMPS)/tile_picture.sha
 $(TILE_BUILD)/units.png: $(STAMPS)/tile_picture.sha
 	@$(PYTHON) flow/unit_map.py --def $(TILE_PLACED_DEF) -o $@
 
+# cells of the synthesized tile by unit, held to the count of the cell report
+TILE_UNIT_CELLS := $(TILE_BUILD)/reports/unit_cells.rst
+$(TILE_UNIT_CELLS): $(TILE_BUILD)/synth/synth.v flow/unit_cells.py flow/unit_map.py
+	@mkdir -p $(@D)
+	@$(PIN) $(PYTHON) flow/unit_cells.py $< -o $@ \
+		--expect $$(awk '$$1 == "cells" {print $$2}' $(TILE_BUILD)/synth/vt_share.txt) > /dev/null
+	@cat $@
+
+# the count must fail on a netlist that lost a cell and on one with a register of no unit
+.PHONY: test-unit-cells
+test-unit-cells: $(TILE_BUILD)/synth/synth.v
+	@mkdir -p $(TILE_BUILD)/tests
+	@cells=$$(awk '$$1 == "cells" {print $$2}' $(TILE_BUILD)/synth/vt_share.txt); \
+	sed '/TIEHIx1_ASAP7_75t_L/,/);/d' $< > $(TILE_BUILD)/tests/unit_cells_lost.v; \
+	sed 's/\\u_snapshot\.held_row_sum\[0\]/\\u_spare.held_row_sum[0]/' $< > $(TILE_BUILD)/tests/unit_cells_stray.v; \
+	for name in lost stray; do \
+		if $(PIN) $(PYTHON) flow/unit_cells.py $(TILE_BUILD)/tests/unit_cells_$$name.v --expect $$cells \
+			> $(TILE_BUILD)/tests/unit_cells_$$name.log 2>&1; then \
+			echo "unit_cells_$$name: the count passed a broken netlist"; exit 1; \
+		fi; \
+		echo "unit_cells_$$name: failed as it must:"; tail -n 1 $(TILE_BUILD)/tests/unit_cells_$$name.log | sed 's/^/  /'; \
+	done
+
 # picture of the routed tile
 $(TILE_BUILD)/routed.png: $(TILE_BUILD)/11_eco.odb flow/picture.tcl
 	@$(call run_logged,$(TILE_BUILD)/logs/routed_picture.log,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_BUILD)/11_eco.def \
@@ -168,7 +191,7 @@ $(TILE_BUILD)/routed.png: $(TILE_BUILD)/11_eco.odb flow/picture.tcl
 .PHONY: tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place tile-scan-stitch tile-place tile-picture \
 	tile-timing-shift tile-route-trial tile-clock-tree \
 	tile-global-route tile-detail-route tile-fill tile-eco tile-gds tile-views \
-	tile-picture-routed
+	tile-picture-routed tile-unit-cells
 tile-synth: $(TILE_BUILD)/synth/synth.v
 tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
 tile-power-grid: $(TILE_BUILD)/2_power_grid.odb
@@ -185,6 +208,7 @@ tile-gds: $(TILE_GDS)
 tile-views: $(TILE_VIEW_FILES) $(TILE_GDS)
 tile-picture: $(TILE_BUILD)/placed.png $(TILE_BUILD)/units.png
 tile-picture-routed: $(TILE_BUILD)/routed.png
+tile-unit-cells: $(TILE_UNIT_CELLS)
 tile-timing-shift: $(TILE_BUILD)/reports/6_detail_place.shift.figures
 tile-route-trial: $(TILE_BUILD)/reports/route_trial.figures
 

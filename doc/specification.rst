@@ -46,7 +46,7 @@ Formats
      - BF16
      - sign, 8-bit exponent (bias 127), 7-bit mantissa
 
-ACC_WIDTH (W below) is a parameter of ``attn_tile``, legal from 28 to 36. The block is built at W = 36, the width whose synthesized tile (16,923 cells) comes nearest the planned 26,000 cells (run 005). Two widths follow from it.
+ACC_WIDTH (W below) is a parameter of ``attn_tile``, legal from 28 to 36. The block is built at W = 36, the width whose synthesized tile (16,923 cells in run 005) comes nearest the 26,000 cells that the statement of work estimated. Two widths follow from it.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +64,237 @@ ACC_WIDTH (W below) is a parameter of ``attn_tile``, legal from 28 to 36. The bl
    * - SW
      - $clog2(W), 5 for W up to 32 and 6 above, 6 as built
      - width of the clamped rescale shift
+
+
+Size
+----
+
+The statement of work estimated 26,000 cells for the tile, 14,000 for the top and about 430,000 placed cells in all. No legal width brings the tile near its estimate (run 005), so the planned size is corrected to what the built width gives. Nothing is added or removed to meet the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - cells
+     - estimate
+     - planned
+     - source
+   * - ``attn_tile``, synthesized
+     - 26,000
+     - 17,241
+     - run 012
+   * - ``attn_tile``, routed
+     -
+     - 18,475
+     - run 013
+   * - ``attn_top``, synthesized, without tiles and SRAMs
+     - 14,000
+     - 13,080
+     - run 021
+   * - ``attn_top``, routed, without tiles and SRAMs
+     -
+     - 48,255
+     - run 021
+   * - all placed cells
+     - about 430,000
+     - about 344,000 (16 x 18,475 + 48,255)
+     - runs 013, 021
+
+The synthesized tile of run 012 is counted by unit below (``make tile-unit-cells``). A cell that is not a register is counted with the unit whose registers it feeds, or with the unit that drives it where it feeds several. Clock gates have a row of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 8 8 50
+
+   * - unit
+     - flops
+     - other cells
+     - cells
+     - share
+     - content
+   * - lanes
+     - 1,024
+     - 9,738
+     - 10,762
+     - 62.4%
+     - 16 lanes, each with its product, rescale shift, clear and add, and accumulator
+   * - row sum
+     - 48
+     - 263
+     - 311
+     - 1.8%
+     - the same update for the row sum
+   * - exponent unit
+     - 157
+     - 361
+     - 518
+     - 3.0%
+     - running maximum, distances, clamp, interpolation, weight shift, four weight copies
+   * - interpolation table
+     - 0
+     - 97
+     - 97
+     - 0.6%
+     - the exponent unit's table, up to its lookup registers
+   * - value delay
+     - 512
+     - 512
+     - 1,024
+     - 5.9%
+     - four value stages that keep the value word in step with the weight
+   * - snapshot bank
+     - 604
+     - 0
+     - 604
+     - 3.5%
+     - held accumulators and row sum
+   * - reciprocal
+     - 188
+     - 1,038
+     - 1,226
+     - 7.1%
+     - leading one, normalization and Newton step
+   * - seed table
+     - 0
+     - 66
+     - 66
+     - 0.4%
+     - the reciprocal's 64-entry table, up to its lookup register
+   * - normalizer
+     - 161
+     - 2,206
+     - 2,367
+     - 13.7%
+     - select, magnitude, product with the reciprocal, alignment and rounding
+   * - input registers
+     - 156
+     - 18
+     - 174
+     - 1.0%
+     - score, row flags, value word, reset and the valid pipeline
+   * - result register
+     - 17
+     - 17
+     - 34
+     - 0.2%
+     - res_data and res_valid with their output inverters
+   * - clock gates
+     - 0
+     - 54
+     - 54
+     - 0.3%
+     - the clock gates of every unit, lanes included
+   * - rest
+     - 0
+     - 4
+     - 4
+     - 0.0%
+     - two tie cells that feed constant register bits of several units, and the buffers of the two scan outputs, which are tied low until the chains are stitched
+   * - total
+     - 2,867
+     - 14,374
+     - 17,241
+     - 100.0%
+     -
+
+The lanes hold 62% of the tile. Each lane is split below into the product p * v_j with its 21-bit register, the update (rescale shift, clear and add) with its 36-bit accumulator, and its own copies of dc and the clear flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - lane
+     - product
+     - update
+     - dc and clear copies
+     - cells
+   * - 0
+     - 244
+     - 421
+     - 7
+     - 672
+   * - 1
+     - 243
+     - 425
+     - 7
+     - 675
+   * - 2
+     - 248
+     - 428
+     - 7
+     - 683
+   * - 3
+     - 250
+     - 419
+     - 7
+     - 676
+   * - 4
+     - 247
+     - 423
+     - 7
+     - 677
+   * - 5
+     - 243
+     - 415
+     - 7
+     - 665
+   * - 6
+     - 241
+     - 423
+     - 7
+     - 671
+   * - 7
+     - 245
+     - 422
+     - 7
+     - 674
+   * - 8
+     - 244
+     - 421
+     - 7
+     - 672
+   * - 9
+     - 243
+     - 417
+     - 7
+     - 667
+   * - 10
+     - 245
+     - 422
+     - 7
+     - 674
+   * - 11
+     - 246
+     - 420
+     - 7
+     - 673
+   * - 12
+     - 244
+     - 418
+     - 7
+     - 669
+   * - 13
+     - 244
+     - 419
+     - 7
+     - 670
+   * - 14
+     - 243
+     - 425
+     - 7
+     - 675
+   * - 15
+     - 245
+     - 417
+     - 7
+     - 669
+   * - total
+     - 3,915
+     - 6,735
+     - 112
+     - 10,762
+
+A 36-bit lane maps to 665 to 683 cells, and the rest of the tile to 6,479. With the rest as built, the tile would reach the estimate of 26,000 cells only at about 1,220 cells a lane, 1.8 times what the lane takes. Each bit of accumulator width adds about 150 cells to the tile (run 005), so no legal width closes that gap. The estimate of the lane was therefore high by nearly a factor of two. The top's estimate was close (13,080 synthesized against 14,000), so the placed total falls short because of the tiles.
 
 
 Arithmetic

@@ -1,7 +1,7 @@
 Matterhorn-ATTN integration notes
 =================================
 
-Each block sits beside one tensor cluster, between the score engine on its west side, the fabric's fill port on its south side and the result receiver on its east side. The matrix engine's activation bus crosses it from south to north, and the register ring enters and leaves on the west. This note gives what these neighbours must do for the block to meet its specification. The port tables and the handshakes are in ``doc/interface.rst``.
+Each block sits beside one tensor cluster, between the score engine on its west side, the fabric's fill port on its south side and the result receiver on its east side. The matrix engine's activation bus crosses it from south to north, and the register ring enters and leaves on the west. These notes give what the neighbours and the chip must provide for the block to meet its specification, and what the block hands over. The ports and their handshakes are specified in the Matterhorn-ATTN interface, section Ports of attn_top.
 
 
 Edges and neighbours
@@ -30,7 +30,285 @@ Edges and neighbours
      - ``res_*``
      - result receiver
 
-The pin positions and layers are given in the floorplan section of the specification. The abstract (LEF) carries them exactly.
+
+Pins
+----
+
+The die of ``attn_top`` is 422.172 x 351.810 um. Positions are the centres of the pin shapes in um from the die's south-west corner, read from the routed top of run 020. The west and east pins are 0.084 x 0.024 um on M4, and the south and north pins are 0.024 um wide on M5 (0.2 um long for the activation bus, 0.084 um for the fill link). Where a bus is given as a range its bits are spread over it in no particular order, except on the activation bus. The abstract (LEF) carries every pin exactly.
+
+West edge (x = 0), 124 pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 12 40
+
+   * - pins
+     - dir
+     - y
+   * - ``score_data[63:0]``
+     - in
+     - 185.96 to 265.84
+   * - ``score_valid``, ``score_row_end``
+     - in
+     - 216.49, 208.62
+   * - ``score_ready``
+     - out
+     - 222.25
+   * - ``clk``
+     - in
+     - 176.08
+   * - ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``
+     - in
+     - 166.00 to 166.28
+   * - ``ring_in_data[15:0]``, ``ring_in_valid``
+     - in
+     - 135.95 to 145.36
+   * - ``ring_out_data[15:0]``, ``ring_out_valid``
+     - out
+     - 118.09 to 165.42
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - 53.82 to 56.84
+   * - ``scan_in[3:2]``, ``scan_out[3:2]``
+     - in, out
+     - 135.18 to 138.20
+   * - ``scan_in[5:4]``, ``scan_out[5:4]``
+     - in, out
+     - 216.54 to 219.56
+   * - ``scan_in[7:6]``, ``scan_out[7:6]``
+     - in, out
+     - 297.90 to 300.92
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - in, out
+     - 80.89, 81.90
+
+Scan chain k (0 to 7) has its pins at the height of grid row k / 2, whose tiles it passes, with ``scan_out[k]`` 1.008 um above ``scan_in[k]``.
+
+South edge (y = 0), 1,028 pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 12 40
+
+   * - pins
+     - dir
+     - x
+   * - ``fill_data[511:0]``
+     - in
+     - 16.62 to 71.92
+   * - ``fill_valid``, ``fill_last``
+     - in
+     - 17.39, 17.48
+   * - ``fill_credit``
+     - out
+     - 61.26
+   * - ``act_in_valid``
+     - in
+     - 79.12
+   * - ``act_in_data[511:0]``
+     - in
+     - 79.69 + 0.576 i for bit i (79.69 to 374.03)
+
+North edge (y = 351.810), 513 pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 12 40
+
+   * - pins
+     - dir
+     - x
+   * - ``act_out_valid``
+     - out
+     - 79.12
+   * - ``act_out_data[511:0]``
+     - out
+     - 79.69 + 0.576 i for bit i, over ``act_in_data[i]``
+
+East edge (x = 422.172), 259 pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 12 40
+
+   * - pins
+     - dir
+     - y
+   * - ``res_data[255:0]``
+     - out
+     - 42.64 to 282.64
+   * - ``res_valid``
+     - out
+     - 178.38
+   * - ``res_ready``
+     - in
+     - 185.10
+   * - ``res_last``
+     - out
+     - 205.16
+
+The activation bus enters and leaves each bit at the same x, so the matrix engine's bus runs straight across the block. The supplies have no pins at the edges. They are taken from the bumps, as described under Power.
+
+``attn_tile`` is 69.39 um square. Its 152 inputs are on its west edge and its 19 outputs on its east edge, all on M4, and its supply pins are its M5 straps (run 013). It is used only inside ``attn_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - edge
+     - pins
+     - y
+   * - west
+     - ``value_data[127:0]``
+     - 5.77 to 67.98
+   * - west
+     - ``score_data[15:0]``, ``score_valid``, ``score_row_start``, ``score_row_end``, ``rst_n``
+     - 56.36 to 66.92
+   * - west
+     - ``clk``, ``scan_en``
+     - 42.54, 40.91
+   * - west
+     - ``scan_in[1:0]``
+     - 1.07 to 1.16
+   * - east
+     - ``res_data[15:0]``, ``res_valid``, ``scan_out[1:0]``
+     - 19.88 to 30.54
+
+
+Port budgets
+------------
+
+Every budget is the delay outside the block, counted from the mean clock arrival at the block's registers. The minimum delay is 0 on every port. Inputs are timed as driven by a BUFx4_ASAP7_75t_R, outputs into a 10 fF load, and every net within a 320 ps transition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 14 18 18
+
+   * - ports
+     - dir
+     - clock
+     - func
+     - shift
+   * - ``score_valid``, ``score_data``, ``score_row_end``
+     - in
+     - ``clk``
+     - 350 ps
+     - 350 ps
+   * - ``score_ready``
+     - out
+     - ``clk``
+     - 350 ps
+     - 350 ps
+   * - ``fill_valid``, ``fill_data``, ``fill_last``
+     - in
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``fill_credit``
+     - out
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``res_ready``
+     - in
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - ``res_valid``, ``res_data``, ``res_last``
+     - out
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - ``act_in_valid``, ``act_in_data``
+     - in
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``act_out_valid``, ``act_out_data``
+     - out
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - ``ring_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - ``ring_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``clk``
+     - 300 ps
+     - 4.0 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - in, out
+     - ``ring_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - none
+     - 1.0 ns
+     - 1.0 ns
+
+``scan_en`` is held at 0 in func mode and at 1 in shift mode, and is not timed. The two resets are asynchronous, and their figure is a maximum delay from the port to the first flop of their synchronizer. In shift mode ``clk`` runs at 100 MHz, so the func budgets leave the shift paths ample room.
+
+``score_ready`` is the only output that depends on an input in the same cycle (``score_row_end``). The score engine's 350 ps on each side apply to that path as well, which leaves it 300 ps inside the block.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 24 24
+
+   * - clock
+     - func
+     - shift
+     - uncertainty, setup and hold
+     - drives
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - 30 ps, 8 ps
+     - compute domain, tiles, SRAMs
+   * - ``ring_clk``
+     - 100 MHz
+     - 100 MHz
+     - 300 ps, 8 ps
+     - ring node
+
+The two clocks are asynchronous to each other. The uncertainties are what the block's timing reserves, and the jitter of the chip's clocks at the block's pins must fit within them. The block's tree is balanced to the mean arrival at its registers, and the port budgets count from that arrival. At SS the registers are clocked 376.5 to 434.4 ps after the ``clk`` pin (run 020), so the chip's tree must clock the neighbours' port registers at about that delay for the budgets to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 30 38
+
+   * - reset
+     - domain
+     - minimum assertion
+     - synchronized by
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - two flops on ``clk``, then applied synchronously
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 ``ring_clk`` cycles
+     - two flops on ``ring_clk``, then applied synchronously
+
+Both resets are active low and may be asserted and released at any time. At power-up both must be asserted, and ``ring_rst_n`` must have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. Otherwise the clear requests that the compute side samples from its first cycle out of reset are unknown for a few cycles. STATUS is defined from 2 to 3 ring cycles after both domains are out of reset.
+
+``rst_n`` is shared by the block, the score engine, the fabric's end of the fill link and the result receiver, and they restart together. After the reset the score engine starts with the first key of a new row group, the fabric starts a new load from its new credits, and the result receiver expects beat 0. A neighbour that only stalls during the reset and then continues where it stopped puts its scores, values or result beats out of step with the block, and no flag shows it.
+
+Each end synchronizes ``rst_n`` on its own, so the ends can release a few cycles apart. The block sends its two initial credits in cycles 16 and 17 after its own release. The fabric's end must be out of reset within 16 cycles of the block's release and must count every credit pulse after that. A fabric that misses a pulse runs on one buffer, and one that misses both sends no load.
+
+``ring_rst_n`` resets the ring node alone. A compute reset shorter than one ``ring_clk`` period, such as the minimum of 8 ``clk`` cycles, can pass without STATUS.COMPUTE_RESET showing it. A compute reset of 20 ``clk`` cycles or more always shows, 2 to 3 ring cycles late. What each reset does alone is specified in the Matterhorn-ATTN specification, section Resets.
 
 
 Score engine
@@ -46,11 +324,11 @@ A row of fewer than 39 keys that follows another row waits at the port on its ro
 Fill link
 ---------
 
-The fabric keeps a count of credits. Each cycle with ``fill_credit`` high adds one, and each load that it sends takes one. Loads are 1 to 256 beats long, and ``fill_last`` is mandatory on the last beat of every load, including a 256-beat load. A load sent without a credit, or a 256-beat load without ``fill_last``, is dropped or truncated and flagged as the interface specification describes, and the second error costs a credit until ``rst_n``.
+The fabric keeps a count of credits. Each cycle with ``fill_credit`` high adds one, and each load that it sends takes one. Loads are 1 to 256 beats long, and ``fill_last`` is mandatory on the last beat of every load, including a 256-beat load. A load sent without a credit is dropped, and a 256-beat load without ``fill_last`` is closed at 256 words. Both are flagged as the Matterhorn-ATTN interface describes in its section Where requests meet, and the second error costs a credit until ``rst_n``.
 
-The fabric must answer a credit within two cycles. If ``fill_credit`` is high in cycle n, the fabric samples it at edge n + 1 and the block must sample the first beat of the load at edge n + 3 at the latest (driven in cycle n + 2 at the latest). If the fabric is still sending an earlier load then, the first beat of the new load must follow that load's last beat in the next cycle. Each load must be sent without gaps.
+The fabric must answer a credit within two cycles. If ``fill_credit`` is high in cycle n, the fabric samples it at edge n + 1, and the block must sample the first beat of the load at edge n + 3 at the latest (driven in cycle n + 2 at the latest). If the fabric is still sending an earlier load then, the first beat of the new load must follow that load's last beat in the next cycle. Each load must be sent without gaps.
 
-These two rules bound the round trip between the last read of a buffer and the first read of its next load. The two buffers share one round trip of the fabric's response R plus two cycles for every 512 keys, so the block accepts about 512 keys in 514 + R cycles. With full 256-beat loads and a two-cycle response the testbench's workload run measures 992 keys per 1,000 cycles against the goal of 980 (sign-off bench of ``signoff/attn_tile.toml``, commit 05e6762). The same run checks a six-cycle response at 984.6. A slower fabric or gaps inside a load are functionally harmless and only lower the throughput.
+These two rules bound the round trip between the last read of a buffer and the first read of its next load. The two buffers share one round trip of the fabric's response R plus two cycles for every 512 keys, so the block accepts about 512 keys in 514 + R cycles. With full 256-beat loads and a two-cycle response the testbench's workload run measures 992 keys per 1,000 cycles against the goal of 980 (sign-off bench of the tile, commit 05e6762, and run 021). The same run checks a six-cycle response at 984.6. A slower fabric or gaps inside a load are functionally harmless and only lower the throughput.
 
 The values of column j of a key go in ``fill_data[8j+7:8j]``.
 
@@ -60,7 +338,7 @@ Result receiver
 
 The receiver takes beats with ``res_ready``. Beat k of a row group carries column 16c + k of query row r in ``res_data[16(4r+c)+15:16(4r+c)]``, and ``res_last`` marks beat 15. The block holds the beat stable while ``res_ready`` is low.
 
-The last beat of a row group is transferred 38 cycles after the row's last score while ``res_ready`` is high, as the sign-off bench measures in all its runs, against a limit of 48. The block buffers one whole row group, so a receiver that holds ``res_ready`` low loses nothing. The next row-end beat then waits at the score port until ``res_last`` has been transferred, which stalls the score engine.
+The last beat of a row group is transferred 38 cycles after the row's last score while ``res_ready`` is high, as the sign-off bench measures in all its runs (run 021), against a limit of 48. The block buffers one whole row group, so a receiver that holds ``res_ready`` low loses nothing. The next row-end beat then waits at the score port until ``res_last`` has been transferred, which stalls the score engine.
 
 
 Activation bus
@@ -68,73 +346,117 @@ Activation bus
 
 The bus crosses the block through exactly two register stages that the top owns, with no backpressure. ``act_out_*`` in cycle n + 2 repeats ``act_in_*`` of cycle n, and ``act_out_data`` holds the last valid beat between valid beats.
 
-The matrix engine has 400 ps on each side, counted from the mean clock arrival at the registers. Its driving flop and wire must bring ``act_in_*`` to the south pins within 400 ps of the clock, and the block delivers ``act_out_*`` at the north pins within 600 ps, which leaves the receiving side 400 ps. The valid stages are reset by ``rst_n``. Beats sent while the block's compute domain is in reset are lost, so the matrix engine must not rely on the bus during that time.
-
-
-Clocks
-------
-
-``clk`` is 1.0 GHz in func mode and 100 MHz in shift mode. ``ring_clk`` is 100 MHz in both modes and asynchronous to ``clk``. The block's port registers are balanced to the mean clock arrival at the registers, and every port budget counts from that arrival.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - ports
-     - outside share at inputs
-     - outside share at outputs
-     - clock
-   * - ``score_*``
-     - 350 ps
-     - 350 ps
-     - ``clk``
-   * - ``fill_*``
-     - 500 ps
-     - 500 ps
-     - ``clk``
-   * - ``res_*``
-     - 450 ps
-     - 450 ps
-     - ``clk``
-   * - ``act_*``
-     - 400 ps
-     - 400 ps
-     - ``clk``
-   * - ``ring_*``
-     - 4.5 ns
-     - 4.5 ns
-     - ``ring_clk``
-
-``score_ready`` is the only output that depends on an input in the same cycle (``score_row_end``). The score engine's 350 ps on each side apply to that path as well.
-
-
-Resets
-------
-
-``rst_n`` is shared by the block, the score engine, the fabric's end of the fill link and the result receiver. They restart together. After the reset the score engine starts with the first key of a new row group, the fabric starts a new load from its new credits, and the result receiver expects beat 0. A neighbour that only stalls during the reset and then continues where it stopped puts its scores, values or result beats out of step with the block, and no flag shows it.
-
-``rst_n`` may be asserted and released at any time. It must be held low for at least 8 ``clk`` cycles. Each end synchronizes ``rst_n`` on its own, so the ends can release a few cycles apart. The block sends its two initial credits in cycles 16 and 17 after its own release. The fabric's end must be out of reset within 16 cycles of the block's release and must count every credit pulse after that. A fabric that misses a pulse runs on one buffer, and one that misses both sends no load.
-
-``ring_rst_n`` resets the ring node alone. It must be held low for at least 4 ``ring_clk`` cycles. A compute reset shorter than one ``ring_clk`` period, such as the minimum of 8 ``clk`` cycles, can pass without STATUS.COMPUTE_RESET showing it. A compute reset of 20 ``clk`` cycles or more always shows, 2 to 3 ring cycles late.
-
-At power-up both resets must be asserted, and ``ring_rst_n`` must reach the ring node before ``rst_n`` ends, so ``ring_rst_n`` must have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. Otherwise the clear requests that the compute side samples from its first cycle out of reset are unknown for a few cycles.
+The matrix engine has 400 ps on each side. Its driving flop and wire must bring ``act_in_*`` to the south pins within 400 ps of the clock, and the block delivers ``act_out_*`` at the north pins within 600 ps, which leaves the receiving side 400 ps. The valid stages are reset by ``rst_n``. Beats sent while the block's compute domain is in reset are lost, so the matrix engine must not rely on the bus during that time.
 
 
 Register ring
 -------------
 
-The node answers to hop count 0 and forwards every other packet one ``ring_clk`` cycle later. The ring master addresses this block by the number of nodes between them. STATUS, CLEAR, SCRATCH and ID are described in the interface specification. ID reads 0xA771.
+The node answers to hop count 0 and forwards every other packet one ``ring_clk`` cycle later. The ring master addresses this block by the number of nodes between them. The packet format and the register map (STATUS, CLEAR, SCRATCH and ID at addresses 0x0 to 0x3) are specified in the Matterhorn-ATTN interface, section Register ring. ID reads 0xA771.
 
 
 Power
 -----
 
-The block is planned at about 250 mW in func mode. Each tile draws 8.30 mW on the workload at the typical corner (tile sign-off), and the block's figure is an estimate until the top's sign-off has run the workload's activity through power analysis.
+The power grid expects bumps in rows 50 um apart, with VDD and VSS alternating every 25 um along each row, so that each rail's bumps are 50 um apart both ways. The pattern is centred on the die and has 63 VDD and 56 VSS sites with 16 um pads.
 
-The bumps stand in rows 50 um apart, with VDD and VSS alternating every 25 um along each row, so that each rail's bumps are 50 um apart both ways. The pattern is centred on the 422.172 x 351.810 um die and has 63 VDD and 56 VSS sites with 16 um pads (run 010). The block's static IR drop is held within 3% per rail from the bump pads down, 1.0% in the tile and 2.0% at the top. The chip's drop above the bumps is outside this budget. The block's sign-off places the supply sources over the whole pad of each bump. A package that feeds each bump at one point needs the analysis redone, because a single source point roughly doubles the drop.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - rail
+     - sites
+     - x
+     - y
+   * - VDD
+     - 63, 9 columns by 7 rows
+     - 11.086 + 50 i, i = 0 to 8
+     - 25.905 + 50 j, j = 0 to 6
+   * - VSS
+     - 56, 8 columns by 7 rows
+     - 36.086 + 50 i, i = 0 to 7
+     - 25.905 + 50 j, j = 0 to 6
+
+Under the bumps the top carries a mesh of 1.6 um straps on M8 and M9, each rail's straps 12.5 um apart, so that every pad covers at least one strap of its own rail in each direction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 14 22 22
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - VDD at
+     - VSS at
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 12.5 um
+     - y = 4.08 + 12.5 k
+     - y = 10.33 + 12.5 k
+   * - M9
+     - vertical
+     - 1.6 um
+     - 12.5 um
+     - x = 4.08 + 12.5 k
+     - x = 10.33 + 12.5 k
+
+The straps below them (M5 to M7 at the top and the tiles' M5 straps) are given in the Matterhorn-ATTN specification, section Power grid and IR drop. The block's static IR drop is held within 3% per rail from the bump pads down, 1.0% in the tile and 2.0% at the top. It measures 0.115% in the tile (run 014) and 1.044% at the top (run 021), 1.16% together. The chip's drop above the bumps is outside this budget. The block's sign-off feeds each bump at points 2 um apart along every M8 and M9 strap of its rail under the pad. A package that feeds each bump at one point needs the analysis redone, because a single source point roughly doubles the drop.
+
+The block draws 221.0 mW on the workload run (run 021), of which each tile draws 8.30 mW at TT (run 014). The figure is an estimate, because the SRAM model is typical only.
 
 
 Test
 ----
 
 ``scan_en`` high selects shift mode, with both clocks at 100 MHz. The block has nine chains. Chains 0 to 7 are on ``clk`` and hold 6,574 to 6,579 flops each, with a lock-up latch behind each of the four tiles on the chain. Chain 8 is on ``ring_clk`` and holds 58 flops. ``scan_en`` must be held low in func mode.
+
+
+Views
+-----
+
+``make views`` writes the hand-off views of each level from its final layout into ``build/<level>/views/``, and the merged GDS into ``build/<level>/``. Each timing model and SPEF file is written in a session of its own corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - view
+     - file
+     - corner
+   * - layout
+     - ``<level>.gds``
+     - none. The standard cells' and tiles' layouts are merged in, and the SRAMs are empty cells
+   * - abstract
+     - ``<level>.lef``
+     - none
+   * - timing model
+     - ``<level>_SS.lib``
+     - SS, 0.63 V, 100 C
+   * - timing model
+     - ``<level>_TT.lib``
+     - TT, 0.70 V, 25 C
+   * - timing model
+     - ``<level>_FF.lib``
+     - FF, 0.77 V, 0 C
+   * - netlist
+     - ``<level>.v``
+     - none. Without fill and tap cells
+   * - parasitics
+     - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
+     - one extraction, written under each corner's name
+   * - constraints
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - func and shift mode
+
+The timing models are written from the func constraints without the driving cells.
+
+
+Known limits
+------------
+
+* The kit has no layout for the SRAM (``fakeram_256x128``). The eight SRAMs are empty cells in the GDS and black boxes to drc and lvs, so the chip must place the real memory's layout and check it.
+* The SRAM has a typical-only timing model, which the constraints derate by 10% early and late at every corner. Every figure whose path passes through an SRAM is an estimate, and so is the block's power.
+* The kit has one set of extraction rules, so the SPEF files of the three corners hold the same parasitics.
+* The clock skew across the hierarchy is 61.2 ps at SS against the 50 ps that the specification proposes (run 020), and stays open. Flat timing meets both modes at both corners with it, at +19.8 ps setup at SS and +11.0 ps hold at FF (run 020).

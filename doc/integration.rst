@@ -1,7 +1,7 @@
 Matterhorn-ATTN integration notes
 =================================
 
-Each block sits beside one tensor cluster, between the score engine on its west side, the fabric's fill port on its south side and the result receiver on its east side. The matrix engine's activation bus crosses it from south to north, and the register ring enters and leaves on the west. These notes give what the neighbours and the chip must provide for the block to meet its specification, and what the block hands over. The ports and their handshakes are specified in the Matterhorn-ATTN interface, section Ports of attn_top.
+Each block sits beside one tensor cluster, between the score engine on its west side, the fabric's fill port on its south side and the result receiver on its east side. The activation bus of the matrix engine crosses it from south to north, and the register ring enters and leaves on the west. The ports and their handshakes are specified in the Matterhorn-ATTN interface, section Ports of attn_top.
 
 
 Edges and neighbours
@@ -34,7 +34,7 @@ Edges and neighbours
 Pins
 ----
 
-The die of ``attn_top`` is 422.172 x 351.810 um. Positions are the centres of the pin shapes in um from the die's south-west corner, read from the routed top of run 020. The west and east pins are 0.084 x 0.024 um on M4, and the south and north pins are 0.024 um wide on M5 (0.2 um long for the activation bus, 0.084 um for the fill link). Where a bus is given as a range its bits are spread over it in no particular order, except on the activation bus. The abstract (LEF) carries every pin exactly.
+The die of ``attn_top`` is 422.172 x 351.810 um. Positions are the centres of the pin shapes in um from the south-west corner of the die, read from the routed top of run 020. The west and east pins are 0.084 x 0.024 um on M4, and the south and north pins are 0.024 um wide on M5 (0.2 um long for the activation bus, 0.084 um for the fill link). Where a bus is given as a range its bits are spread over it in no particular order, except on the activation bus. The abstract (LEF) carries every pin exactly.
 
 West edge (x = 0), 124 pins:
 
@@ -147,7 +147,7 @@ East edge (x = 422.172), 259 pins:
      - out
      - 205.16
 
-The activation bus enters and leaves each bit at the same x, so the matrix engine's bus runs straight across the block. The supplies have no pins at the edges. They are taken from the bumps, as described under Power.
+Each bit of the activation bus enters and leaves at the same x, and the bus runs straight across the block. The supplies have no pins at the edges. They are taken from the bumps, as described under Power.
 
 ``attn_tile`` is 69.39 um square. Its 152 inputs are on its west edge and its 19 outputs on its east edge, all on M4, and its supply pins are its M5 straps (run 013). It is used only inside ``attn_top``.
 
@@ -178,7 +178,7 @@ The activation bus enters and leaves each bit at the same x, so the matrix engin
 Port budgets
 ------------
 
-Every budget is the delay outside the block, counted from the mean clock arrival at the block's registers. The minimum delay is 0 on every port. Inputs are timed as driven by a BUFx4_ASAP7_75t_R, outputs into a 10 fF load, and every net within a 320 ps transition.
+Each budget is the delay outside the block, counted from the mean clock arrival at the registers inside it. The minimum delay is 0 on all ports. Inputs are timed as driven by a BUFx4_ASAP7_75t_R, outputs into a 10 fF load, and all nets within a 320 ps transition.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ Every budget is the delay outside the block, counted from the mean clock arrival
      - 1.0 ns
      - 1.0 ns
 
-``scan_en`` is held at 0 in func mode and at 1 in shift mode, and is not timed. The two resets are asynchronous, and their figure is a maximum delay from the port to the first flop of their synchronizer. In shift mode ``clk`` runs at 100 MHz, so the func budgets leave the shift paths ample room.
+``scan_en`` is held at 0 in func mode and at 1 in shift mode, and is not timed. The two resets are asynchronous, and their figure is a maximum delay from the port to the first flop of their synchronizer. In shift mode ``clk`` runs at 100 MHz, and the func budgets leave the shift paths ample room.
 
 ``score_ready`` is the only output that depends on an input in the same cycle (``score_row_end``). The score engine's 350 ps on each side apply to that path as well, which leaves it 300 ps inside the block.
 
@@ -283,7 +283,7 @@ Clocks and resets
      - 300 ps, 8 ps
      - ring node
 
-The two clocks are asynchronous to each other. The uncertainties are what the block's timing reserves, and the jitter of the chip's clocks at the block's pins must fit within them. The block's tree is balanced to the mean arrival at its registers, and the port budgets count from that arrival. At SS the registers are clocked 376.5 to 434.4 ps after the ``clk`` pin (run 020), so the chip's tree must clock the neighbours' port registers at about that delay for the budgets to hold.
+The two clocks are asynchronous to each other. The uncertainties are what the timing of the block reserves, and the jitter of the clocks at its pins must fit within them. The clock tree of the block is balanced to the mean arrival at its registers, and the port budgets count from that arrival. At SS the registers are clocked 376.5 to 434.4 ps after the ``clk`` pin (run 020). The chip's tree must clock the port registers of the neighbours at about that delay for the budgets to hold.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +402,7 @@ Under the bumps the top carries a mesh of 1.6 um straps on M8 and M9, each rail'
      - x = 4.08 + 12.5 k
      - x = 10.33 + 12.5 k
 
-The straps below them (M5 to M7 at the top and the tiles' M5 straps) are given in the Matterhorn-ATTN specification, section Power grid and IR drop. The block's static IR drop is held within 3% per rail from the bump pads down, 1.0% in the tile and 2.0% at the top. It measures 0.115% in the tile (run 014) and 1.044% at the top (run 021), 1.16% together. The chip's drop above the bumps is outside this budget. The block's sign-off feeds each bump at points 2 um apart along every M8 and M9 strap of its rail under the pad. A package that feeds each bump at one point needs the analysis redone, because a single source point roughly doubles the drop.
+The straps below them (M5 to M7 at the top and the M5 straps of the tiles) are given in the Matterhorn-ATTN specification, section Power grid and IR drop. The static IR drop of the block is held within 3% per rail from the bump pads down, 1.0% in the tile and 2.0% at the top. It measures 0.115% in the tile (run 014) and 1.044% at the top (run 021), 1.16% together. The chip's drop above the bumps is outside this budget. The block's sign-off feeds each bump at points 2 um apart along every M8 and M9 strap of its rail under the pad. A package that feeds each bump at one point needs the analysis redone, because a single source point roughly doubles the drop.
 
 The block draws 221.0 mW on the workload run (run 021), of which each tile draws 8.30 mW at TT (run 014). The figure is an estimate, because the SRAM model is typical only.
 
@@ -416,7 +416,7 @@ Test
 Views
 -----
 
-``make views`` writes the hand-off views of each level from its final layout into ``build/<level>/views/``, and the merged GDS into ``build/<level>/``. Each timing model and SPEF file is written in a session of its own corner.
+``make views`` writes the hand-off views of each level from its final layout into ``build/<level>/views/``, and the merged GDS into ``build/<level>/``. Each timing model and SPEF file is written in a session that holds one corner alone.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +456,7 @@ The timing models are written from the func constraints without the driving cell
 Known limits
 ------------
 
-* The kit has no layout for the SRAM (``fakeram_256x128``). The eight SRAMs are empty cells in the GDS and black boxes to drc and lvs, so the chip must place the real memory's layout and check it.
-* The SRAM has a typical-only timing model, which the constraints derate by 10% early and late at every corner. Every figure whose path passes through an SRAM is an estimate, and so is the block's power.
+* The kit has no layout for the SRAM (``fakeram_256x128``). The eight SRAMs are empty cells in the GDS and black boxes to drc and lvs. The layout of the real memory must be placed and checked at the chip level.
+* The SRAM has a typical-only timing model, which the constraints derate by 10% early and late at every corner. Any figure whose path passes through an SRAM is an estimate, and so is the power of the block.
 * The kit has one set of extraction rules, so the SPEF files of the three corners hold the same parasitics.
 * The clock skew across the hierarchy is 61.2 ps at SS against the 50 ps that the specification proposes (run 020), and stays open. Flat timing meets both modes at both corners with it, at +19.8 ps setup at SS and +11.0 ps hold at FF (run 020).

@@ -1,7 +1,7 @@
 Matterhorn-ATTN interface
 =========================
 
-The block has four data interfaces on ``clk`` (the score stream from the west, the fill link and the activation input from the south, the activation output to the north and the results to the east) and the register ring on ``ring_clk`` from the west. ``attn_top`` has no other ports. The arithmetic, the buffer states and the reset rules behind them are in ``doc/specification.rst``.
+The block has four data interfaces on ``clk`` (the score stream from the west, the fill link and the activation input from the south, the activation output to the north and the results to the east) and the register ring on ``ring_clk`` from the west. ``attn_top`` has no other ports. The arithmetic, the buffer states and the reset rules behind them are in the Matterhorn-ATTN specification.
 
 Timing at the ports is described in cycles. Cycle n begins at ``clk`` edge n. A signal that is high in cycle n is sampled by the receiving side at edge n + 1. A valid/ready transfer takes place at an edge at which both were high in the cycle before it.
 
@@ -182,7 +182,7 @@ Ports of attn_top
      - west
      - chain outputs, tied low in the RTL and stitched by the flow
 
-Every output is driven by a register except ``score_ready``. ``fill_credit``, ``res_valid``, ``act_out_valid`` and ``ring_out_valid`` pass through one gate with their domain's synchronized reset after the register. The port budgets are given in the specification's timing section.
+Every output is driven by a register except ``score_ready``. ``fill_credit``, ``res_valid``, ``act_out_valid`` and ``ring_out_valid`` pass through one gate with their domain's synchronized reset after the register. The port budgets are given in the Matterhorn-ATTN specification, section Top port budgets.
 
 
 Ports of attn_tile
@@ -284,7 +284,7 @@ The link carries loads of 1 to 256 beats from the fabric into the buffer next in
 * A load is a sequence of beats with ``fill_valid`` high. Its beat i is written to word i of the buffer. The beat with ``fill_last`` high ends it.
 * Beats of a load may have gaps between them, which only delay the load.
 
-A fill beat sampled at edge F is written at edge F + 1. A buffer closes at the edge at which its ``fill_last`` beat is written, and a score beat can be accepted for its first word from the following cycle. The response that the fabric must give is in ``doc/integration.rst``.
+A fill beat sampled at edge F is written at edge F + 1. A buffer closes at the edge at which its ``fill_last`` beat is written, and a score beat can be accepted for its first word from the following cycle. The response that the fabric must give is in the Matterhorn-ATTN integration notes, section Fill link.
 
 
 Results
@@ -292,7 +292,7 @@ Results
 
 The result of a row group leaves as 16 beats on ``res_*``. Beat k (k = 0 to 15) carries column 16c + k of query row r in ``res_data[16(4r+c)+15:16(4r+c)]``, for every r and c. ``res_last`` is high on beat 15 and low on the others. Beats leave in order, and the beats of one row group leave before any beat of the next.
 
-``res_valid`` and ``res_ready`` follow the usual valid/ready rules. While ``res_valid`` is high and ``res_ready`` is low, ``res_data`` and ``res_last`` are held stable. ``res_ready`` may change in any cycle. The latency with ``res_ready`` high is given by the pipeline table of the specification.
+``res_valid`` and ``res_ready`` follow the usual valid/ready rules. While ``res_valid`` is high and ``res_ready`` is low, ``res_data`` and ``res_last`` are held stable. ``res_ready`` may change in any cycle. The latency with ``res_ready`` high is given in the Matterhorn-ATTN specification, section Pipeline and latency.
 
 
 Activation bus

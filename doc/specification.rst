@@ -5,7 +5,7 @@ Matterhorn-ATTN is the softmax-and-value block of an attention engine. One block
 
 The scores arrive in log2 units, because the score engine folds log2(e) and the head-dimension scale into the query quantization scale. Every exponent is therefore an integer shift and a lookup of a fraction.
 
-The block is an ASAP7 macro clocked at 1.0 GHz. It is built at two levels. ``attn_tile`` holds one query row and 16 value columns and is hardened once. ``attn_top`` places sixteen copies of it, eight value SRAMs and the shared logic. Tile (r, c) owns query row r and columns 16c to 16c + 15. What is seen at the ports and registers is specified in ``doc/interface.rst``, and what the neighbouring blocks must do in ``doc/integration.rst``.
+The block is an ASAP7 macro clocked at 1.0 GHz. It is built at two levels. ``attn_tile`` holds one query row and 16 value columns and is hardened once. ``attn_top`` places sixteen copies of it, eight value SRAMs and the shared logic. Tile (r, c) owns query row r and columns 16c to 16c + 15. What is seen at the ports and registers is specified in the Matterhorn-ATTN interface, and what the neighbouring blocks and the chip must do in the Matterhorn-ATTN integration notes.
 
 
 Formats
@@ -722,7 +722,7 @@ The two valid stages are reset by ``rst_n`` and clocked freely. Each data stage 
 Ring node
 ---------
 
-Every block on the accelerator's register ring has one node, on ``ring_clk``. A packet is a header flit and a data flit in consecutive cycles. A request whose hop count is 0 is executed at this node and turned into a response. Other requests are forwarded with the hop count decremented, and responses are forwarded unchanged. Every flit leaves one ``ring_clk`` cycle after it arrives. The node has four registers (STATUS, CLEAR, SCRATCH and ID). The packet format, the registers and the crossings are specified in ``doc/interface.rst``.
+Every block on the accelerator's register ring has one node, on ``ring_clk``. A packet is a header flit and a data flit in consecutive cycles. A request whose hop count is 0 is executed at this node and turned into a response. Other requests are forwarded with the hop count decremented, and responses are forwarded unchanged. Every flit leaves one ``ring_clk`` cycle after it arrives. The node has four registers (STATUS, CLEAR, SCRATCH and ID). The packet format, the registers and the crossings are specified in the Matterhorn-ATTN interface, section Register ring.
 
 
 Clocks, resets and modes

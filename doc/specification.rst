@@ -1030,7 +1030,7 @@ The bumps stand in rows 50 um apart, with VDD and VSS alternating every 25 um al
      - 1.38%
      - run 010, an estimate at SS with guessed activity and 21.5 mW a tile, fed at the bump pads
 
-The tile draws 8.30 mW on the workload run at TT (tile sign-off). The power of the block is planned at about 250 mW in func mode, of which 40 mW is in the SRAMs (an estimate, since the SRAM model is typical only). The block's measured figure comes from the top's sign-off with the workload run's activity.
+The tile draws 8.30 mW on the workload run at TT (tile sign-off). The power of the block is planned at about 250 mW in func mode, of which 40 mW is in the SRAMs (an estimate, since the SRAM model is typical only). The top's sign-off measures 221.0 mW with the activity of the workload run (run 021), an estimate for the same reason.
 
 
 Timing
@@ -1143,7 +1143,7 @@ The budgets are the share of the cycle taken outside the block, in func mode, co
      - 4.5 ns (45%)
      - ``ring_clk``
 
-In shift mode every port takes 350 ps, which the 10 ns clocks meet with room. ``rst_n`` and ``ring_rst_n`` are asynchronous and are bounded by a maximum delay into the first flop of their synchronizer. ``scan_en`` is static in func mode. The crossings inside the block keep a maximum-delay bound of one ``clk`` period, with the clock latencies ignored and hold not checked, because the synchronizer resolves the arrival time.
+In shift mode the ports keep the budgets of func mode, and the scan ports on ``clk`` take 4.0 ns. The 10 ns clocks meet them with room. ``rst_n`` and ``ring_rst_n`` are asynchronous and are bounded by a maximum delay into the first flop of their synchronizer. ``scan_en`` is static in func mode. The crossings inside the block keep a maximum-delay bound of one ``clk`` period, with the clock latencies ignored and hold not checked, because the synchronizer resolves the arrival time.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

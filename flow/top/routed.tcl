@@ -14,6 +14,15 @@ set sram_clock_pin clk
 set tile_master attn_tile
 set tile_clock_pin clk
 
+# H-tree of the tiles' clock pins
+# Each pair buffer stands 4 um west of its tile edge, inside the 8.1 um gap west of the array and the
+# 12 um channels between the tiles.
+set htree_root_buffer BUFx16f_ASAP7_75t_L
+set htree_buffer BUFx12f_ASAP7_75t_L
+set htree_leaf_offset 4.05
+set htree_port_offset 4.0
+set sram_late_limit 10
+
 # port buffers
 set port_buffer BUFx4f_ASAP7_75t_R
 set repeater_pattern {^(BUF|INV|HB)}

@@ -24,12 +24,19 @@ CI_TARGETS := model-check \
 	top-function tile-function
 
 # hand-off views of both levels, then the whole sign-off: each level's run, then the project's own checks
+# SIGNOFF_ARGS passes --record or --release to both runs.
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(FUNCTION_JOBS)
+
 .PHONY: views signoff
 views: tile-views top-views
 
 signoff: views
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	signoff run signoff/$(TILE).toml -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/$(TILE) || status=1; \
-	signoff run signoff/attn_top.toml -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/attn_top || status=1; \
+	signoff run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TILE) \
+		2>&1 | tee $(BUILD)/signoff/$(TILE).log || status=1; \
+	signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/attn_top \
+		2>&1 | tee $(BUILD)/signoff/attn_top.log || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

@@ -1073,14 +1073,16 @@ Every port budget counts from the mean clock arrival at the registers, so each t
      - 50 ps
    * - macro sinks
      - none
-     - tile ``clk`` pins, balanced by their views' insertion delay. SRAM ``clk`` pins off the builder's tree, each behind a leaf buffer of its own
+     - none. Tile ``clk`` pins on the H-tree below, SRAM ``clk`` pins hung on the register tree, each behind a leaf buffer of its own
    * - hold repair margin
      - 10 ps
      - 25 ps, and the ECO stage repairs every end under 10 ps
 
 The tree cells are LVT, so that the trees take no share of the SLVT cap. The trunks run on the upper layers, so the builder prices its wires by their resistance (19.3 ohm/um on M5) in place of the platform's 51.4 ohm/um, which would make it insert buffers that the real wire does not need. The tile's 20 ps bound keeps the builder from spending skew on timing. The tile's 54 clock gates are balanced against the free branches, and the bound covers both.
 
-At the top each tile's ``clk`` pin is a sink whose own insertion delay comes from the tile's Liberty view, so the builder balances the top's registers against the tiles' registers rather than against the tiles' pins. The port budgets between the top and the tiles then hold as split below. The SRAMs would otherwise land on the tiles' branch, which is that much earlier than the registers that feed them. Each SRAM clock pin is therefore taken off before the tree is built and hung afterwards on the ungated leaf net that drives the register nearest to it, behind a buffer of its own beside the pin. A 25 fF SRAM pin put straight on a leaf net slowed that leaf's registers by up to 60 ps. Hold into the SRAMs takes about 50 ps at every corner (an estimate on the typical-only model), and its buffers go into the SRAM channel.
+At the top the builder builds the tree of the top's own registers and clock gates only. The tiles' ``clk`` pins hang from an H-tree of placed buffers, and the SRAMs from the register tree. The structure and its arrivals are derived below.
+
+Hold into the SRAMs takes about 50 ps at every corner (an estimate on the typical-only model), and its buffers go into the SRAM channel.
 
 .. list-table::
    :header-rows: 1
@@ -1101,7 +1103,56 @@ At the top each tile's ``clk`` pin is a sink whose own insertion delay comes fro
 
 The figures are from run 013, where the tree has 153 buffers in six levels. The timer's own skew report reads 131 ps, because it counts the clock gates, whose clock pins lie near the root.
 
-At the top the builder keeps most of its skew limit back for legalization and routing. It builds the same tree at 50 ps as at 70 ps, and a limit of 25 ps gave a later and wider tree (run 015). The ECO stage therefore evens out the routed tree on extracted wires, with a limit of 40 ps, and then repairs the hold that this costs (run 020). The spread of the top's register arrivals at SS fell from 63.6 to 58.0 ps, and the skew across the hierarchy from 72.6 to 61.2 ps. What remains is the top's own register tree, whose registers span about 54 ps, and the tiles' clock pins, which the builder balances within 42 ps. The SRAMs' clock pins stand far from any leaf of the tree, about 25 ps after the registers around them.
+Top clock distribution
+^^^^^^^^^^^^^^^^^^^^^^
+
+The sixteen tile clock pins lie on the tiles' west edges, on M4, 42.54 um above each tile's lower edge. With the tile pitch of the floorplan they form a grid of 81.378 um in x and 81.36 um in y. A branch point halfway between two grid columns falls in the middle of a tile, where no buffer can stand. Halfway between two grid rows, measured at the pins, falls in the vertical channel west of the column, which runs the full height of the core. The tree therefore joins the pins of a column in the vertical channels and the columns along the middle horizontal channel, and its buffers stand only in channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 34 14 14
+
+   * - level
+     - buffers
+     - position
+     - branch
+     - cell
+   * - trunk
+     - 2
+     - 4 um east of the ``clk`` port, and the middle of the SRAM channel, both at the port's height
+     - 4 and 40 um
+     - BUFx16f
+   * - root
+     - 1
+     - middle horizontal channel, midway between the outer columns
+     - 153 um from the trunk
+     - BUFx16f
+   * - half
+     - 2
+     - middle horizontal channel, midway between columns 0 and 1, and 2 and 3
+     - 81.38 um
+     - BUFx12f
+   * - column
+     - 4
+     - vertical channel 4.05 um west of the column's pins, at the mean height of its four pins
+     - 48.53 um
+     - BUFx12f
+   * - pair
+     - 8
+     - vertical channel 4.05 um west of the pins, midway between the two pins it drives
+     - 81.36 um
+     - BUFx12f
+   * - pins
+     - 16 tile pins
+     - 
+     - 44.73 um
+     - 
+
+The positions are computed from the tile instances and their pins by query, and the buffers are fixed and kept from repair. Every branch of a level has the same length and the same load, so each pin sees five buffer levels below the trunk and 256 um of wire. The trunk and the root's branches run on M6 along the port's height, and the column branches on M7 in the vertical channels. The placement estimate gives the pins 264.3 ps at SS within 0.7 ps, and the extracted layout of run 023 239.6 to 243.8 ps.
+
+A tile's registers follow its pin by the clock tree path of the tile's slow view, 164 to 171 ps at the pin's slew. The builder's register tree alone takes about 380 ps from its root, so its root is fed from the trunk at the point (the port, or after the first or second trunk buffer) whose arrival brings the median register arrival nearest to the tiles' registers. In run 023 the tiles' registers stand at 440.2 ps on the estimate and the median register at 384.2 ps when fed from the port, so the root is fed after the second trunk buffer. Each SRAM is first hung, as before, beside the ungated leaf whose register lies nearest to its pin. An SRAM whose pin then lands more than 10 ps after the median register is fed one level higher up the tree, at most twice.
+
+In the flat arrivals of run 023 the sixteen tiles' registers span 15.2 ps together, 11.1 ps of which lies inside a tile, and the skew across the hierarchy is 48.5 ps. What remains is the spread of the builder's register tree, whose collector registers span about 48 ps. The ECO stage still evens out the routed register tree with a limit of 40 ps before its last hold repair, which took the skew from 72.6 to 61.2 ps on the builder's tree of run 020. A limit of 25 ps narrowed the router's register arrivals but left the flat skew at 48.9 ps.
 
 The proposed limits are 30 ps of skew and 300 ps of insertion delay at SS in the tile, and 50 ps of skew and 500 ps of insertion across the hierarchy from the top's clock port (``mk/checks.mk``). The insertion limits keep the 5% derate on the tree within 25 ps. The top's tree figures are taken from its routed run.
 

@@ -118,13 +118,16 @@ $(TILE_GDS): $(TILE_FINAL).odb flow/gds_merge.py
 # parasitics for each corner, each corner in a session of its own, from the constraints without the driving cell
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_SDC_VIEW := constraints/$(TILE)/view.sdc
-TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/$(TILE),.lef .v .sdc _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef)
+TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/$(TILE),.lef .v _func.sdc _shift.sdc _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef)
 view_run = $(call run_logged,$(TILE_VIEWS)/$(1).log,FLOW_IN=$(TILE_FINAL).odb FLOW_SDC=$(2) FLOW_LIBERTY="$(3)" FLOW_LIBERTY_FAST= \
 	FLOW_TOP=$(TILE) FLOW_REPORTS=$(TILE_BUILD)/reports VIEW_CORNER=$(1) VIEW_OUT=$(TILE_VIEWS) $(PIN) $(PNR) $(TILE_FLOW)/write_views.tcl)
 $(TILE_VIEWS)/$(TILE).lef: $(TILE_FINAL).odb $(TILE_FLOW)/write_views.tcl $(TILE_SDC_FUNC)
 	@mkdir -p $(@D)
 	@$(call view_run,layout,$(TILE_SDC_FUNC),$(LIBERTY_SS))
-$(TILE_VIEWS)/$(TILE).v $(TILE_VIEWS)/$(TILE).sdc: $(TILE_VIEWS)/$(TILE).lef
+$(TILE_VIEWS)/$(TILE).v $(TILE_VIEWS)/$(TILE)_func.sdc: $(TILE_VIEWS)/$(TILE).lef
+$(TILE_VIEWS)/$(TILE)_shift.sdc: $(TILE_FINAL).odb $(TILE_FLOW)/write_views.tcl $(TILE_SDC_SHIFT)
+	@mkdir -p $(@D)
+	@$(call view_run,shift,$(TILE_SDC_SHIFT),$(LIBERTY_SS))
 define tile_corner_view
 $(TILE_VIEWS)/$(TILE)_$(1).lib: $(TILE_FINAL).odb $(TILE_FLOW)/write_views.tcl $(TILE_SDC_VIEW) $(TILE_SDC_FUNC)
 	@mkdir -p $$(@D)
@@ -286,6 +289,7 @@ CI_TARGETS := tile-place tile-check-floorplan test-check-floorplan test-flow-che
 
 -include mk/attn_top.mk
 -include mk/checks.mk
+-include mk/views.mk
 -include mk/ci.mk
 
 .PHONY: ci

@@ -88,14 +88,32 @@ $(TOP_GDS): $(TOP_FINAL).odb $(TOP_FLOW)/gds_merge.py $(TOP_TILE_GDS)
 		--block $(TILE) $(TOP_TILE_GDS) --allow-empty '$(SRAM)' -o $@)
 	@tail -n 1 $(TOP_BUILD)/logs/gds.log
 
-# hand-off views of the final layout: netlist, constraints and parasitics of each corner
+# hand-off views of the final layout: abstract, netlist and constraints of both modes, then a timing model
+# and parasitics for each corner, each corner in a session of its own, from the constraints without the
+# driving cells
 TOP_VIEWS := $(TOP_BUILD)/views
-TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/$(TOP),.v .sdc _SS.spef _FF.spef)
-$(TOP_VIEWS)/$(TOP).v: $(TOP_FINAL).odb $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/routed.tcl $(TOP_COMMON) $(TOP_SDC_FUNC)
+TOP_SDC_VIEW := constraints/$(TOP)/view.sdc
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/$(TOP),.lef .v _func.sdc _shift.sdc _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef)
+TOP_VIEW_INPUTS := $(TOP_FINAL).odb $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/routed.tcl $(TOP_COMMON)
+top_view_run = $(call run_logged,$(TOP_VIEWS)/$(1).log,FLOW_IN=$(TOP_FINAL).odb FLOW_SDC=$(2) FLOW_LIBERTY="$(3)" \
+	FLOW_MACRO_LIBERTY="$(4)" FLOW_TOP=$(TOP) FLOW_REPORTS=$(TOP_BUILD)/reports VIEW_CORNER=$(1) VIEW_OUT=$(TOP_VIEWS) \
+	$(PIN) $(PNR) $(TOP_FLOW)/write_views.tcl)
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEW_INPUTS) $(TOP_SDC_FUNC)
 	@mkdir -p $(@D)
-	@$(call run_logged,$(TOP_VIEWS)/views.log,FLOW_IN=$(TOP_FINAL).odb FLOW_SDC=$(TOP_SDC_FUNC) FLOW_TOP=$(TOP) \
-		FLOW_REPORTS=$(TOP_BUILD)/reports VIEW_OUT=$(TOP_VIEWS) $(PIN) $(PNR) $(TOP_FLOW)/write_views.tcl)
-$(TOP_VIEWS)/$(TOP).sdc $(TOP_VIEWS)/$(TOP)_SS.spef $(TOP_VIEWS)/$(TOP)_FF.spef: $(TOP_VIEWS)/$(TOP).v
+	@$(call top_view_run,layout,$(TOP_SDC_FUNC),$(LIBERTY_SS),$(TILE_LIB_SS) $(SRAM_LIB))
+$(TOP_VIEWS)/$(TOP).v $(TOP_VIEWS)/$(TOP)_func.sdc: $(TOP_VIEWS)/$(TOP).lef
+$(TOP_VIEWS)/$(TOP)_shift.sdc: $(TOP_VIEW_INPUTS) $(TOP_SDC_SHIFT)
+	@mkdir -p $(@D)
+	@$(call top_view_run,shift,$(TOP_SDC_SHIFT),$(LIBERTY_SS),$(TILE_LIB_SS) $(SRAM_LIB))
+define top_corner_view
+$(TOP_VIEWS)/$(TOP)_$(1).lib: $(TOP_VIEW_INPUTS) $(TOP_SDC_VIEW) $(TOP_SDC_FUNC)
+	@mkdir -p $$(@D)
+	@$$(call top_view_run,$(1),$(TOP_SDC_VIEW),$(2),$(3) $(SRAM_LIB))
+$(TOP_VIEWS)/$(TOP)_$(1).spef: $(TOP_VIEWS)/$(TOP)_$(1).lib
+endef
+$(eval $(call top_corner_view,SS,$(LIBERTY_SS),$(TILE_LIB_SS)))
+$(eval $(call top_corner_view,TT,$(call liberty,TT),$(TILE_LIB_TT)))
+$(eval $(call top_corner_view,FF,$(LIBERTY_FF),$(TILE_LIB_FF)))
 
 # picture of the routed top
 $(TOP_BUILD)/routed.png: $(TOP_FINAL).odb $(TOP_FLOW)/picture.tcl

@@ -25,10 +25,12 @@ CI_TARGETS := model-check \
 
 # hand-off views of both levels, then the whole sign-off: each level's run, then the project's own checks
 # SIGNOFF_ARGS passes --record or --release to both runs.
+# The top's GDS takes in the tile's, so the tile's views are written before the top's start.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(FUNCTION_JOBS)
 
 .PHONY: views signoff
+.NOTPARALLEL: views
 views: tile-views top-views
 
 signoff: views

@@ -11,7 +11,9 @@ extract_parasitics -for_timing -ext_model_file $env(FLOW_PLATFORM_DIR)/rcx_patte
 if {$env(VIEW_CORNER) eq "layout"} {
     write_abstract_lef -bloat_occupied_layers $out/$name.lef
     write_verilog -remove_cells {FILLER* TAPCELL*} $out/$name.v
-    write_sdc $out/$name.sdc
+    write_sdc $out/${name}_func.sdc
+} elseif {$env(VIEW_CORNER) eq "shift"} {
+    write_sdc $out/${name}_shift.sdc
 } else {
     write_timing_model -library_name ${name}_$env(VIEW_CORNER) $out/${name}_$env(VIEW_CORNER).lib
     write_spef $out/${name}_$env(VIEW_CORNER).spef

@@ -22,6 +22,64 @@ def corner_map(entries, what):
     return found
 
 
+def read_exception(line, exceptions, listed):
+    """An EXCEPTION line of a timing session, or the EXCEPTIONS count that ends a list."""
+    fields = line.rstrip("\n").split("\t")
+    if fields[0] == "EXCEPTION" and len(fields) == 9:
+        _, label, command, options, start, through, end, matched, reached = fields
+        exceptions[(label, command, options, start, through, end)] = (int(matched), reached)
+    elif line.startswith("EXCEPTIONS "):
+        words = line.split()
+        listed[" ".join(words[1:-1])] = int(words[-1])
+    else:
+        raise ValueError(f"unreadable exception line: {line.strip()}")
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def loop_table_rst(loops, corners, exceptions, labels, source, mode):
+    """The loop slack of every block instance, setup at the first corner and hold at the last, and every
+    timing exception with the loop registers among its end points."""
+    late_corner, early_corner = corners[0], corners[-1]
+    rows = []
+    for name in sorted(loops):
+        late = loops[name].get(late_corner)
+        early = loops[name].get(early_corner)
+        row = [name]
+        for value, index, ends in ((late, 0, slice(0, 2)), (early, 1, slice(2, 4))):
+            if value is None:
+                row += ["not timed", "-", "-"]
+            else:
+                start, end = value[2][ends] if len(value[2]) >= 4 else ("-", "-")
+                row += [f"{value[index]:+.1f}", start.split("/", 1)[-1], end.split("/", 1)[-1]]
+        rows.append(row)
+    text = [f"Accumulator loop slack in ps, {mode} mode, flat timing ({source}). Setup is taken at {late_corner} "
+            f"and hold at {early_corner}; start and end are registers inside each instance.", ""]
+    text.append(rst_table(["instance", f"setup {late_corner}", "start", "end", f"hold {early_corner}", "start", "end"],
+                          rows))
+    text.append("")
+    text.append("Timing exceptions of both levels as the timer matched them, with the number of accumulator loop "
+                "registers among their end points and the first path that the timer found from them into one.")
+    text.append("")
+    rows = []
+    for (label, command, options, start, through, end), (matched, reached) in sorted(exceptions.items()):
+        rows.append([label, f"{command} {options}".strip(), start, through, end, matched, reached])
+    for label in labels:
+        if not any(row[0] == label for row in rows):
+            rows.append([label, "none", "-", "-", "-", 0, "-"])
+    text.append(rst_table(["level and mode", "exception", "from", "through", "to", "loop ends", "path into loop"],
+                          sorted(rows, key=lambda row: row[0])))
+    return "\n".join(text)
+
+
 def run(command, environment, log_path, timeout):
     start = time.time()
     with open(log_path, "w") as log:
@@ -51,6 +109,9 @@ def main():
     parser.add_argument("--loop-from", required=True)
     parser.add_argument("--loop-to", required=True)
     parser.add_argument("--loop-mode", default="func")
+    parser.add_argument("--block-top", help="module of the block instances")
+    parser.add_argument("--block-sdc", action="append", default=[],
+                        help="MODE=FILE of the block's own constraints, whose exceptions are traced to the loop")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
@@ -58,12 +119,15 @@ def main():
     tool = shlex.split(arguments.tool)
     liberty = {corner: value.split() for corner, value in corner_map(arguments.liberty, "liberty").items()}
     sdc = corner_map(arguments.sdc, "constraints")
+    block_sdc = corner_map(arguments.block_sdc, "block constraints")
     top_spef = corner_map(arguments.top_spef, "top parasitics")
     block_spef = corner_map(arguments.block_spef, "block parasitics")
     corners = list(liberty)
     os.makedirs(arguments.work, exist_ok=True)
 
-    missing = [path for path in arguments.netlist + list(sdc.values()) + [p for files in liberty.values() for p in files]
+    if block_sdc and not arguments.block_top:
+        sys.exit("flat: --block-sdc needs --block-top")
+    missing = [path for path in arguments.netlist + list(sdc.values()) + list(block_sdc.values()) + [p for files in liberty.values() for p in files]
                + list(top_spef.values()) + list(block_spef.values()) if not os.path.isfile(path)]
     sources = {}
     for name, spef, estimate in (("top", top_spef, arguments.top_estimate),
@@ -113,6 +177,8 @@ def main():
     failures = []
     figures = {}
     loops = {}
+    exceptions = {}
+    listed = {}
     for mode in sdc:
         for corner in corners:
             stem = os.path.join(arguments.work, f"{mode}_{corner}")
@@ -121,9 +187,10 @@ def main():
                            "FLAT_TOP_SPEF": top_spef[corner], "FLAT_BLOCKS": arguments.blocks,
                            "FLAT_BLOCK_SPEF": block_spef[corner], "FLAT_OUT": stem + ".figures", "FLAT_MODE": mode,
                            "FLAT_CORNER": corner, "FLAT_REPORTS": stem}
+            environment["FLAT_LOOP_FROM"] = arguments.loop_from
+            environment["FLAT_LOOP_TO"] = arguments.loop_to
             if mode == arguments.loop_mode:
-                environment["FLAT_LOOP_FROM"] = arguments.loop_from
-                environment["FLAT_LOOP_TO"] = arguments.loop_to
+                environment["FLAT_LOOP_SLACK"] = "1"
             if os.path.exists(stem + ".figures"):
                 os.remove(stem + ".figures")
             status, elapsed = run(tool + [os.path.join(HERE, "flat_timing.tcl")], environment, stem + ".log",
@@ -141,7 +208,9 @@ def main():
                         figures[fields[1]] = float(fields[2])
                         print(line.rstrip())
                     elif fields[0] == "LOOP":
-                        loops.setdefault(fields[1], {})[corner] = (float(fields[4]), float(fields[5]))
+                        loops.setdefault(fields[1], {})[corner] = (float(fields[4]), float(fields[5]), fields[6:10])
+                    elif fields[0].startswith("EXCEPTION"):
+                        read_exception(line, exceptions, listed)
             for key, label in (("setup_wns_ps", "setup"), ("hold_wns_ps", "hold")):
                 value = figures.get(f"flat_{mode}_{corner}_{key}")
                 if value is None:
@@ -157,12 +226,49 @@ def main():
             if figures.get(f"flat_{mode}_{corner}_unconstrained_endpoints", 0) > 0:
                 failures.append(f"{mode} at {corner}: unconstrained endpoints, see {stem}.check_setup.rpt")
 
+    # the block's own constraints, traced to the loop registers of the block alone
+    for mode, path in block_sdc.items():
+        stem = os.path.join(arguments.work, f"block_{mode}")
+        environment = {"FLAT_LIBERTY": " ".join(liberty[corners[0]]), "BLOCK_NETLIST": arguments.netlist[-1],
+                       "BLOCK_TOP": arguments.block_top, "BLOCK_SDC": path, "BLOCK_SPEF": block_spef[corners[0]],
+                       "BLOCK_MODE": mode, "BLOCK_OUT": stem + ".figures", "BLOCK_REPORTS": stem,
+                       "FLAT_LOOP_FROM": arguments.loop_from, "FLAT_LOOP_TO": arguments.loop_to}
+        if os.path.exists(stem + ".figures"):
+            os.remove(stem + ".figures")
+        status, elapsed = run(tool + [os.path.join(HERE, "block_exceptions.tcl")], environment, stem + ".log",
+                              arguments.timeout)
+        print(f"FIGURE flat_block_{mode}_session_s {elapsed:.0f}")
+        if status != 0 or not os.path.isfile(stem + ".figures"):
+            with open(stem + ".log", errors="replace") as log:
+                print("\n".join(log.read().splitlines()[-10:]))
+            failures.append(f"block {mode}: the exception session failed (status {status}), see {stem}.log")
+            continue
+        with open(stem + ".figures") as handle:
+            for line in handle:
+                if line.startswith("EXCEPTION"):
+                    read_exception(line, exceptions, listed)
+                elif line.startswith("FIGURE"):
+                    print(line.rstrip())
+
+    # every exception of every mode, and whether the timer found a path from it into a loop register
+    labels = [f"{arguments.top} {mode}" for mode in sdc] + [f"{arguments.block_top} {mode}" for mode in block_sdc]
+    for label in labels:
+        if label not in listed:
+            failures.append(f"{label}: the exceptions were not listed")
+        else:
+            print(f"flat: {label}: {listed[label]} timing exceptions")
+    for (label, command, options, start, through, end), (matched, reached) in sorted(exceptions.items()):
+        if reached != "-":
+            failures.append(f"{label}: {command} {options} reaches an accumulator loop register ({reached})")
+    if not block_sdc:
+        print("flat: the block's own constraints were not given, so their exceptions are not listed")
+
     # the loop table, one row for each block instance
     table = [f"{'instance':<16} " + " ".join(f"{'setup ' + c:>10} {'hold ' + c:>10}" for c in corners)]
     for name in sorted(loops):
         cells = []
         for corner in corners:
-            late, early = loops[name].get(corner, (float("nan"), float("nan")))
+            late, early, _ = loops[name].get(corner, (float("nan"), float("nan"), []))
             cells.append(f"{late:>10.1f} {early:>10.1f}")
         table.append(f"{name:<16} " + " ".join(cells))
     table.append(f"worst accumulator-loop slack in ps, {arguments.loop_mode} mode, {source}")
@@ -171,12 +277,16 @@ def main():
         handle.write("\n".join(table) + "\n")
     print("\n".join(table))
     print(f"flat: table written to {table_path}")
+    rst_path = os.path.join(arguments.work, "loop_table.rst")
+    with open(rst_path, "w") as handle:
+        handle.write(loop_table_rst(loops, corners, exceptions, labels, source, arguments.loop_mode))
+    print(f"flat: loop table and exceptions written to {rst_path}")
 
     expected = figures.get(f"flat_{arguments.loop_mode}_{corners[0]}_blocks", 0)
     if len(loops) != expected or not loops:
         failures.append(f"loop slack for {len(loops)} of {int(expected)} block instances")
     for corner in corners:
-        values = [loops[name][corner] for name in loops if corner in loops[name]]
+        values = [loops[name][corner][:2] for name in loops if corner in loops[name]]
         if len(values) != len(loops):
             failures.append(f"loop slack missing at {corner}")
             continue

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] loop_exceptions.tcl]
+
 foreach lib $env(FLAT_LIBERTY) { read_liberty $lib }
 foreach netlist $env(FLAT_NETLISTS) { read_verilog $netlist }
 link_design $env(FLAT_TOP)
@@ -67,30 +69,30 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -digits 1 > $env(FLAT_REPORTS).hold.rpt
 
 # The accumulator loop of each block instance: from the lane registers to the accumulators' D pins.
+# Its slack is taken in the loop's own mode; the exceptions of every mode are traced to its registers.
 if {[info exists env(FLAT_LOOP_FROM)]} {
-    set loop_report [open $env(FLAT_REPORTS).loop.rpt w]
+    set slack [info exists env(FLAT_LOOP_SLACK)]
+    if {$slack} { set loop_report [open $env(FLAT_REPORTS).loop.rpt w] }
+    set loop_ends {}
     foreach block $blocks {
         set name [get_full_name $block]
-        set from {}
-        set to {}
-        foreach cell [get_cells $name/*] {
-            set local [string range [get_full_name $cell] [string length $name/] end]
-            if {![string match $env(FLAT_LOOP_FROM) $local]} continue
-            if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
-            lappend from $cell
-            if {[string match $env(FLAT_LOOP_TO) $local]} {
-                lappend to [get_pins -of_objects $cell -filter "lib_pin_name == D"]
-            }
-        }
+        lassign [loop_registers $name/ $env(FLAT_LOOP_FROM) $env(FLAT_LOOP_TO)] from to
         if {![llength $from] || ![llength $to]} { error "$name: no lane registers or accumulators found" }
+        set loop_ends [concat $loop_ends $to]
+        if {!$slack} continue
         set late [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
         set early [find_timing_paths -from $from -to $to -path_delay min -group_path_count 1]
         if {![llength $late] || ![llength $early]} { error "$name: no timed accumulator path" }
+        set ends {}
+        foreach path [list [lindex $late 0] [lindex $early 0]] {
+            lappend ends [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+        }
         set late_slack [get_property [lindex $late 0] slack]
         set early_slack [get_property [lindex $early 0] slack]
-        puts $out [format "LOOP %s %d %d %.1f %.1f" $name [llength $from] [llength $to] $late_slack $early_slack]
+        puts $out [format "LOOP %s %d %d %.1f %.1f %s" $name [llength $from] [llength $to] $late_slack $early_slack [join $ends]]
         puts $loop_report "$name: setup [format %.1f $late_slack] ps to [get_full_name [get_property [lindex $late 0] endpoint]]"
     }
-    close $loop_report
+    if {$slack} { close $loop_report }
+    report_loop_exceptions $out "$env(FLAT_TOP) $mode" $env(FLAT_REPORTS).exceptions.sdc $loop_ends
 }
 close $out

@@ -95,13 +95,14 @@ check-reset: $(CHECKS)/reset/cells.v
 # flat timing across the hierarchy
 FLAT_TIMING = $(CHECK_PIN) $(PYTHON) checks/flat_timing.py --tool "$(CHECK_TIMER)" --top $(TOP) \
 	--netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_TILE_NETLIST) --blocks "u_tile_r*_c*" \
-	--platform $(PLATFORM_DIR) --loop-from 'lane\[*\].u_lane.*' --loop-to 'lane\[*\].u_lane.accumulator*' \
+	--platform $(PLATFORM_DIR) --loop-from 'lane\[*\].u_lane.*' --loop-to 'lane\[*\].u_lane.accumulator*' --block-top $(TILE) \
 	$(CHECK_TOP_PARASITICS) $(CHECK_TILE_PARASITICS)
 
 .PHONY: check-flat-timing
 check-flat-timing:
 	$(FLAT_TIMING) --liberty SS="$(LIBERTY_SS) $(SRAM_LIB)" --liberty FF="$(LIBERTY_FF) $(SRAM_LIB)" \
-		--sdc func=$(TOP_SDC_FUNC) --sdc shift=$(TOP_SDC_SHIFT) --work $(CHECKS)/flat_timing
+		--sdc func=$(TOP_SDC_FUNC) --sdc shift=$(TOP_SDC_SHIFT) --block-sdc func=$(TILE_SDC_FUNC) \
+		--block-sdc shift=$(TILE_SDC_SHIFT) --work $(CHECKS)/flat_timing
 
 # utilization: the tile's at the start of placement against the plan, then each level's cells over its
 # free core area against the placement density that its floorplan was sized for
@@ -204,6 +205,8 @@ test-checks:
 		--work $(CHECK_TESTS)/reset_row_in_flight,unknown control output samples)
 	@$(call expect_fail,flat_loop_uncertainty,$(FLAT_TIMING) --liberty SS="$(LIBERTY_SS) $(SRAM_LIB)" \
 		--sdc func=$(CHECK_CASES)/flat_loop_uncertainty.sdc --work $(CHECK_TESTS)/flat_loop_uncertainty,accumulator loop misses at SS)
+	@$(call expect_fail,flat_loop_multicycle,$(FLAT_TIMING) --liberty SS="$(LIBERTY_SS) $(SRAM_LIB)" \
+		--sdc func=$(CHECK_CASES)/flat_loop_multicycle.sdc --work $(CHECK_TESTS)/flat_loop_multicycle,reaches an accumulator loop register)
 	@$(call EDIT_COPY,flat_spef_net_lost) $(TILE_VIEWS)/$(TILE)_SS.spef -o $(CHECK_TESTS)/flat_spef_net_lost.spef > /dev/null
 	@$(call expect_fail,flat_spef_net_lost,$(FLAT_TIMING) --liberty SS="$(LIBERTY_SS) $(SRAM_LIB)" \
 		--block-spef SS=$(CHECK_TESTS)/flat_spef_net_lost.spef --sdc func=$(TOP_SDC_FUNC) \

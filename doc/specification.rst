@@ -1294,3 +1294,31 @@ Timing results
 
 The top's figures rest on the SRAM's typical-only view and are estimates. The worst setup path at
 sign-off runs from ``res_ready`` to the enable of a result entry's clock gate.
+
+Hand-off views
+--------------
+
+Each level is handed over as the views below, written from its final routed database by ``make views``. Every timing model and SPEF file is written in a session that holds the libraries of its own corner alone, because with several corners loaded the fast model would carry the slow clock-to-output. The models are written from the func constraints without the driving cells, whose delay would otherwise be counted into every arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - content
+   * - GDS
+     - the layout, with the standard cells as instances, and at the top the tile's layout merged in
+   * - LEF
+     - the abstract: size, signal pins, obstructions over every layer in use, and the supply pins VDD and VSS (at the top they include the M8 and M9 straps)
+   * - Liberty, SS, TT and FF
+     - one timing model a corner, with the clock tree path of the clock pins
+   * - Verilog
+     - the routed netlist without fill and tap cells
+   * - SPEF, SS, TT and FF
+     - the extracted parasitics; the kit has one set of extraction rules, so the three files hold the same extraction
+   * - SDC, func and shift
+     - the constraints of each mode as the timer holds them, with the port budgets resolved to reference pins, so that no other file is read
+
+The models carry no on-chip variation derate. A session that reads them applies the 5% derate of the constraints, as it does to the cells. With the derate and propagated clocks, every boundary port of both levels times within 1.0 ps of the routed level with its parasitics, at SS and FF (run 024).
+
+The kit's SRAM (``fakeram_256x128``) has no layout, so it is an empty cell in the top's GDS. Its timing rests on a typical-only model with a 10% derate, so every figure through an SRAM, in the top's models and in the top's timing results, is an estimate.

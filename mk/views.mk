@@ -80,7 +80,7 @@ test-check-views:
 	@$(PYTHON) checks/edit_copy.py --case $(VIEWS_CASES)/model_wrong_corner.json $(TOP_VIEWS)/$(TOP)_TT.lib \
 		-o $(VIEWS_TESTS)/model_wrong_corner.lib > /dev/null
 	@$(call views_expect_fail,model_wrong_corner,$(MAKE) --no-print-directory check-views-timing \
-		VIEWS_TOP_MODEL_SS=$(VIEWS_TESTS)/model_wrong_corner.lib,attn_top SS: setup at .* differs by)
+		VIEWS_CHECKS=$(VIEWS_TESTS)/model_wrong_corner VIEWS_TOP_MODEL_SS=$(VIEWS_TESTS)/model_wrong_corner.lib,attn_top SS: setup at .* differs by)
 	@$(PYTHON) checks/edit_copy.py --case $(VIEWS_CASES)/sdc_sources_file.json $(TOP_VIEWS)/$(TOP)_shift.sdc \
 		-o $(VIEWS_TESTS)/sdc_sources_file.sdc > /dev/null
 	@$(call views_expect_fail,sdc_sources_file,$(MAKE) --no-print-directory check-views-sdc \
@@ -90,4 +90,4 @@ test-check-views:
 	@$(call views_expect_fail,gds_cell_missing,$(MAKE) --no-print-directory check-views-gds \
 		VIEWS_TILE_GDS=$(VIEWS_TESTS)/gds_cell_missing.gds,cell SDFHx1_ASAP7_75t_R is missing)
 	@$(call views_expect_fail,views_absent,$(MAKE) --no-print-directory check-views-timing \
-		VIEWS_TOP_LEF=$(VIEWS_TESTS)/absent.lef,missing input)
+		VIEWS_CHECKS=$(VIEWS_TESTS)/views_absent VIEWS_TOP_LEF=$(VIEWS_TESTS)/absent.lef,missing input)

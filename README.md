@@ -95,7 +95,9 @@ sign-off (lock, design, bench, coverage and mutants) of both levels. It ends wit
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and hand-off views, runs the whole
 sign-off of each level and then the project's own checks (`make checks`). `make views` builds the
-hand-off views alone: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC.
+hand-off views alone: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC. `make check-views`
+reads them as an integrator does and compares the models with the routed levels, and
+`make test-check-views` sees each of its checks fail on a broken copy.
 
 build/ holds every result. It may be a link to a cache folder; make rebuilds it from committed files,
 and redoes a stage only when the content of its inputs changes.

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Checks of a level's hand-off views as an integrator reads them: boundary timing of the abstract and the
-timing model against the routed layout, pin edges of the abstract, and the cells of the GDS."""
+"""Checks of the hand-off views, read as an integrator reads them."""
 
 import argparse
 import fnmatch
@@ -13,8 +12,8 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
-# Edges of the pins, from the specification's floorplan section (Pins). The top's pins are placed by
-# interface; the tile takes every input on its west edge and every output on its east edge.
+# Edges of the pins, from the pin table of the specification's floorplan section. The top places its pins
+# by interface, and the tile takes every input on its west edge and every output on its east edge.
 TOP_EDGES = [
     ("west", ["clk", "rst_n", "ring_clk", "ring_rst_n", "score_*", "ring_in_*", "ring_out_*", "scan_*"]),
     ("south", ["fill_*", "act_in_*"]),

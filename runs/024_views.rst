@@ -70,8 +70,8 @@ tile     FF      0.0, 0.0 ps              -0.2 ps at ``scan_out[0]``    -0.2 ps 
    check-views: all 4 passed
 
 The slacks are those of a zero port delay and serve only the comparison. The pin counts agree with
-the specification's pin table. ``make check-views`` took 47 s and ``make test-check-views`` 56 s,
-both beside another run on the same CPUs. The test saw each check fail once: a pin moved to the
+the specification's pin table. ``make check-views`` took 66 s on its own (47 s in an earlier run
+beside another job on the same CPUs), and ``make test-check-views`` 56 s. The test saw each check fail once: a pin moved to the
 wrong edge, the TT model named as the SS one (differences of 20 ps and more), an SDC that sources a
 file of the machine, a tile GDS without its ``SDFHx1_ASAP7_75t_R`` cell, and a missing abstract.
 
@@ -86,7 +86,8 @@ run 020. The top's func and shift constraints hold eight exceptions each, a boun
 for each reset synchronizer and for each direction of crossing between clk and ring_clk, and the
 tile's constraints hold none. Their
 matched end points include no accumulator, so none reaches the loop. A multicycle path onto
-``u_tile_r1_c2/lane[3].u_lane.accumulator[7]`` fails the check, with the path that the timer found:
+``u_tile_r1_c2/lane[3].u_lane.accumulator[7]`` fails the check in ``make test-checks``, with the
+path that the timer found:
 
 .. code-block:: text
 
@@ -94,6 +95,11 @@ matched end points include no accumulator, so none reaches the loop. A multicycl
 
 Not checked
 -----------
+
+``make test-checks`` passed its scan cases, then stopped at the reset case, because its cell model
+(written by ``make check-reset``) was missing from a build folder that had only the routed inputs.
+Once the model was written, the reset case and every case after it, the flat timing cases and the
+missing-input runs included, failed as they must. Flat timing took 2 min 4 s.
 
 The TT models and the shift mode were not compared with the layout. The GDS check finds every cell
 and no empty one but the SRAM, and compares no shapes. The top's abstract gives the whole grid, M1

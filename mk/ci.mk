@@ -24,6 +24,7 @@ CI_TARGETS := model-check \
 	top-function tile-function
 
 # hand-off views of both levels, then the whole sign-off: each level's run, then the project's own checks
+# and those of the views
 # SIGNOFF_ARGS passes --record or --release to both runs.
 # The top's GDS takes in the tile's, so the tile's views are written before the top's start.
 SIGNOFF_ARGS ?=
@@ -41,4 +42,5 @@ signoff: views
 	signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/attn_top \
 		2>&1 | tee $(BUILD)/signoff/attn_top.log || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status

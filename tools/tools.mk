@@ -18,3 +18,5 @@ EQUIV_BUDGET_S := 1800
 
 # reference for the equivalence check, with the stitched scan outputs taken off
 equiv_reference = $(SYNTH_REF) --top $(1) $(addprefix --lib ,$(4)) --remove-port scan_out --findings $(2).findings -o $(2) $(3)
+
+include tools/mutant_proofs.mk

@@ -5,12 +5,12 @@ Two mutants survived the function sign-off. Run 018 judged both equivalent under
 minimum reset of 8 cycles by reasoning alone. This run tries to prove them with ``make mutant-proofs`` on
 commit 10f4eff, which applies each mutant as a patch to a copy of the RTL under ``build/mutant_proofs``.
 
-=====================  =========  ==================================================================
+=========================  =========  ==================================================================
 case                   level      change
-=====================  =========  ==================================================================
-``normalizer_select``  attn_tile  mutant 19, ``u_normalizer.select_valid`` loses its reset
+=========================  =========  ==================================================================
+``normalizer_select_valid``  attn_tile  mutant 19, ``u_normalizer.select_valid`` loses its reset
 ``tile_last_valid``    attn_top   mutant 95, ``u_tile_r2_c2.last_valid`` loses its reset
-=====================  =========  ==================================================================
+=========================  =========  ==================================================================
 
 Method
 ------
@@ -74,5 +74,6 @@ not find it within 1,200 s, and nothing shorter than an unbounded proof is claim
 does fail, so the check is not vacuous. ``make mutant-proofs`` therefore fails on this case. The next
 step is to cut the normalizer's data path as well, or to give the bank's reload as a proved invariant.
 
-The last full proof case was run on its own from the same scripts before the make target was written.
-The target itself was not run end to end, because its undecided case takes 20 minutes.
+The undecided case was run from a scratch copy of the same commands before the make target was written,
+and the other three through the target's script. The target itself was not run end to end, because its
+undecided case takes 20 minutes.

@@ -5,12 +5,12 @@ Two mutants survived the function sign-off. Run 018 judged both equivalent under
 minimum reset of 8 cycles by reasoning alone. This run tries to prove them with ``make mutant-proofs`` on
 commit 10f4eff, which applies each mutant as a patch to a copy of the RTL under ``build/mutant_proofs``.
 
-=========================  =========  ==================================================================
-case                   level      change
-=========================  =========  ==================================================================
+===========================  =========  =========================================================
+case                         level      change
+===========================  =========  =========================================================
 ``normalizer_select_valid``  attn_tile  mutant 19, ``u_normalizer.select_valid`` loses its reset
-``tile_last_valid``    attn_top   mutant 95, ``u_tile_r2_c2.last_valid`` loses its reset
-=========================  =========  ==================================================================
+``tile_last_valid``          attn_top   mutant 95, ``u_tile_r2_c2.last_valid`` loses its reset
+===========================  =========  =========================================================
 
 Method
 ------

@@ -54,14 +54,14 @@ Results
    Reached timeout (1200 seconds) in frame 2.
    Property UNDECIDED.  Time =  1200.06 sec
 
-==============================  ======  ===================  ======================================
-case                            reset   expected             result
-==============================  ======  ===================  ======================================
-normalizer_select_valid         8       proved               proved, inductive invariant at frame 10
-normalizer_select_valid_reset_1 1       counterexample       counterexample in frame 5
-tile_last_valid                 8       proved               undecided after 1,200 s
-tile_last_valid_reset_1         1       counterexample       counterexample in frame 15
-==============================  ======  ===================  ======================================
+================================  ======  ===================  ======================================
+case                              reset   expected             result
+================================  ======  ===================  ======================================
+normalizer_select_valid           8       proved               proved, inductive invariant at frame 10
+normalizer_select_valid_reset_1   1       counterexample       counterexample in frame 5
+tile_last_valid                   8       proved               undecided after 1,200 s
+tile_last_valid_reset_1           1       counterexample       counterexample in frame 15
+================================  ======  ===================  ======================================
 
 Mutant 19 is proved equivalent to the design for any start state, any inputs and any sequence of
 resets of at least 8 cycles, with ``scan_en`` low. A reset of one cycle shows it, which agrees with

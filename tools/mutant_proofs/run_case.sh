@@ -1,8 +1,9 @@
 #!/bin/bash
-# run_case.sh OUT TOP RESET_CYCLES PATCH GATE_LIB PDR_S BMC_FRAMES EXPECT FILES...
+# run_case.sh OUT TOP RESET_CYCLES PATCH GATE_LIB PDR_S BMC_FRAMES EXPECT DATA FILES...
+# DATA is a comma-separated list of data register patterns for miter.py --data, or - for none
 set -eo pipefail
-out=$1; top=$2; cycles=$3; patch_file=$4; gate_lib=$5; pdr_s=$6; bmc_frames=$7; expect=$8
-shift 8
+out=$1; top=$2; cycles=$3; patch_file=$4; gate_lib=$5; pdr_s=$6; bmc_frames=$7; expect=$8; data=$9
+shift 9
 here=$(dirname "$0")
 
 rm -rf "$out" && mkdir -p "$out/mutant"
@@ -18,7 +19,13 @@ for design in gold gate; do
     yosys -q -l "$out/$design.log" -p "read_liberty -lib $gate_lib; read_slang --keep-hierarchy --top $top -G RESET_CYCLES=$cycles ${files[*]}; hierarchy -top $top; blackbox attn_lane\$* attn_exponent\$* attn_rowsum\$*; proc; flatten; delete t:\$scopeinfo; opt_clean; memory; opt -fast; techmap; opt -fast; dffunmap; setundef -zero; opt_clean; write_json $out/$design.json" > /dev/null
 done
 
-python3 "$here/miter.py" --gold "$out/gold.json" --gate "$out/gate.json" --top "$top" -o "$out/miter.json" | tee "$out/miter.log"
+data_options=()
+if [ "$data" != - ]; then
+    IFS=, read -ra patterns <<< "$data"
+    for pattern in "${patterns[@]}"; do data_options+=(--data "$pattern"); done
+fi
+python3 "$here/miter.py" --gold "$out/gold.json" --gate "$out/gate.json" --top "$top" "${data_options[@]}" \
+    -o "$out/miter.json" | tee "$out/miter.log"
 yosys -q -l "$out/aiger.log" -p "read_json $out/miter.json; hierarchy -top miter; aigmap; opt_clean; write_aiger -zinit -map $out/miter.aim $out/miter.aig" > /dev/null 2>&1
 
 # a proof runs property directed reachability; a failing case looks for the counterexample by bounded search

@@ -26,5 +26,6 @@ mutant-proofs:
 	$(call mutant_case,normalizer_select_valid_reset_1,tile_check,1,normalizer_select_valid.patch,counterexample,-,$(MUTANT_TILE_FILES)) \
 	$(call mutant_case,tile_last_valid,top_tile_check,8,tile_last_valid.patch,proved,$(MUTANT_TOP_DATA),$(MUTANT_TOP_FILES)) \
 	$(call mutant_case,tile_last_valid_reset_1,top_tile_check,1,tile_last_valid.patch,counterexample,$(MUTANT_TOP_DATA),$(MUTANT_TOP_FILES)) \
+	$(call mutant_case,snapshot_early_load,top_tile_check,8,snapshot_early_load.patch,counterexample,$(MUTANT_TOP_DATA),$(MUTANT_TOP_FILES)) \
 	if [ -n "$$failed" ]; then echo "mutant proofs failed:$$failed"; exit 1; fi; \
 	echo "mutant proofs: every case as expected"

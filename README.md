@@ -66,6 +66,9 @@ nets and the hold buffers.
   the IR split, each seen to fail on a bad input (`make test-checks`).
 - CI passes with the function sign-off of both levels, coverage and mutants included, in 1,112 s
   (commit d3fc298).
+- The two surviving mutants, the top's `last_valid` and the normalizer's `select_valid` without reset,
+  are proved equivalent to the design under resets of 8 cycles or more from any start state, with scan
+  off (`make mutant-proofs`, run 022).
 
 ### Open
 
@@ -74,9 +77,6 @@ nets and the hold buffers.
   tree took 11 ps off. The top's own registers still span about 54 ps and the tiles' clock pins 42 ps,
   and the SRAMs' clock pins stand about 25 ps after the registers around them. Flat timing meets both
   modes at both corners with it. Listed in signoff/pending.
-- One control mutant of the top (`u_tile_r2_c2.rst_n_q` into `last_valid`) and one of the tile (the
-  normalizer's `select_valid` reset) survive. Both are judged equivalent under the specification's
-  8-cycle reset by reasoning, not by proof (runs 018, 019). Both levels meet the mutant bars.
 - The SRAMs have no layout in the kit, so they are empty cells in the merged GDS and black boxes to
   drc and lvs.
 - The locked planned sizes (52,000 cells for the tile, 28,000 for the top) are twice the statement of

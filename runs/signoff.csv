@@ -17,16 +17,16 @@ attn_tile,wire_length_um,65384.1
 attn_top,bench_cycles,15424
 attn_top,bench_keys_per_kcycle,992
 attn_top,bench_result_latency_cycles,38
-attn_top,cell_area_um2,6186.85
+attn_top,cell_area_um2,5953.58
 attn_top,core_area_um2,146857
 attn_top,die_area_um2,148524
 attn_top,excepted_endpoints,40
 attn_top,exceptions,18
-attn_top,hold_slack_ns,0.016928
+attn_top,hold_slack_ns,0.016627
 attn_top,max_delays_ns,1
 attn_top,period_ns,1
-attn_top,power_mw,220.966
-attn_top,setup_slack_ns,0.025441
+attn_top,power_mw,219.945
+attn_top,setup_slack_ns,0.047363
 attn_top,synth_cells,13080
 attn_top,timed_endpoints,35970
-attn_top,wire_length_um,726712
+attn_top,wire_length_um,724602

@@ -459,4 +459,4 @@ Known limits
 * The kit has no layout for the SRAM (``fakeram_256x128``). The eight SRAMs are empty cells in the GDS and black boxes to drc and lvs. The layout of the real memory must be placed and checked at the chip level.
 * The SRAM has a typical-only timing model, which the constraints derate by 10% early and late at every corner. Any figure whose path passes through an SRAM is an estimate, and so is the power of the block.
 * The kit has one set of extraction rules, so the SPEF files of the three corners hold the same parasitics.
-* The clock skew across the hierarchy is 61.2 ps at SS against the 50 ps that the specification proposes (run 020), and stays open. Flat timing meets both modes at both corners with it, at +19.8 ps setup at SS and +11.0 ps hold at FF (run 020).
+* The clock skew across the hierarchy is 48.5 ps at SS, within the 50 ps that the specification proposes (run 025). The margin is small, so a chip-level change of the clock feed to the ``clk`` port must keep the port driver and input slew that the constraints assume.

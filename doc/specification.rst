@@ -1291,9 +1291,20 @@ Timing results
      - +19.8 ps
      - +11.0 ps
      - run 020
+   * - ``attn_top`` on the H-tree, sign-off timing
+     - +47.4 ps
+     - +16.6 ps
+     - run 025
+   * - both levels flat, H-tree
+     - +30.8 ps
+     - +11.0 ps
+     - run 025
 
-The top's figures rest on the SRAM's typical-only view and are estimates. The worst setup path at
-sign-off runs from ``res_ready`` to the enable of a result entry's clock gate.
+The top's figures rest on the SRAM's typical-only view and are estimates. On the H-tree of run 025 the
+worst setup paths at sign-off are port paths, from ``fill_valid`` into the SRAM sequencer's state
+(+47.4 ps) and from ``res_ready`` into a result entry's clock gate (+67.0 ps), and the worst hold ends
+are scan-shift hops between activation registers (+16.6 ps at FF). Flat, the worst setup path is the
+accumulator loop of each tile (+30.8 ps) and the worst hold end lies inside a tile (+11.0 ps).
 
 Hand-off views
 --------------

@@ -38,3 +38,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 023_top_htree,attn_top,ECO,0.0428,0.0,0.0174,0,0,,,9a7c798
 023_top_htree,attn_top,flat timing,0.0308,0.0,0.0110,,,,,9a7c798
 024_views,attn_top,flat timing,0.0198,0.0,0.0110,,,,343879,ab84cca
+025_clean_signoff,attn_tile,sign-off,0.0437,0.0,0.0106,0,0,2763.5,18475,a273e0f
+025_clean_signoff,attn_top,sign-off,0.0474,0.0,0.0166,0,0,5953.6,45635,a273e0f
+025_clean_signoff,attn_top,flat timing,0.0308,0.0,0.0110,,,,341259,a273e0f

@@ -35,6 +35,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 020_top_eco_tree,attn_top,ECO,0.0209,0.0,0.0171,0,0,,,247fd71
 020_top_eco_tree,attn_top,flat timing,0.0198,0.0,0.0110,,,,343879,247fd71
 021_top_signoff,attn_top,sign-off,0.0254,0.0,0.0169,0,0,6186.8,48255,247fd71
+022_mutant_proofs,attn_top,mutant proofs,,,,,,,,16ce2f5
 023_top_htree,attn_top,ECO,0.0428,0.0,0.0174,0,0,,,9a7c798
 023_top_htree,attn_top,flat timing,0.0308,0.0,0.0110,,,,,9a7c798
 024_views,attn_top,flat timing,0.0198,0.0,0.0110,,,,343879,ab84cca

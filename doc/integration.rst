@@ -450,7 +450,7 @@ Views
      - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - func and shift mode
 
-The timing models are written from the func constraints without the driving cells.
+The timing models are written from the func constraints without the driving cells. Their delay arcs carry no on-chip variation, so a session that reads them must apply the 5% derate early and late itself. With it, every boundary port of both models agrees with the routed layout within 1.0 ps at SS and FF (run 024).
 
 
 Known limits

@@ -108,5 +108,9 @@ Release runs
 .. code-block:: text
 
    SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS attn_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's release run took 26 min and the top's 103 min. Both compared their figures with the record
+and found them within its bounds.
 
 ``make check-views`` on the same build passed all four checks (43 s).

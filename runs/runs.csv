@@ -42,3 +42,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 025_clean_signoff,attn_tile,sign-off,0.0437,0.0,0.0106,0,0,2763.5,18475,a273e0f
 025_clean_signoff,attn_top,sign-off,0.0474,0.0,0.0166,0,0,5953.6,45635,a273e0f
 025_clean_signoff,attn_top,flat timing,0.0308,0.0,0.0110,,,,341259,a273e0f
+025_clean_signoff,attn_top,release,0.0474,0.0,0.0166,0,0,5953.6,45635,442f916

@@ -18,9 +18,8 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is **signed off**. One `make signoff` from a clean checkout of commit a273e0f (run 025)
 rebuilt both levels to GDS and hand-off views and gave SIGNOFF PASS at both levels, in both modes at
-SS, TT and FF, and every one of the project's own checks passed. `signoff run --release` gives SIGNOFF
-PASS for `attn_tile` on commit 442f916, which adds that run's record; the top's release run is listed
-under Open. The RTL is frozen at commit e77486f. Every figure below comes from run 025 on commit
+SS, TT and FF, and every one of the project's own checks passed. `signoff run --release` then gave
+SIGNOFF PASS at both levels on commit 442f916, which adds that run's record (run 025). The RTL is frozen at commit e77486f. Every figure below comes from run 025 on commit
 a273e0f unless the table names another run.
 
 | target | limit | measured | run |
@@ -74,8 +73,6 @@ nets and the ECO stage's hold buffers.
 
 ### Open
 
-- The top's `signoff run --release` on commit 442f916 had not ended when this was written.
-- The release tag `v1.0` is not set.
 - The SRAMs have no layout in the kit, so they are empty cells in the merged GDS and black boxes to
   drc and lvs. Their timing is a typical-only model with a 10% derate, so every figure through them is
   an estimate.
@@ -84,6 +81,18 @@ nets and the ECO stage's hold buffers.
 - The mutant proofs hold scan off, and rest on the miter of `tools/mutant_proofs`, whose data registers
   are held once in the mutant's copy; no second tool checks that miter.
 - CI took 1,503 s at its last landing, over the 20-minute aim.
+
+## Release 1.0
+
+Tag `v1.0`. The figures come from the clean run of commit a273e0f (run 025), and the release runs
+passed on commit 442f916, which adds only its record:
+
+    SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS attn_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+What is closed and open is listed above. To rebuild, check out the tag, link or create build/, and run
+`make signoff`, which rebuilds both levels, their views and every check in about three hours on 15
+cores. `make views` alone writes the hand-off views once the layouts stand.
 
 ## Building and testing
 

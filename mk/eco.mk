@@ -36,11 +36,11 @@ $(ECO_BUILD)/synth/synth.v: $(STAMPS)/eco_synth.sha $(ECO_SRC)/stamp
 
 # the patch: cones of the changed and new endpoints, found against release 1.0's synthesized netlist and
 # joined to the nets of the frozen layout, whose netlist is its hand-off view
-$(eval $(call content_stamp,eco_patch,$(ECO_BUILD)/synth/synth.v $(TOP_BUILD)/synth/synth.v $(TOP_VIEWS)/$(TOP).v $(ECO_FLOW)/cone_patch.py checks/netlist.py $(TILE_LEF),))
+$(eval $(call content_stamp,eco_patch,$(ECO_BUILD)/synth/synth.v $(TOP_BUILD)/synth/synth.v $(TOP_VIEWS)/$(TOP).v $(ECO_FLOW)/cone_patch.py checks/netlist.py $(TILE_LEF),$(LIBERTY_SS)))
 $(ECO_BUILD)/patch.tcl: $(STAMPS)/eco_patch.sha
 	@mkdir -p $(@D)
 	@$(PYTHON) $(ECO_FLOW)/cone_patch.py --layout $(TOP_VIEWS)/$(TOP).v --reference $(TOP_BUILD)/synth/synth.v \
-		--synth $(ECO_BUILD)/synth/synth.v --top $(TOP) --lef $(TILE_LEF) $(SRAM_LEF) \
+		--synth $(ECO_BUILD)/synth/synth.v --top $(TOP) --lef $(TILE_LEF) $(SRAM_LEF) --liberty $(LIBERTY_SS) \
 		--tcl $@ --summary $(ECO_BUILD)/patch.json | tee $(ECO_BUILD)/logs/patch.log
 
 # layout stages on the frozen final database: the patch with its placement, scan and routing, then repair

@@ -11,8 +11,10 @@ and the endpoint is moved onto the copy. The old cone's gates are listed for the
 """
 
 import argparse
+import gzip
 import json
 import os
+import random
 import re
 import sys
 from collections import defaultdict
@@ -44,6 +46,161 @@ def is_buffer(master):
 
 def is_tie(master):
     return master.startswith(("TIEHI", "TIELO"))
+
+
+def liberty_functions(paths):
+    """Output functions of each cell, as Liberty writes them."""
+    functions = defaultdict(dict)
+    cell_pattern = re.compile(r"^\s*cell\s*\(\s*\"?([^\s\")]+)")
+    pin_pattern = re.compile(r"^\s*pin\s*\(\s*\"?([^\s\")]+)")
+    function_pattern = re.compile(r'^\s*function\s*:\s*"([^"]*)"')
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = cell_pattern.match(line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = pin_pattern.match(line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = function_pattern.match(line)
+                if match and cell and pin:
+                    functions[cell][pin] = match.group(1)
+    return functions
+
+
+class Expression:
+    """A Liberty function over bit-parallel words: ! ' & * | + ^, parentheses, 0 and 1."""
+
+    TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_]*|[01]|[!'&*|+^()])")
+
+    def __init__(self, text):
+        self.tokens = [token for token in self.TOKEN.findall(text)]
+        self.position = 0
+        self.tree = self.parse_or()
+        if self.position != len(self.tokens):
+            raise ValueError(f"cannot read function '{text}'")
+
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else None
+
+    def parse_or(self):
+        terms = [self.parse_xor()]
+        while self.peek() in ("+", "|"):
+            self.position += 1
+            terms.append(self.parse_xor())
+        return terms[0] if len(terms) == 1 else ("or", terms)
+
+    def parse_xor(self):
+        terms = [self.parse_and()]
+        while self.peek() == "^":
+            self.position += 1
+            terms.append(self.parse_and())
+        return terms[0] if len(terms) == 1 else ("xor", terms)
+
+    def parse_and(self):
+        terms = [self.parse_not()]
+        while self.peek() in ("*", "&") or (self.peek() not in (None, ")", "+", "|", "^", "'")):
+            if self.peek() in ("*", "&"):
+                self.position += 1
+            terms.append(self.parse_not())
+        return terms[0] if len(terms) == 1 else ("and", terms)
+
+    def parse_not(self):
+        if self.peek() == "!":
+            self.position += 1
+            return ("not", [self.parse_not()])
+        node = self.parse_atom()
+        while self.peek() == "'":
+            self.position += 1
+            node = ("not", [node])
+        return node
+
+    def parse_atom(self):
+        token = self.peek()
+        self.position += 1
+        if token == "(":
+            node = self.parse_or()
+            if self.peek() != ")":
+                raise ValueError("unbalanced parentheses")
+            self.position += 1
+            return node
+        if token in ("0", "1"):
+            return ("const", int(token))
+        return ("pin", token)
+
+    def evaluate(self, values, mask, node=None):
+        node = self.tree if node is None else node
+        kind, items = node
+        if kind == "pin":
+            return values[items]
+        if kind == "const":
+            return mask if items else 0
+        if kind == "not":
+            return self.evaluate(values, mask, items[0]) ^ mask
+        results = [self.evaluate(values, mask, item) for item in items]
+        value = results[0]
+        for other in results[1:]:
+            if kind == "and":
+                value &= other
+            elif kind == "or":
+                value |= other
+            else:
+                value ^= other
+        return value
+
+
+class Simulation:
+    """Bit-parallel random simulation of cones, with the same random word for each leaf in every design."""
+
+    def __init__(self, functions, width, seed):
+        self.functions = functions
+        self.expressions = {}
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.random = random.Random(seed)
+        self.leaves = {}
+
+    def leaf_value(self, leaf):
+        if leaf[0] == "const":
+            return self.mask if leaf[1] == "1'b1" else 0
+        if leaf not in self.leaves:
+            self.leaves[leaf] = self.random.getrandbits(self.width)
+        return self.leaves[leaf]
+
+    def of(self, design, net, memo):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            leaf = design.leaf(current)
+            if leaf is not None:
+                memo[current] = self.leaf_value(leaf)
+                stack.pop()
+                continue
+            instance_name, pin = design.driver[current]
+            instance = design.instances[instance_name]
+            inputs = {name: design.resolve(bits[0]) for name, bits in instance.pins.items()
+                      if name not in CELL_OUTPUTS and bits}
+            missing = [bit for bit in inputs.values() if bit not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            stack.pop()
+            key = (instance.cell, pin)
+            if key not in self.expressions:
+                text = self.functions.get(instance.cell, {}).get(pin)
+                if text is None:
+                    raise SystemExit(f"no Liberty function for {instance.cell} pin {pin}")
+                self.expressions[key] = Expression(text)
+            memo[current] = self.expressions[key].evaluate({name: memo[bit] for name, bit in inputs.items()}, self.mask)
+        return memo[net]
 
 
 def lef_pins(paths):
@@ -242,6 +399,9 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the macros")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
+    parser.add_argument("--patterns", type=int, default=4096, help="random patterns for restructured cones")
+    parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
@@ -256,10 +416,14 @@ def main():
 
     # changed endpoints are found between the two synthesized netlists, since the layout's repair has
     # restructured some cones that the change does not touch
+    # An endpoint whose cone was restructured by synthesis but computes the same function on the same
+    # leaves in every random pattern is left as it is; sign-off's equivalence check proves the result.
     old_endpoints = old.endpoints()
     reference_endpoints = reference.endpoints()
     new_endpoints = new.endpoints()
-    changed, added = [], []
+    simulation = Simulation(liberty_functions(args.liberty), args.patterns, args.seed)
+    new_values, reference_values = {}, {}
+    changed, added, restructured = [], [], []
     for endpoint, net in sorted(new_endpoints.items()):
         if endpoint not in reference_endpoints:
             added.append(endpoint)
@@ -267,6 +431,9 @@ def main():
         if net is None or reference_endpoints[endpoint] is None:
             continue
         if signatures.of(new, net, new_memo) != signatures.of(reference, reference_endpoints[endpoint], reference_memo):
+            restructured.append(endpoint)
+            if simulation.of(new, net, new_values) == simulation.of(reference, reference_endpoints[endpoint], reference_values):
+                continue
             if endpoint not in old_endpoints:
                 sys.exit(f"changed endpoint {endpoint} is not in the layout")
             changed.append(endpoint)
@@ -344,8 +511,9 @@ def main():
                       if other[1] == "CLK" and other[0] in old.instances and other[0] not in new_registers]
         if not candidates:
             sys.exit(f"new register {name}: no existing register shares its clock net {clock}")
-        prefix = lambda other: len(os.path.commonprefix([other[0], name]))
-        siblings[name] = max(candidates, key=lambda other: (prefix(other), other[0]))[0]
+        def likeness(other):
+            return len(os.path.commonprefix([other[0], name])) + len(os.path.commonprefix([other[0][::-1], name[::-1]]))
+        siblings[name] = max(candidates, key=lambda other: (likeness(other), other[0]))[0]
 
     # copied cones
     gates = []
@@ -401,6 +569,7 @@ def main():
         handle.write("\n".join(commands) + "\n")
     summary = {
         "changed_endpoints": changed,
+        "restructured_unchanged": [endpoint for endpoint in restructured if endpoint not in changed],
         "added_endpoints": added,
         "removed_endpoints": removed,
         "new_registers": new_registers,
@@ -411,7 +580,8 @@ def main():
     }
     with open(args.summary, "w") as handle:
         json.dump(summary, handle, indent=1)
-    print(f"endpoints: {len(changed)} changed, {len(added)} added, {len(removed)} removed")
+    print(f"endpoints: {len(changed)} changed, {len(added)} added, {len(removed)} removed, "
+          f"{len(restructured) - len(changed)} restructured by synthesis with the same function")
     print(f"registers added: {len(new_registers)}, removed: {len(removed_registers)}")
     print(f"gates copied: {len(gates)}, old cone gates to sweep: {len(sweep)}")
     for endpoint in changed:

@@ -34,6 +34,36 @@ proc legalize {} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
+# hold of the given register inputs, padded with buffers to the ECO's margin at both corners
+# The repair's own hold pass also pads every end that meets hold narrowly, hundreds of them across the
+# frozen layout, so the ECO pads only the ends that it names.
+set hold_cell BUFx2_ASAP7_75t_R
+proc pad_hold {pins} {
+    set inserted 0
+    for {set round 0} {$round < 8} {incr round} {
+        set short {}
+        foreach pin $pins {
+            set slack [get_property [get_pins $pin] slack_min]
+            if {$slack ne "" && $slack < $::eco_hold_margin} { lappend short $pin }
+        }
+        if {![llength $short]} break
+        foreach pin $short {
+            insert_buffer -buffer_cell $::hold_cell -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold_net
+            incr inserted
+        }
+    }
+    set worst ""
+    set unknown 0
+    foreach pin $pins {
+        set slack [get_property [get_pins $pin] slack_min]
+        if {$slack eq ""} { incr unknown; continue }
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$slack < $::eco_hold_margin} { puts [format "hold short at %s: %.1f ps" $pin $slack] }
+    }
+    if {$unknown} { error "$unknown of the named register inputs have no hold slack" }
+    puts "hold buffers inserted: $inserted, worst hold of the named inputs [format %.1f $worst] ps"
+}
+
 # every net whose pins changed, and every net of a new, resized or moved cell, loses its wires and is
 # routed again
 proc reroute {stage} {

@@ -68,6 +68,11 @@ foreach {name sibling} $eco_siblings {
     puts "new register $name: clock, enable and chain of $sibling"
 }
 
+# The constraints are read again, because their exceptions were bound to the pins that existed when
+# they were first read; the new synchronizers' first stages would otherwise be timed as ordinary paths.
+read_constraints $env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # dead gates of the old cones
 set removed {}
 set sweeping 1
@@ -152,12 +157,26 @@ global_connect
 
 legalize
 
-# repair of the new paths at both corners, with the stage's margins
-# The routed nets keep their extracted parasitics; the new nets, not yet routed, are short.
+# repair of the new paths at both corners
+# The routed nets keep their extracted parasitics; the new nets, not yet routed, are short. Setup
+# repair leaves the clock tree as it is, and hold repair takes on misses alone, without padding.
 extract
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin [expr {$eco_hold_margin + 5}]
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+set patched_pins {}
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] in {D SI}} {
+            lappend patched_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+puts "register inputs on patched nets: [llength $patched_pins]"
+pad_hold $patched_pins
+repair_timing -hold -hold_margin -0.01
 legalize
 global_connect
 

@@ -23,8 +23,13 @@ if {[misses]} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin [expr {$eco_hold_margin + 5}]
+    repair_timing -setup -setup_margin 0 -skip_last_gasp
+    set short {}
+    foreach pin [all_registers -data_pins] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $eco_hold_margin} { lappend short [get_full_name $pin] }
+    }
+    pad_hold $short
     legalize
     global_connect
     reroute eco_repair

@@ -389,7 +389,8 @@ def cone(design, net):
 
 
 def tcl_name(name):
-    return "{" + name + "}"
+    """A name as the database keeps it, with the brackets of a flattened name escaped, in Tcl braces."""
+    return "{" + re.sub(r"(?<!\\)([\[\]])", r"\\\1", name) + "}"
 
 
 def main():

@@ -291,6 +291,7 @@ CI_TARGETS := tile-place tile-check-floorplan test-check-floorplan test-flow-che
 -include mk/checks.mk
 -include mk/views.mk
 -include mk/eco.mk
+-include mk/eco_checks.mk
 -include mk/ci.mk
 
 .PHONY: ci

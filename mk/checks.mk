@@ -37,7 +37,9 @@ endif
 # the first stage with scan flops in place, where the tile's starting utilization is measured
 CHECK_TILE_START_DEF ?= $(TILE_BUILD)/3_scan_swap.def
 CHECK_SIGNOFF ?= $(BUILD)/signoff
-CHECK_BENCH_LOGS ?= $(CHECK_SIGNOFF)/$(TOP)/bench/run.*.log
+CHECK_TOP_CONFIG ?= $(TOP)
+CHECK_BENCH_LOGS ?= $(CHECK_SIGNOFF)/$(CHECK_TOP_CONFIG)/bench/run.*.log
+CHECK_TOP_CLOCK_SPEF ?= $(TOP_VIEWS)/$(TOP)_SS.spef
 
 # limits
 # Utilization, outline, SLVT, latency and drop shares are the plan's. The plan sets no clock tree limits,
@@ -79,10 +81,11 @@ check-scan-top:
 	$(SCAN_CHAINS) --top $(TOP) --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_TILE_NETLIST) \
 		--models $(CHECKS)/scan/top/cells.v --models $(CHECK_SRAM_MODEL) --work $(CHECKS)/scan/top
 
-# four-state reset simulation of the RTL
+# four-state reset simulation of the RTL, and the STATUS that its release reads after both resets
 CHECK_RTL = $(sort $(filter %.sv %.v,$(TILE_RTL) $(TOP_RTL)))
+CHECK_RESET_STATUS ?= 0000
 RESET_CHECK = $(PYTHON) checks/reset_check.py --rtl $(CHECK_RTL) --models $(CHECKS)/reset/cells.v $(CHECK_SRAM_MODEL) \
-	--testbench checks/reset_tb.sv --simulator "$(CHECK_RESET_SIM)"
+	--testbench checks/reset_tb.sv --simulator "$(CHECK_RESET_SIM)" --status $(CHECK_RESET_STATUS)
 
 .PHONY: check-reset
 $(CHECKS)/reset/cells.v: checks/cell_models.py
@@ -138,7 +141,7 @@ check-clocks:
 	@if [ "$(CHECK_TILE_STAGE)" = routed ]; then \
 		$(call CLOCK_ARRIVALS,$(CHECK_TILE_NETLIST),$(TILE),$(TILE_SDC_FUNC),$(TILE_VIEWS)/$(TILE)_SS.spef,,,$(CHECKS)/clocks/tile.rpt); fi
 	@if [ "$(CHECK_TILE_STAGE)$(CHECK_TOP_STAGE)" = routedrouted ]; then \
-		$(call CLOCK_ARRIVALS,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST),$(TOP),$(TOP_SDC_FUNC),$(TOP_VIEWS)/$(TOP)_SS.spef,u_tile_r*_c*,$(TILE_VIEWS)/$(TILE)_SS.spef,$(CHECKS)/clocks/flat.rpt); fi
+		$(call CLOCK_ARRIVALS,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST),$(TOP),$(TOP_SDC_FUNC),$(CHECK_TOP_CLOCK_SPEF),u_tile_r*_c*,$(TILE_VIEWS)/$(TILE)_SS.spef,$(CHECKS)/clocks/flat.rpt); fi
 	$(TARGETS_PY) clocks --report tile=$(CHECK_TILE_SKEW_PS)=$(CHECK_TILE_INSERTION_PS)=$(CHECKS)/clocks/tile.rpt \
 		flat=$(CHECK_FLAT_SKEW_PS)=$(CHECK_FLAT_INSERTION_PS)=$(CHECKS)/clocks/flat.rpt
 
@@ -157,7 +160,7 @@ check-outline:
 .PHONY: check-ir
 check-ir:
 	$(TARGETS_PY) ir --report tile=$(CHECK_TILE_IR_PCT)=$(CHECK_SIGNOFF)/$(TILE)/report.json \
-		top=$(CHECK_TOP_IR_PCT)=$(CHECK_SIGNOFF)/$(TOP)/report.json
+		top=$(CHECK_TOP_IR_PCT)=$(CHECK_SIGNOFF)/$(CHECK_TOP_CONFIG)/report.json
 
 CHECK_TARGETS := check-scan-tile check-scan-top check-reset check-flat-timing check-utilization check-slvt check-clocks \
 	check-latency check-outline check-ir

@@ -1,5 +1,5 @@
 # checks of the hand-off views, read as an integrator reads them
-VIEWS_CHECKS := $(BUILD)/checks/views
+VIEWS_CHECKS ?= $(BUILD)/checks/views
 VIEWS_PY := $(PYTHON) checks/views.py
 GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
@@ -10,17 +10,23 @@ VIEWS_TOP_LEF ?= $(TOP_VIEWS)/$(TOP).lef
 VIEWS_TILE_LEF ?= $(TILE_VIEWS)/$(TILE).lef
 VIEWS_TOP_GDS ?= $(TOP_GDS)
 VIEWS_TILE_GDS ?= $(TILE_GDS)
+VIEWS_TOP_DEF ?= $(TOP_FINAL).def
+VIEWS_TILE_DEF ?= $(TILE_FINAL).def
 
 # the routed side of each level: netlist, libraries and parasitics, and the ports whose paths are printed
 VIEWS_TOP_MODEL_SS ?= $(TOP_VIEWS)/$(TOP)_SS.lib
 VIEWS_TOP_MODEL_FF ?= $(TOP_VIEWS)/$(TOP)_FF.lib
-VIEWS_TOP_NETLIST := $(TOP_VIEWS)/$(TOP).v
+VIEWS_TOP_NETLIST ?= $(TOP_VIEWS)/$(TOP).v
+VIEWS_TOP_SPEF_SS ?= $(TOP_VIEWS)/$(TOP)_SS.spef
+VIEWS_TOP_SPEF_FF ?= $(TOP_VIEWS)/$(TOP)_FF.spef
 VIEWS_TOP_LIBERTY_SS := $(LIBERTY_SS) $(TILE_LIB_SS) $(SRAM_LIB)
 VIEWS_TOP_LIBERTY_FF := $(LIBERTY_FF) $(TILE_LIB_FF) $(SRAM_LIB)
 VIEWS_TOP_PATHS := score_data[0] fill_data[0] res_data[0]
 VIEWS_TILE_MODEL_SS ?= $(TILE_VIEWS)/$(TILE)_SS.lib
 VIEWS_TILE_MODEL_FF ?= $(TILE_VIEWS)/$(TILE)_FF.lib
-VIEWS_TILE_NETLIST := $(TILE_VIEWS)/$(TILE).v
+VIEWS_TILE_NETLIST ?= $(TILE_VIEWS)/$(TILE).v
+VIEWS_TILE_SPEF_SS ?= $(TILE_VIEWS)/$(TILE)_SS.spef
+VIEWS_TILE_SPEF_FF ?= $(TILE_VIEWS)/$(TILE)_FF.spef
 VIEWS_TILE_LIBERTY_SS := $(LIBERTY_SS)
 VIEWS_TILE_LIBERTY_FF := $(LIBERTY_FF)
 VIEWS_TILE_PATHS := score_data[0] res_data[0]
@@ -29,7 +35,7 @@ VIEWS_TILE_PATHS := score_data[0] res_data[0]
 views_timing = $(CHECK_PIN) $(VIEWS_PY) timing --tool "$(CHECK_TIMER)" --lef $(VIEWS_$(1)_LEF) --tech-lef $(TECH_LEF) \
 	--netlist $(VIEWS_$(1)_NETLIST) --model SS=$(VIEWS_$(1)_MODEL_SS) --model FF=$(VIEWS_$(1)_MODEL_FF) \
 	--liberty SS="$(VIEWS_$(1)_LIBERTY_SS)" --liberty FF="$(VIEWS_$(1)_LIBERTY_FF)" \
-	--spef SS=$($(1)_VIEWS)/$(2)_SS.spef --spef FF=$($(1)_VIEWS)/$(2)_FF.spef \
+	--spef SS=$(VIEWS_$(1)_SPEF_SS) --spef FF=$(VIEWS_$(1)_SPEF_FF) \
 	$(foreach port,$(VIEWS_$(1)_PATHS),--path '$(port)') --tolerance $(VIEWS_TOLERANCE_PS) --work $(VIEWS_CHECKS)/$(2)
 
 .PHONY: check-views check-views-timing check-views-pins check-views-sdc check-views-gds
@@ -49,8 +55,8 @@ check-views-sdc:
 
 # The kit's SRAM has no layout, so its cell is empty in the top's GDS.
 check-views-gds:
-	$(CHECK_PIN) $(GDS_PYTHON) checks/views.py gds --gds tile=$(VIEWS_TILE_GDS)=$(TILE_FINAL).def=$(VIEWS_TILE_LEF) \
-		--gds top=$(VIEWS_TOP_GDS)=$(TOP_FINAL).def=$(VIEWS_TOP_LEF) --allow-empty '$(SRAM)'
+	$(CHECK_PIN) $(GDS_PYTHON) checks/views.py gds --gds tile=$(VIEWS_TILE_GDS)=$(VIEWS_TILE_DEF)=$(VIEWS_TILE_LEF) \
+		--gds top=$(VIEWS_TOP_GDS)=$(VIEWS_TOP_DEF)=$(VIEWS_TOP_LEF) --allow-empty '$(SRAM)'
 
 # every check runs, and the run ends with each one's verdict
 check-views:

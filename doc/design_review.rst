@@ -74,3 +74,63 @@ The covering runs are the eleven runs of the top-level testbench named by their 
      - high
      - The score engine and the result receiver are reset by ``rst_n`` with the block. After it the score engine starts at a row group's first key, the fabric at a new load and the receiver at beat 0.
      - ``+test=resets +seed=6`` (``rst_n`` mid-row and with 8 of 16 result beats held, every neighbour model reset with it). Passes
+
+
+Release 1.1 change
+------------------
+
+The change that adds COMPUTE_RESET_SEEN and REVISION (Matterhorn-ATTN specification, section Release 1.1) was reviewed in the same way, twice, before its RTL patch was written. The first review had the requirements, the change as first drafted, the interface, the specification's clock and reset sections, the release 1.0 RTL of the ring node and the SRAM sequencer, and the top's constraints. It found the four faults in rows C1 to C4. They share one cause. FILL_DROPPED and FILL_OVERLENGTH reset to 0, so a clear that lands after a reset does them no harm, while COMPUTE_RESET_SEEN resets to 1 and such a clear erases the only record of the reset. The first review found sound the power-up in the specified order, a ring reset alone, a compute reset starting in any phase of a handshake with no write held, merged writes, the name patterns of the crossing constraints and the port budgets.
+
+The second review worked the corrected change through the release 1.0 RTL, the four-state reset check and the testbench's ring model, every timing by hand, and added rows C5 to C8. It found sound the length of the set hold (exactly enough when the request synchronizer resolves late), the joint reset rule, the window in which bit-2 writes are ignored, a ring reset alone at its minimum, a compute reset alone, the four-state power-up, the status synchronizer, the crossing constraints, the scan chains, shift mode, REVISION, and reads and writes that meet on one address.
+
+The covering runs are runs of the release 1.1 testbench, named by their plusargs in ``designs/attn_top_eco.json``. The new cases are all in one run, ``+test=reset_seen``, because sign-off takes at most twelve runs. They run in the sign-off of ``attn_top_eco`` on the patched RTL and, by gate-level simulation, on the ECO netlist. The four-state reset check runs on the patched RTL under ``make eco-checks``. The table gives no results for these runs yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - C1
+     - A held clear erases a reset. The host clears bit 2 at ring edge R0 and again at R4, while the synchronized ack is still high, so the second write is held. An 8-cycle ``rst_n`` between two ring edges just after R4 sets the flag. At R6 the held write raises req[2], and the flag reads 0 from about R7. STATUS[2] never read 1, so the reset leaves no trace.
+     - high
+     - A bit-2 write while the bit-2 handshake is busy (req[2] high or its synchronized ack high) is ignored, neither merged nor held. The host confirms a clear by reading STATUS[4] = 0.
+     - ``+test=reset_seen`` (a second bit-2 write at W + 2 and W + 3 with req[2] high and at W + 4 and W + 5 with the acknowledge still high, each with an 8-cycle reset between two ring edges placed before and after it, after which STATUS[4] must read 1 and a later clear must work)
+   * - C2
+     - A clear raised in the last cycles of a reset clears the flag after the release. A write sampled by the ring one cycle before the synchronized compute reset ends is synchronized in the first cycle out of reset and clears the flag one cycle later.
+     - high
+     - The set stays active at the 4 ``clk`` edges after the synchronized reset ends, through a 3-bit hold count. This covers the request synchronizer's 2 to 3 edges and the one-period bound of the crossing, so a clear requested before the reset ended is acknowledged without effect.
+     - ``+test=reset_seen`` (req[2] rising in each cycle from 6 before to 3 after the end of the synchronized reset. The last 4 cycles of the 8-cycle reset at the port and the 4 after it must leave STATUS[4] at 1, and cycles 2 and 3 after the synchronized reset must clear it. A later clear must work. The fourth cycle after the port reset is cycle 1 after the synchronized reset, where the interface allows either value. The bench requires 1, which holds in simulation, where the synchronizer never resolves late)
+   * - C3
+     - Both resets together at their minimum lengths. ``rst_n`` is released before the ring reset has been applied, and a bit-2 request still on the ring side (a write in flight or a random start state) rises after the compute release and clears the flag. STATUS reads 0x0000 after the joint reset, and in a four-state run the flag is unknown.
+     - high
+     - Every joint reset follows the power-up order. ``ring_rst_n`` has been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released, and this is the joint reset's minimum in the specification.
+     - ``+test=reset_seen`` (power-up from a random start state, then joint resets at that minimum with a bit-2 write in flight at 7 offsets, after which STATUS must read 0x0010), and the four-state reset check on the patched RTL
+   * - C4
+     - Telling the releases apart by STATUS[4] fails in ordinary use. A driver clears the flag (a release 1.0 driver may write CLEAR = 0xFFFF), later resets only the ring and reads STATUS[4] = 0, as on every release 1.0 block. The flag is never consulted again and the next short reset goes unseen.
+     - medium
+     - A read-only REVISION register at address 0x4 reads 0x0001. Release 1.0 reads 0 there.
+     - ``+test=reset_seen`` (REVISION and ID read after power-up, after each reset alone and after every joint reset)
+   * - C5
+     - A reset that ends between the STATUS read that the host acts on and req[2] rising is merged into the clear. The flag is 1 from an earlier reset and a read sampled at ring edge D returns 1. An 8-cycle ``rst_n`` from 20 to 28 ns after D ends in that window, and the host's CLEAR data flit is sampled at 60 ns. The flag clears at about 63 ns, the confirming read returns 0, and the second reset and the rows and loads that it lost go unseen. The window lasts at least 3 to 4 ring cycles, and several hundred ns for a distant ring master.
+     - medium
+     - The interface states the merge rule exactly, counted from the end of the synchronized reset. A reset survives a clear whose req[2] rises before the end of its cycle 0, may survive one that rises in cycle 1, and is merged into one that rises in cycle 2 or later. The host bases its recovery on what was outstanding at its CLEAR write, not at the earlier read. A system that must tell resets apart would need a reset counter, which release 1.1 does not add.
+     - ``+test=reset_seen`` (the sweep of row C2 places req[2] from 6 cycles before to 3 cycles after the end of the synchronized reset, across the stated boundary, and checks the confirming read on each side of it)
+   * - C6
+     - The change placed the rise of req[2] one ring edge after the edge that samples the CLEAR write's data flit. In the RTL it rises at that edge, as for bits 0 and 1. A test derived from the later edge predicts that a reset ending about 5 ns after the write's data flit is erased, while the RTL keeps it.
+     - low
+     - The interface states that req[2] rises at the edge that samples the CLEAR write's data flit, and the merge rule is derived from that edge.
+     - ``+test=reset_seen``, whose ring model raises req[2] at that edge and places every write and reset by the two clocks' edge times
+   * - C7
+     - The four-state reset check does not follow the power-up order that it is said to run. ``ring_rst_n`` falls at 1 ns and ``rst_n`` is low from 25 to 33 ns, so the ring reset has been low for 3.2 ring cycles at the ``rst_n`` release instead of 4. The check passes but misses the boundary that the specification names, and it expects STATUS 0x0000 where release 1.1 reads 0x0010.
+     - low
+     - The check keeps ``ring_rst_n`` low for at least 4 ring cycles at the ``rst_n`` release, adds a run in which ``ring_rst_n`` falls just before a ``ring_clk`` edge, and takes the expected STATUS as an argument (0x0000 for release 1.0, 0x0010 for release 1.1).
+     - the four-state reset check on the patched RTL in both orders, with a case that breaks the rule (``rst_n`` released 2 ring cycles after ``ring_rst_n`` fell, a bit-2 CLEAR write landing in the ring's second cycle) and must fail
+   * - C8
+     - Release 1.0's testbench encodes behaviour that the change alters and fails on the release 1.1 RTL. ``+test=ring`` writes CLEAR = 0xFFFC, whose upper bits release 1.0 ignores and which now clears STATUS[4]. The ring model's STATUS has bits 0 to 3 only, so the first STATUS read after reset returns 0x0010 against an expected 0x0000. The loop over addresses 0x4 to 0xF expects 0x4 to read 0.
+     - low
+     - The release 1.1 testbench extends the ring model with bit 4 (set during the reset and at the 4 edges after it, cleared by req[2] under the merge rule, bit-2 writes ignored while the handshake is busy), REVISION and the reset value 0x0010. Release 1.0's testbench stays as it is.
+     - ``+test=ring`` and ``+test=resets`` on the patched RTL, ``+test=reset_seen`` (power-up reads, ring reset alone with the flag at 1 and at 0, bits 0 to 2 cleared together)

@@ -301,14 +301,18 @@ The two clocks are asynchronous to each other. The uncertainties are what the ti
      - ``ring_clk``
      - 4 ``ring_clk`` cycles
      - two flops on ``ring_clk``, then applied synchronously
+   * - both together
+     - both
+     - each its own, and ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released
+     - as each alone
 
-Both resets are active low and may be asserted and released at any time. At power-up both must be asserted, and ``ring_rst_n`` must have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. Otherwise the clear requests that the compute side samples from its first cycle out of reset are unknown for a few cycles. STATUS is defined from 2 to 3 ring cycles after both domains are out of reset.
+Both resets are active low, and each may be asserted and released on its own at any time. When both are asserted together, as at power-up, ``ring_rst_n`` must have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. That order is the minimum of every joint reset. Otherwise the clear requests that the compute side samples from its first cycle out of reset are unknown for a few cycles, and a clear still in flight on the ring side can erase STATUS.COMPUTE_RESET_SEEN. Resets that overlap without this order count as two resets alone. STATUS is defined from 2 to 3 ring cycles after both domains are out of reset and then reads 0x0010.
 
 ``rst_n`` is shared by the block, the score engine, the fabric's end of the fill link and the result receiver, and they restart together. After the reset the score engine starts with the first key of a new row group, the fabric starts a new load from its new credits, and the result receiver expects beat 0. A neighbour that only stalls during the reset and then continues where it stopped puts its scores, values or result beats out of step with the block, and no flag shows it.
 
 Each end synchronizes ``rst_n`` on its own, so the ends can release a few cycles apart. The block sends its two initial credits in cycles 16 and 17 after its own release. The fabric's end must be out of reset within 16 cycles of the block's release and must count every credit pulse after that. A fabric that misses a pulse runs on one buffer, and one that misses both sends no load.
 
-``ring_rst_n`` resets the ring node alone. A compute reset shorter than one ``ring_clk`` period, such as the minimum of 8 ``clk`` cycles, can pass without STATUS.COMPUTE_RESET showing it. A compute reset of 20 ``clk`` cycles or more always shows, 2 to 3 ring cycles late. What each reset does alone is specified in the Matterhorn-ATTN specification, section Resets.
+``ring_rst_n`` resets the ring node alone. A compute reset shorter than one ``ring_clk`` period, such as the minimum of 8 ``clk`` cycles, can pass without STATUS.COMPUTE_RESET showing it. A compute reset of 20 ``clk`` cycles or more always shows, 2 to 3 ring cycles late. STATUS.COMPUTE_RESET_SEEN records every compute reset of the minimum length or longer until the host clears it, as described under Register ring. What each reset does alone is specified in the Matterhorn-ATTN specification, section Resets.
 
 
 Score engine
@@ -352,7 +356,16 @@ The matrix engine has 400 ps on each side. Its driving flop and wire must bring 
 Register ring
 -------------
 
-The node answers to hop count 0 and forwards every other packet one ``ring_clk`` cycle later. The ring master addresses this block by the number of nodes between them. The packet format and the register map (STATUS, CLEAR, SCRATCH and ID at addresses 0x0 to 0x3) are specified in the Matterhorn-ATTN interface, section Register ring. ID reads 0xA771.
+The node answers to hop count 0 and forwards every other packet one ``ring_clk`` cycle later. The ring master addresses this block by the number of nodes between them. The packet format and the register map (STATUS, CLEAR, SCRATCH, ID and REVISION at addresses 0x0 to 0x4) are specified in the Matterhorn-ATTN interface, section Register ring. ID reads 0xA771. REVISION reads 0x0001 in release 1.1, and a release 1.0 block reads 0 at that address.
+
+A compute reset loses the rows and loads in flight, and one of the minimum length can be too short for STATUS.COMPUTE_RESET to show. The host therefore finds compute resets through STATUS[4] (COMPUTE_RESET_SEEN), which every compute reset sets and only a CLEAR write with bit 2 clears. After power-up it reads 1, and STATUS reads 0x0010.
+
+#. Read REVISION. 0x0001 means release 1.1. A block that reads 0 is release 1.0 and has no STATUS[4].
+#. After every reset, and whenever the host polls the block, check STATUS[4].
+#. When it is 1, write CLEAR with bit 2 set. Confirm the clear by reading STATUS[4] = 0 with a read whose data flit reaches the block 4 or more ring cycles after the write's data flit. A 1 at that read means that another compute reset has come, and the step is repeated.
+#. Treat each reset found as having lost the rows and loads that were in flight at the CLEAR write.
+
+A compute reset that ends between the STATUS read and the CLEAR write is merged into the flag that the write clears. The host must therefore base its recovery on what was outstanding at its CLEAR write, not at the earlier STATUS read. The exact boundary is given in the Matterhorn-ATTN interface, section Clear against a compute reset. A bit-2 write while the previous bit-2 clear is still in its handshake is ignored, which a host that waits for each read's response before its next write never meets. A driver written for release 1.0 that writes CLEAR = 0xFFFF now clears STATUS[4] too, and must follow these steps instead.
 
 
 Power
@@ -410,7 +423,7 @@ The block draws 221.0 mW on the workload run (run 021), of which each tile draws
 Test
 ----
 
-``scan_en`` high selects shift mode, with both clocks at 100 MHz. The block has nine chains. Chains 0 to 7 are on ``clk`` and hold 6,574 to 6,579 flops each, with a lock-up latch behind each of the four tiles on the chain. Chain 8 is on ``ring_clk`` and holds 58 flops. ``scan_en`` must be held low in func mode.
+``scan_en`` high selects shift mode, with both clocks at 100 MHz. The block has nine chains. Chains 0 to 7 are on ``clk`` and hold 6,574 to 6,579 flops each in release 1.0, with a lock-up latch behind each of the four tiles on the chain. Release 1.1 adds seven flops to the chains that hold the SRAM sequencer's registers. Chain 8 is on ``ring_clk`` and holds 58 flops in release 1.0 and 63 in release 1.1. ``scan_en`` must be held low in func mode.
 
 
 Views
@@ -452,6 +465,8 @@ Views
 
 The timing models are written from the func constraints without the driving cells. Their delay arcs carry no on-chip variation, so a session that reads them must apply the 5% derate early and late itself. With it, every boundary port of both models agrees with the routed layout within 1.0 ps at SS and FF (run 024).
 
+Release 1.1 is built by ``make eco`` from release 1.0's routed top. It writes the top's views into ``build/attn_top_eco/views/`` and the merged GDS into ``build/attn_top_eco/``, under the same file names. These replace release 1.0's top views. The tile's views are unchanged and are used as they are.
+
 
 Known limits
 ------------
@@ -459,4 +474,5 @@ Known limits
 * The kit has no layout for the SRAM (``fakeram_256x128``). The eight SRAMs are empty cells in the GDS and black boxes to drc and lvs. The layout of the real memory must be placed and checked at the chip level.
 * The SRAM has a typical-only timing model, which the constraints derate by 10% early and late at every corner. Any figure whose path passes through an SRAM is an estimate, and so is the power of the block.
 * The kit has one set of extraction rules, so the SPEF files of the three corners hold the same parasitics.
+* STATUS.COMPUTE_RESET_SEEN is one flag, not a count. Compute resets between two clears read as one, and a reset that ends shortly before a CLEAR write is merged with those before it. A system that must tell resets apart needs a reset counter, which the block does not have.
 * The clock skew across the hierarchy is 48.5 ps at SS, within the 50 ps that the specification proposes (run 025). The margin is small, so a chip-level change of the clock feed to the ``clk`` port must keep the port driver and input slew that the constraints assume.

@@ -370,13 +370,13 @@ Registers
    * - 0x0
      - STATUS
      - RO
-     - 0x0000 once both domains are out of reset
-     - [0] FILL_DROPPED, sticky. [1] FILL_OVERLENGTH, sticky. [2] COMPUTE_RESET, the compute domain is in reset. [3] ROW_IN_FLIGHT. [15:4] read 0
+     - 0x0010 once both domains are out of reset
+     - [0] FILL_DROPPED, sticky. [1] FILL_OVERLENGTH, sticky. [2] COMPUTE_RESET, the compute domain is in reset. [3] ROW_IN_FLIGHT. [4] COMPUTE_RESET_SEEN, sticky, set by every compute reset. [15:5] read 0
    * - 0x1
      - CLEAR
      - WO, reads 0
      - 0x0000
-     - writing 1 to bit 0 clears FILL_DROPPED, writing 1 to bit 1 clears FILL_OVERLENGTH. Other bits are ignored
+     - writing 1 to bit 0 clears FILL_DROPPED, to bit 1 FILL_OVERLENGTH and to bit 2 COMPUTE_RESET_SEEN. Bits [15:3] are ignored
    * - 0x2
      - SCRATCH
      - RW
@@ -387,26 +387,71 @@ Registers
      - RO
      - 0xA771
      - block identifier
-   * - 0x4 to 0xF
+   * - 0x4
+     - REVISION
+     - RO
+     - 0x0001
+     - release of the block, 0x0001 for release 1.1
+   * - 0x5 to 0xF
      -
      - reads 0
      -
      - writes are ignored
 
-A write to STATUS, ID or an unused address is ignored. Its response carries the written data.
+A write to STATUS, ID, REVISION or an unused address is ignored. Its response carries the written data.
 
-The four STATUS bits live in the compute domain (FILL_DROPPED and FILL_OVERLENGTH in the SRAM sequencer, COMPUTE_RESET from the synchronized compute reset, ROW_IN_FLIGHT in the front end). Each crosses into ``ring_clk`` through its own two-flop synchronizer, which no reset clears. A read therefore sees the compute side as it was 2 to 3 ring cycles earlier. FILL_DROPPED is set by the first beat of each dropped load, and FILL_OVERLENGTH by the write of beat 256 of a load without ``fill_last``.
+STATUS bits 0 to 4 live in the compute domain (FILL_DROPPED, FILL_OVERLENGTH and COMPUTE_RESET_SEEN in the SRAM sequencer, COMPUTE_RESET from the synchronized compute reset, ROW_IN_FLIGHT in the front end). Each crosses into ``ring_clk`` through its own two-flop synchronizer, which no reset clears. A read therefore sees the compute side as it was 2 to 3 ring cycles earlier. FILL_DROPPED is set by the first beat of each dropped load, and FILL_OVERLENGTH by the write of beat 256 of a load without ``fill_last``.
+
+COMPUTE_RESET_SEEN (``reset_seen_q``) records that the compute domain has been reset since the flag was last cleared. It is set at every ``clk`` edge while the synchronized compute reset is asserted and at the four edges after the reset ends, those that begin cycles 1 to 4. Cycle 0 begins at the first edge at which the synchronized reset is deasserted, as for the fill link. A 3-bit hold count, loaded with 4 during the reset and counted down to 0 after it, keeps the set active on those edges. The flag is therefore 1 after every compute reset of the minimum length or longer, the power-up reset included, even when COMPUTE_RESET does not show the reset. It stays 1 until it is cleared through CLEAR bit 2.
 
 Clear handshake
 ~~~~~~~~~~~~~~~
 
-Each clear bit i is a four-phase request and acknowledge between the domains.
+Each clear bit i (0 to 2) is a four-phase request and acknowledge between the domains.
 
-#. A write to CLEAR with bit i set raises req[i] on the ring side.
+#. A write to CLEAR with bit i set raises req[i] on the ring side, at the edge that samples the write's data flit.
 #. The compute side synchronizes req[i] and clears flag i on its rising edge. It returns ack[i], which is its synchronized req[i].
 #. The ring side drops req[i] when its synchronized ack[i] is high, and the compute side drops ack[i] when it sees req[i] low.
 
-A write while req[i] is high is merged with the pending request, and the flag is cleared once. A write while req[i] is low but the synchronized ack[i] is still high is held and raises req[i] once ack[i] has fallen. In func mode the flag is cleared 3 to 4 ``clk`` cycles after req[i] rises, well within the ring cycle after the edge that samples the write's data flit. A STATUS read whose data flit is sampled 4 ring cycles after that edge, or later, sees the clear. One sampled 3 cycles after may or may not.
+The bits of one write are handled independently, each by its own rule below, so a write that sets bits 0, 1 and 2 clears each flag once.
+
+A bit-0 or bit-1 write while req[i] is high is merged with the pending request, and the flag is cleared once. One that comes while req[i] is low but the synchronized ack[i] is still high is held and raises req[i] once ack[i] has fallen.
+
+A bit-2 write while req[2] is high or the synchronized ack[2] is high is ignored. It is neither merged nor held, because a held clear would erase a compute reset that came after the write. In func mode, with the data flit of the accepted write sampled at ring edge W, the synchronized ack[2] rises at W + 2, req[2] falls at W + 3 and the synchronized ack[2] falls at W + 5. A bit-2 write whose data flit is sampled at W + 1 to W + 5 is therefore ignored, and one sampled at W + 6 or later is accepted.
+
+In func mode flag i is cleared 3 to 4 ``clk`` cycles after req[i] rises, well within the ring cycle after W. A STATUS read whose data flit is sampled at W + 4 or later sees the clear, unless the flag has been set again since. One sampled at W + 3 may or may not.
+
+Clear against a compute reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clear of COMPUTE_RESET_SEEN removes the compute resets that ended before it and leaves those that end after it. Near the end of a reset the outcome depends on when req[2] rises, counted in the cycles after that reset (cycle 0 begins at the first edge at which the synchronized reset is deasserted).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - req[2] rises
+     - COMPUTE_RESET_SEEN after the clear
+   * - before the end of cycle 0
+     - Reads 1. The reset survives the clear
+   * - in cycle 1
+     - Reads 1 or 0, depending on how the clear synchronizer resolves
+   * - in cycle 2 or later
+     - Reads 0. The reset is merged into the flag that the clear removes
+
+The compute side clears the flag at the third or fourth ``clk`` edge after req[2] rises, and the set wins at every edge up to the one that begins cycle 4. A clear whose request reaches the compute side during the reset or in cycles 0 to 3 after it is therefore acknowledged without effect. Counted at the port, the synchronized reset ends 2 cycles after ``rst_n`` rises. A clear whose req[2] rises in the last cycles of an 8-cycle reset at the port, or in the first 3 cycles after its release, therefore leaves the flag at 1, and one that rises in the fourth cycle after the release is the cycle-1 case of the table.
+
+Host procedure
+~~~~~~~~~~~~~~
+
+A host learns of compute resets from COMPUTE_RESET_SEEN, because COMPUTE_RESET can miss a reset shorter than one ``ring_clk`` period.
+
+#. Read REVISION. 0x0001 is release 1.1. A block that reads 0 there is release 1.0 and has no COMPUTE_RESET_SEEN.
+#. After every reset, and whenever it polls the block, read STATUS and check bit 4.
+#. When bit 4 is 1, write CLEAR with bit 2 set. Then read STATUS with a data flit sampled 4 or more ring cycles after the write's data flit. Bit 4 = 0 confirms the clear. Bit 4 = 1 means that a compute reset came after the write or that the write was ignored, and the step is repeated.
+#. Treat the reset as having lost the rows and loads that were in flight at the CLEAR write.
+
+A reset that ends between the STATUS read and the CLEAR write is merged into the flag that the write clears. The recovery must therefore cover what was outstanding at the CLEAR write, not at the earlier read. A host that waits for the response of each read before its next write never writes bit 2 during a busy handshake.
 
 
 Where requests meet
@@ -452,14 +497,29 @@ Each row names a resource and the requests that can meet on it, with the outcome
      - ``res_ready`` held low
      - Beats stay in the 16-beat result buffer with the output stable. The tiles do not stall and nothing is lost. The next row-end beat is held at the score port until ``res_last`` has been transferred
    * - STATUS flag
-     - a set and a clear of one flag in the same compute cycle
+     - a set and a clear of one flag in the same compute cycle (for COMPUTE_RESET_SEEN, the reset or its four-edge hold against a clear)
      - The set wins and the flag stays 1
    * - STATUS
      - a ring read and a compute-side update
      - The order is free. The read returns the value of 2 to 3 ring cycles earlier
+   * - STATUS
+     - a ring read and a set or clear of COMPUTE_RESET_SEEN
+     - The order is free. COMPUTE_RESET and COMPUTE_RESET_SEEN cross through separate synchronizers, so a read can show COMPUTE_RESET = 1 while COMPUTE_RESET_SEEN still reads 0
    * - CLEAR
-     - a write while the previous clear of the same bit is in progress
+     - a bit-0 or bit-1 write while the previous clear of the same bit is in progress
      - Merged or held, as in the clear handshake. A flag set again between the two can survive a merged write
+   * - CLEAR
+     - a bit-2 write while req[2] or the synchronized ack[2] is high
+     - Ignored, neither merged nor held. In func mode this is a write whose data flit is sampled 1 to 5 ring cycles after that of the accepted write. COMPUTE_RESET_SEEN keeps any set that comes after the accepted clear
+   * - CLEAR
+     - one write with bits 0, 1 and 2 set
+     - Each bit follows its own rule, and each flag is cleared once
+   * - COMPUTE_RESET_SEEN
+     - a bit-2 clear requested during a compute reset or just before it ends
+     - The set wins. For every clear whose req[2] rises before the end of cycle 0 after the reset, the flag reads 1 afterwards and the request is acknowledged as usual
+   * - COMPUTE_RESET_SEEN
+     - a compute reset that ends shortly before req[2] rises
+     - If req[2] rises in cycle 2 or later after the reset, the reset is merged into the flag that the clear removes and the flag reads 0. If it rises in cycle 1, either outcome can occur. The host therefore bases its recovery on its CLEAR write
    * - ring node
      - a header whose data flit does not follow
      - Forwarded, not executed. The next valid flit is a header
@@ -498,18 +558,40 @@ A reset of either domain may begin in any cycle of a transfer. The synchronized 
      - unaffected
      - as ``rst_n`` alone
    * - ring packet
-     - Forwarded as usual. STATUS reads COMPUTE_RESET = 1, 2 to 3 ring cycles late. A reset shorter than one ``ring_clk`` period may pass unseen, and one of 20 ``clk`` cycles or more is always seen. FILL_DROPPED and FILL_OVERLENGTH read 0 after the reset
+     - Forwarded as usual. STATUS reads COMPUTE_RESET = 1, 2 to 3 ring cycles late. A reset shorter than one ``ring_clk`` period may pass unseen in that bit, and one of 20 ``clk`` cycles or more is always seen. After the reset COMPUTE_RESET_SEEN reads 1, and FILL_DROPPED and FILL_OVERLENGTH read 0
      - ``ring_out_valid`` low and the flits in the node lost. After the reset the first valid flit is a header
      - both as alone
    * - clear request
-     - A request pending across the reset is acknowledged after it. The flag has been cleared by the reset
-     - The clear is done if the compute side had synchronized req, otherwise it is lost. In func mode req is high for at least one ring cycle, which the compute side always sees
-     - Flags and requests both reset, nothing pending
+     - A request pending across the reset is acknowledged after it. FILL_DROPPED and FILL_OVERLENGTH have been cleared by the reset. A bit-2 clear whose req[2] rises before the end of cycle 0 after the reset has no effect, so COMPUTE_RESET_SEEN reads 1
+     - req[0] to req[2] fall. A clear is done if the compute side had synchronized its req, otherwise it is lost. In func mode req is high for at least one ring cycle, which the compute side always sees. COMPUTE_RESET_SEEN keeps its value apart from such a clear
+     - Flags and requests both reset, nothing pending. At the joint reset's minimum COMPUTE_RESET_SEEN is 1
    * - status crossing
-     - The synchronizers keep sampling. STATUS shows the compute domain's reset values 2 to 3 ring cycles after they appear
+     - The synchronizers keep sampling. STATUS shows the compute domain's reset values, COMPUTE_RESET_SEEN = 1 among them, 2 to 3 ring cycles after they appear
      - SCRATCH is 0. STATUS is correct from 2 to 3 ring cycles after the reset, since its synchronizers are not reset
-     - STATUS is 0x0000 once both are out of reset
+     - STATUS is 0x0010 from 2 to 3 ring cycles after both are out of reset, if the joint reset meets its minimum
 
-At power-up ``ring_rst_n`` must have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released, so that the clear requests are known when the compute side starts sampling them. STATUS is defined from 2 to 3 ring cycles after both domains are out of reset.
+In every joint reset, the power-up reset included, ``ring_rst_n`` must have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. This is the minimum of a joint reset. The ring side has then dropped every clear request before the compute side leaves its reset, so the requests are known when the compute side starts sampling them and no request left on the ring side can clear COMPUTE_RESET_SEEN. STATUS is defined from 2 to 3 ring cycles after both domains are out of reset and then reads 0x0010. Resets that overlap without meeting this minimum behave as two resets alone, and a clear in flight can then remove COMPUTE_RESET_SEEN as described in Clear against a compute reset.
 
-After each reset the first cycle accepts transfers as in normal operation. In cycle 0 after ``rst_n`` no score beat is accepted (no word is available yet), a fill beat starts a load that is dropped with FILL_DROPPED because buffer 0 is UNCREDITED, and ``res_valid`` is low. In the first ring cycle after ``ring_rst_n`` a valid flit is taken as a header and forwarded.
+After each reset the first cycle accepts transfers as in normal operation. In cycle 0 after ``rst_n`` no score beat is accepted (no word is available yet), a fill beat starts a load that is dropped with FILL_DROPPED because buffer 0 is UNCREDITED, and ``res_valid`` is low. In the first ring cycle after ``ring_rst_n`` a valid flit is taken as a header and forwarded. The clear handshakes are idle by the end of a ring reset of its minimum length, so a CLEAR write in the first packet after it is accepted for every bit.
+
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes the register ring and the reset rules only. The ports, their timing and every other behaviour are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - release 1.1
+   * - STATUS[4]
+     - COMPUTE_RESET_SEEN, set by every compute reset. STATUS reads 0x0010 after power-up, where release 1.0 reads 0x0000
+   * - CLEAR bit 2
+     - clears COMPUTE_RESET_SEEN through a third handshake that ignores writes while it is busy. A CLEAR write that sets every bit (0xFFFF) now clears COMPUTE_RESET_SEEN as well
+   * - REVISION
+     - new at address 0x4, reads 0x0001. Release 1.0 reads 0 there
+   * - joint reset
+     - every joint reset follows the power-up order, which is its minimum
+

@@ -492,7 +492,7 @@ Top level
      - admission (``score_ready``), row start and row end flags, issue of every accepted beat to the tiles, two score pipe registers
    * - SRAM sequencer
      - ``attn_sram_seq``
-     - buffer states, fill input register, write and read pointers, lengths, ``fill_credit``, fill error flags
+     - buffer states, fill input register, write and read pointers, lengths, ``fill_credit``, fill error flags, COMPUTE_RESET_SEEN
    * - value buffers
      - ``sram_256x128`` (8, ``u_sram_0`` to ``u_sram_7``)
      - buffer 0 is SRAMs 0 to 3 and buffer 1 is SRAMs 4 to 7. SRAM c of a buffer holds column group c
@@ -722,7 +722,9 @@ The two valid stages are reset by ``rst_n`` and clocked freely. Each data stage 
 Ring node
 ---------
 
-Every block on the accelerator's register ring has one node, on ``ring_clk``. A packet is a header flit and a data flit in consecutive cycles. A request whose hop count is 0 is executed at this node and turned into a response. Other requests are forwarded with the hop count decremented, and responses are forwarded unchanged. Every flit leaves one ``ring_clk`` cycle after it arrives. The node has four registers (STATUS, CLEAR, SCRATCH and ID). The packet format, the registers and the crossings are specified in the Matterhorn-ATTN interface, section Register ring.
+Every block on the accelerator's register ring has one node, on ``ring_clk``. A packet is a header flit and a data flit in consecutive cycles. A request whose hop count is 0 is executed at this node and turned into a response. Other requests are forwarded with the hop count decremented, and responses are forwarded unchanged. Every flit leaves one ``ring_clk`` cycle after it arrives. The node has five registers (STATUS, CLEAR, SCRATCH, ID and REVISION). ID reads 0xA771 and REVISION reads 0x0001.
+
+STATUS[4] (COMPUTE_RESET_SEEN) is a sticky flag of the compute domain, ``reset_seen_q`` in the SRAM sequencer. It is set while the synchronized compute reset is asserted and at the 4 ``clk`` edges after it ends, which a 3-bit hold count loaded with 4 during the reset provides. A reset of the minimum length therefore always leaves a record, even where STATUS[2] misses it. The flag crosses into ``ring_clk`` through its own synchronizer (``u_reset_seen_sync``) and is read 2 to 3 ring cycles late. CLEAR bit 2 clears it through a third four-phase handshake (req[2], ack[2]) beside those of bits 0 and 1. A bit-2 write while that handshake is busy is ignored rather than merged or held, because a held clear could erase a later reset. The set wins over a clear at the same edge, and the hold count keeps a clear requested before the reset ended from taking effect. The packet format, the registers, the timing of the clears and the crossings are specified in the Matterhorn-ATTN interface, section Register ring.
 
 
 Clocks, resets and modes
@@ -751,7 +753,7 @@ Clocks
      - 300 ps, 8 ps
      - ring node and its side of the crossings
 
-The two clocks are asynchronous to each other. Every crossing goes through ``sync_2ff``. The crossings are the four STATUS bits into ``ring_clk``, the two clear requests into ``clk`` and their acknowledges back into ``ring_clk``. No multibit value crosses.
+The two clocks are asynchronous to each other. Every crossing goes through ``sync_2ff``. The crossings are the five STATUS bits into ``ring_clk``, the three clear requests into ``clk`` and their acknowledges back into ``ring_clk``. No multibit value crosses.
 
 Resets
 ~~~~~~
@@ -760,9 +762,9 @@ Resets
 
 The synchronized reset also gates each port's handshake directly, through one gate, so that no transfer completes at the edge at which the reset is first applied. While the compute domain is in reset ``score_ready``, ``fill_credit``, ``res_valid`` and ``act_out_valid`` are low and fill beats are dropped without a flag. While the ring domain is in reset ``ring_out_valid`` is low. A clock gate in front of registers that hold control state is opened during reset, so that the synchronous reset reaches them.
 
-The minimum assertion of ``rst_n`` is 8 ``clk`` cycles. The longest chain that must see the reset is the synchronizer (two edges, three when the port changes close to an edge), the front end's tile reset register, the tile's own reset register and one applied edge in the tile, six edges in all. The remaining cycles are margin for the neighbours on the compute side, which restart with the block. The minimum assertion of ``ring_rst_n`` is 4 ``ring_clk`` cycles, which covers its synchronizer and one applied edge.
+The minimum assertion of ``rst_n`` is 8 ``clk`` cycles. The longest chain that must see the reset is the synchronizer (two edges, three when the port changes close to an edge), the front end's tile reset register, the tile's own reset register and one applied edge in the tile, six edges in all. The remaining cycles are margin for the neighbours on the compute side, which restart with the block. The minimum assertion of ``ring_rst_n`` is 4 ``ring_clk`` cycles, which covers its synchronizer and one applied edge. A joint reset has a minimum of its own, the power-up order below.
 
-At power-up both resets must be asserted, and ``ring_rst_n`` must reach the ring node before ``rst_n`` ends. ``ring_rst_n`` must therefore have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. The compute side samples the ring node's clear requests from its first cycle out of reset, and a request that the ring reset has not yet cleared is unknown there for a few ``clk`` cycles, and so are the flag that it may clear and the acknowledge that it returns. The STATUS synchronizers are not reset, so STATUS is defined from 2 to 3 ring cycles after both domains are out of reset. The four-state reset check runs the resets in this order at their minimum lengths.
+At power-up both resets must be asserted, and ``ring_rst_n`` must reach the ring node before ``rst_n`` ends. ``ring_rst_n`` must therefore have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. Every joint reset must follow the same order, and that is its minimum. The compute side samples the ring node's clear requests from its first cycle out of reset. A request that the ring reset has not yet cleared is unknown there for a few ``clk`` cycles, and so are the flag that it may clear and the acknowledge that it returns. A bit-2 request that rose after the compute release would also clear COMPUTE_RESET_SEEN. With the order kept, the last CLEAR write that the ring node can accept reaches the compute side before ``rst_n`` is released, while the reset still sets the flag, so the flag reads 1 after every joint reset. The STATUS synchronizers are not reset, so STATUS is defined from 2 to 3 ring cycles after both domains are out of reset, and it then reads 0x0010. The four-state reset check runs the resets in this order at their minimum lengths.
 
 A reset of the compute domain alone does the following.
 
@@ -770,15 +772,16 @@ A reset of the compute domain alone does the following.
 * Both buffers become UNCREDITED, the initial credits are sent again in cycles 16 and 17, and FILL_DROPPED and FILL_OVERLENGTH clear.
 * After the reset the first accepted score is the first key of a new row group, the fabric starts a new load and the result receiver expects beat 0.
 * The ring domain runs on. STATUS.COMPUTE_RESET is the synchronized compute reset taken through its own ``sync_2ff`` on ``ring_clk``, so it reads 1 while the compute domain is in reset, 2 to 3 ring cycles late. A reset shorter than one ``ring_clk`` period, such as the minimum of 8 ``clk`` cycles, may not be seen in that bit, and one of 20 ``clk`` cycles or more is always seen.
-* A clear request pending across the reset is acknowledged after it.
+* COMPUTE_RESET_SEEN is set, and reads 1 after every reset of the minimum length or longer.
+* A clear request pending across the reset is acknowledged after it. A bit-2 clear whose request reaches the compute side during the reset or in the 4 cycles after it has no effect.
 
 A reset of the ring domain alone does the following.
 
 * The ring node and its side of the crossings reset. SCRATCH becomes 0, the clear requests drop, the flits held in the node are lost and ``ring_out_valid`` is low.
-* The compute domain runs on. Its flags keep their values and appear in STATUS after the reset.
-* A clear whose request the compute side had already synchronized is done, otherwise it is lost. In func mode a request is high for at least one ``ring_clk`` cycle, ten ``clk`` cycles, so the compute side always sees it unless it is itself in reset.
+* The compute domain runs on. Its flags keep their values, COMPUTE_RESET_SEEN included, and appear in STATUS after the reset.
+* A clear whose request the compute side had already synchronized is done, otherwise it is lost. This holds for bit 2 as for bits 0 and 1. In func mode a request is high for at least one ``ring_clk`` cycle, ten ``clk`` cycles, so the compute side always sees it unless it is itself in reset.
 
-When both resets are asserted together each domain behaves as above, and the block starts from its reset state with no request pending.
+When both resets are asserted together and meet the joint minimum, each domain behaves as above, and the block starts from its reset state with no request pending and STATUS at 0x0010. Resets that overlap without meeting it behave as two resets alone.
 
 Modes
 ~~~~~
@@ -814,12 +817,14 @@ Every flop is on a scan chain, and a chain never mixes clocks. The scan flops ar
      - every tile flop, on ``clk``, ``scan_in[1:0]`` to ``scan_out[1:0]``. 1,434 and 1,433 flops (run 006, run 013)
    * - ``attn_top``
      - 0 to 7
-     - on ``clk``. Chain k runs from ``scan_in[k]`` through tile chain k mod 2 of the four tiles of grid row k / 2 (``u_tile_r0_c<k/2>`` to ``u_tile_r3_c<k/2>``), west to east, and then back west through 842 or 843 top flops to ``scan_out[k]``. 6,574 to 6,579 flops each
+     - on ``clk``. Chain k runs from ``scan_in[k]`` through tile chain k mod 2 of the four tiles of grid row k / 2 (``u_tile_r0_c<k/2>`` to ``u_tile_r3_c<k/2>``), west to east, and then back west through 842 or 843 top flops to ``scan_out[k]``. 6,574 to 6,579 flops each in release 1.0
    * - ``attn_top``
      - 8
-     - the 58 flops on ``ring_clk``, those of the ring node and its side of the crossings
+     - the flops on ``ring_clk``, those of the ring node and its side of the crossings. 58 in release 1.0 and 63 in release 1.1
 
 A lock-up latch (DLLx1, 32 in all) follows each tile's scan output. It is transparent while ``clk`` is low, so the next element of the chain captures half a cycle later whatever the skew between the tile's tree and the top's. Each chain's ports sit on the west edge at the height of its grid row. No chain ends on the first stage of a synchronizer. The chain figures are from run 009 and the scan shift check, which shifts a walking one and a random pattern through every chain of both levels.
+
+Release 1.1 adds 12 flops to the top, 7 on ``clk`` in the SRAM sequencer and 5 on ``ring_clk`` in the ring node. Each is stitched into the chain of its own clock just ahead of a register of the same clock, so chain 8 grows by five and the compute chains that hold those sequencer registers grow by seven flops in all. The scan shift check counts the chains from the netlist.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -1333,3 +1338,13 @@ Each level is handed over as the views below, written from its final routed data
 The models carry no on-chip variation derate. A session that reads them applies the 5% derate of the constraints, as it does to the cells. With the derate and propagated clocks, every boundary port of both levels times within 1.0 ps of the routed level with its parasitics, at SS and FF (run 024).
 
 The kit's SRAM (``fakeram_256x128``) has no layout, so it is an empty cell in the top's GDS. Its timing rests on a typical-only model with a 10% derate, so every figure through an SRAM, in the top's models and in the top's timing results, is an estimate.
+
+
+Release 1.1
+-----------
+
+Release 1.1 is the block of release 1.0 with one change to the top. In release 1.0 a compute reset of the minimum 8 ``clk`` cycles is shorter than one ``ring_clk`` period, so it can pass without STATUS showing it, although it loses the rows and loads in flight. Release 1.1 adds COMPUTE_RESET_SEEN (STATUS[4]) with its clear through CLEAR bit 2, and REVISION at address 0x4, which reads 0x0001 and tells the two releases apart. Every joint reset now follows the power-up order, which is its minimum. The change was reviewed before it was built, as the plan was (Matterhorn-ATTN design review, section Release 1.1 change).
+
+The tile, the ports, the pins, the outline, the port budgets and every other behaviour are those of release 1.0. The change adds 12 flops with their logic to the SRAM sequencer and the ring node, and three crossings: the flag from ``u_sram_seq.reset_seen_q`` into ``u_ring_node.u_reset_seen_sync``, req[2] into ``u_sram_seq.g_clear[2].u_clear_sync`` and ack[2] into ``u_ring_node.g_ack[2].u_ack_sync``. The crossing constraints find the synchronizers by name (``u_ring_node.*sync.meta*`` and ``u_sram_seq.g_clear*.u_clear_sync.meta*``). These patterns match the new synchronizers, so the constraints are unchanged.
+
+Release 1.1 is built as an ECO of release 1.0's routed top. The frozen RTL and scripts stay as they are, and make still rebuilds release 1.0's database from them. The RTL change is a patch in ``eco/`` that make applies to a copy of the sources. The patched top is synthesized with the top's own script, and the logic cones of the changed and new registers are patched into release 1.0's final routed layout, which is then repaired and written out as the top's hand-off views. The tile is not touched. The ECO has its own sign-off configuration, ``attn_top_eco``, with the limits of the top.

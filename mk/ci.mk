@@ -23,12 +23,14 @@ CI_TARGETS := model-check \
 	tile-views top-place top-check-floorplan test-check-floorplan-top top-early \
 	top-function tile-function
 
-# hand-off views of both levels, then the whole sign-off: each level's run, then the project's own checks
-# and those of the views
-# SIGNOFF_ARGS passes --record or --release to both runs.
-# The top's GDS takes in the tile's, so the tile's views are written before the top's start.
+# hand-off views of both levels, then the whole sign-off: each level's run of release 1.0, the release
+# 1.1 ECO of the top and its run, and the project's own checks and view checks of both releases
+# SIGNOFF_ARGS passes --record or --release to every run.
+# The top's GDS takes in the tile's, so the tile's views are written before the top's start. Release
+# 1.0's checks run beside the ECO's sign-off, on their own cores, since neither reads the other's results.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(FUNCTION_JOBS)
+SIGNOFF_ECO_JOBS ?= 10
 
 .PHONY: views signoff
 .NOTPARALLEL: views
@@ -41,6 +43,14 @@ signoff: views
 		2>&1 | tee $(BUILD)/signoff/$(TILE).log || status=1; \
 	signoff run signoff/attn_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/attn_top \
 		2>&1 | tee $(BUILD)/signoff/attn_top.log || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	( failed=0; $(MAKE) --no-print-directory checks || failed=1; \
+		$(MAKE) --no-print-directory check-views || failed=1; exit $$failed ) \
+		> $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/$(ECO).toml -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(ECO) \
+		2>&1 | tee $(BUILD)/signoff/$(ECO).log || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/signoff/checks.log; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-check-views || status=1; \
 	exit $$status

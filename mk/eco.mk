@@ -23,7 +23,7 @@ ECO_START := $(TOP_FINAL)
 
 # synthesis of the patched RTL with the top's own script and settings
 $(eval $(call content_stamp,eco_synth,eco/rtl.patch $(TOP_RTL) $(TOP_SDC_FUNC) tools/synth_top.tcl $(TILE_LIB_SS),$(SYNTH_TOP_SCRIPT) $(DONT_USE) $(SYNTH_LEAK_PRICE) $(TOP_RTL)))
-$(ECO_BUILD)/synth/synth.v: $(STAMPS)/eco_synth.sha $(ECO_SRC)/stamp
+$(ECO_BUILD)/synth/synth.v: $(STAMPS)/eco_synth.sha | $(ECO_SRC)/stamp
 	@echo "synthesis of $(TOP), release 1.1"
 	@rm -rf $(ECO_BUILD)/synth/stages
 	@$(call run_logged,$(ECO_BUILD)/logs/1_synth.log,SYNTH_TOP=$(TOP) SYNTH_OUT=$(ECO_BUILD)/synth \

@@ -107,3 +107,12 @@ $(ECO_BUILD)/routed.png: $(ECO_FINAL).odb $(TOP_FLOW)/picture.tcl
 eco-gds: $(ECO_GDS)
 eco-views: $(ECO_VIEW_FILES) $(ECO_GDS)
 eco: eco-views
+
+# the ECO's added cells, highlighted where they stand
+$(ECO_BUILD)/eco_cells.png: $(ECO_FINAL).odb $(ECO_FLOW)/picture.tcl
+	@$(call run_logged,$(ECO_BUILD)/logs/eco_picture.log,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL).def \
+		PICTURE_CHANGES=$(ECO_BUILD)/reports/eco_functional.changes PICTURE_MARGIN=3 PICTURE_RESOLUTION=0.07 \
+		PICTURE_OUT=$@ $(PIN) $(OPENROAD) -gui -exit -no_splash -threads $(THREADS) $(ECO_FLOW)/picture.tcl)
+
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/routed.png $(ECO_BUILD)/eco_cells.png

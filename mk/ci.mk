@@ -5,23 +5,38 @@ model-check:
 	$(PYTHON) model/gen_vectors.py --check
 	$(PYTHON) model/test_model.py
 
-# function sign-off of both levels: lock, design, bench, coverage and mutants
+# function sign-off of both levels and of release 1.1: lock, design, bench, coverage and mutants
+# FUNCTION_CPUS pins a run to those cores, which keeps runs that go side by side on their own share.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_JOBS ?= 14
+FUNCTION_CPUS ?=
+function_run = $(if $(FUNCTION_CPUS),taskset -c $(FUNCTION_CPUS)) signoff run signoff/$(1).toml -j $(FUNCTION_JOBS) \
+	--only $(FUNCTION_CHECKS) --out $(BUILD)/ci/$(1)_function
 
-.PHONY: tile-function top-function
+.PHONY: tile-function top-function eco-function
 tile-function:
-	signoff run signoff/$(TILE).toml -j $(FUNCTION_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/$(TILE)_function
+	$(call function_run,$(TILE))
 
 top-function:
-	signoff run signoff/attn_top.toml -j $(FUNCTION_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/attn_top_function
+	$(call function_run,attn_top)
 
-# the order of CI: model, tile flow through placement with its checks, the tile's views for the top,
-# the top through placement with its checks, then the function sign-off, which takes longest
-CI_TARGETS := model-check \
-	tile-place tile-check-floorplan test-check-floorplan test-flow-checks tile-equiv tile-early \
-	tile-views top-place top-check-floorplan test-check-floorplan-top top-early \
-	top-function tile-function
+eco-function: $(ECO_SRC)/stamp
+	$(call function_run,$(ECO))
+
+# continuous integration: lanes side by side, each on cores of its own (15 in all), and the steps of a
+# lane in order (.ci/run_targets.sh)
+# The function sign-offs read only sources, so they start at once. The tile's checks start once the tile
+# is placed and run beside its routing. They must not redo the tile's content stamps while the flow lane
+# reads them, so make takes the placed tile as it stands (--assume-old). The equivalence check would still
+# redo the synthesis stamp, so it stays in the flow lane.
+CI_TARGETS := \
+	lane=flow THREADS=2 CPUS=0-1 model-check tile-place tile-equiv tile-views top-place top-check-floorplan \
+		test-check-floorplan-top top-early \
+	lane=tile-checks after=tile-place THREADS=1 CPUS=2 --assume-old=$(TILE_BUILD)/6_detail_place.odb \
+		tile-check-floorplan test-check-floorplan test-flow-checks tile-early \
+	lane=tile-function FUNCTION_JOBS=3 FUNCTION_CPUS=3-5 tile-function \
+	lane=top-function FUNCTION_JOBS=5 FUNCTION_CPUS=6-10 top-function \
+	lane=eco-function FUNCTION_JOBS=4 FUNCTION_CPUS=11-14 eco-function
 
 # hand-off views of both levels, then the whole sign-off: each level's run of release 1.0, the release
 # 1.1 ECO of the top and its run, and the project's own checks and view checks of both releases

@@ -1348,3 +1348,29 @@ Release 1.1 is the block of release 1.0 with one change to the top. In release 1
 The tile, the ports, the pins, the outline, the port budgets and every other behaviour are those of release 1.0. The change adds 12 flops with their logic to the SRAM sequencer and the ring node, and three crossings: the flag from ``u_sram_seq.reset_seen_q`` into ``u_ring_node.u_reset_seen_sync``, req[2] into ``u_sram_seq.g_clear[2].u_clear_sync`` and ack[2] into ``u_ring_node.g_ack[2].u_ack_sync``. The crossing constraints find the synchronizers by name (``u_ring_node.*sync.meta*`` and ``u_sram_seq.g_clear*.u_clear_sync.meta*``). These patterns match the new synchronizers, so the constraints are unchanged.
 
 Release 1.1 is built as an ECO of release 1.0's routed top. The frozen RTL and scripts stay as they are, and make still rebuilds release 1.0's database from them. The RTL change is a patch in ``eco/`` that make applies to a copy of the sources. The patched top is synthesized with the top's own script, and the logic cones of the changed and new registers are patched into release 1.0's final routed layout, which is then repaired and written out as the top's hand-off views. The tile is not touched. The ECO has its own sign-off configuration, ``attn_top_eco``, with the limits of the top.
+
+ECO flow
+~~~~~~~~
+
+The ECO runs as stages of its own on release 1.0's final routed database, each writing a database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - stage
+     - what it does
+   * - sources
+     - copies ``rtl/`` and ``tb/`` under the build folder and applies ``eco/rtl.patch`` and ``eco/tb.patch``
+   * - synthesis
+     - synthesizes the patched top with the top's script, settings and constraints
+   * - patch
+     - compares every endpoint of the new netlist (register data and clock-gate enables, macro inputs, output ports) with release 1.0's synthesized netlist. An endpoint whose cone differs in structure is simulated on 4,096 random patterns with the cells' Liberty functions, and only one whose value differs counts as changed, because synthesis maps untouched logic differently once the netlist around it changes. The cones of the changed and new endpoints are written as cells to create, with their leaves joined to the layout's nets of the same registers, macros and ports
+   * - functional
+     - creates the cells, hooks each new register to the clock leaf and scan-enable net of a register of the same clock and stitches it into that register's chain just ahead of it, reads the constraints again so that their exceptions bind to the new pins, sweeps the old cones' dead gates, places the new cells at the mean of the cells they join, legalizes with every start cell locked, pads the patched register inputs to 10 ps of hold at both corners, and routes the changed nets incrementally
+   * - repair
+     - times the routed layout at both corners and repairs only if a path misses, with the same limits on what it may touch
+   * - views
+     - writes the GDS and the top's hand-off views with release 1.0's view script
+
+The repair leaves the frozen design alone. The router's own hold pass pads every end that meets hold narrowly, hundreds across the top, so the ECO pads only the register inputs on the nets that the patch changed, and setup repair runs without the steps that may change the clock tree. The sign-off configuration ``attn_top_eco`` keeps the top's limits, modes and constraints, names the new crossing of the flag, and judges the layout against release 1.0's final DEF under ``[frozen]``: pins, pin order, outline, placement and clock tree, with the 12 new registers and the 8 swept gates listed. Its goals bound the size of the change from its design: at most 74 cells added (the 62 of the patch and one hold buffer for each new register), 8 removed, none resized or moved, and 150 nets rerouted.

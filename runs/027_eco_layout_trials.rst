@@ -6,7 +6,7 @@ the fillers, starts an incremental global route, creates the 62 cells of run 026
 register to the clock and scan-enable nets of a register of the same clock and stitches it into that
 register's chain just ahead of it, sweeps the old cones' dead gates, places the new cells at the mean of
 the cells they join, legalizes with every start cell locked, repairs, destroys the wires of every net
-whose pins changed and routes again. Two trials decided how it repairs. Neither was kept.
+whose pins changed and routes again. Two trials decided how it repairs. Neither was kept. The first ran the stage as committed in c1a7a1f, and the second the same stage with the constraints read again, from the working tree before fbf22ec, which holds both fixes.
 
 In the first trial the repair added 206 hold buffers and resized 399 cells to cure one end:
 

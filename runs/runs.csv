@@ -45,5 +45,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 025_clean_signoff,attn_top,release,0.0474,0.0,0.0166,0,0,5953.6,45635,442f916
 026_eco_patch,attn_top_eco,synthesis and patch,,,,,,2530.6,13094,c1a7a1f
 027_eco_layout_trials,attn_top_eco,ECO trial 1,0.0510,0.0,0.0208,0,0,,,c1a7a1f
-027_eco_layout_trials,attn_top_eco,ECO trial 2,0.0510,0.0,0.0208,0,0,,,c1a7a1f
+027_eco_layout_trials,attn_top_eco,ECO trial 2,0.0510,0.0,0.0208,0,0,,,
 028_eco_layout,attn_top_eco,ECO,0.0509,0.0,0.0174,0,0,,,87cc4a1

@@ -30,3 +30,19 @@ attn_top,setup_slack_ns,0.047363
 attn_top,synth_cells,13080
 attn_top,timed_endpoints,35970
 attn_top,wire_length_um,724602
+attn_top_eco,bench_cycles,15524
+attn_top_eco,bench_keys_per_kcycle,992
+attn_top_eco,bench_result_latency_cycles,38
+attn_top_eco,cell_area_um2,5960.96
+attn_top_eco,core_area_um2,146857
+attn_top_eco,die_area_um2,148524
+attn_top_eco,excepted_endpoints,52
+attn_top_eco,exceptions,18
+attn_top_eco,hold_slack_ns,0.016627
+attn_top_eco,max_delays_ns,1
+attn_top_eco,period_ns,1
+attn_top_eco,power_mw,219.908
+attn_top_eco,setup_slack_ns,0.049302
+attn_top_eco,synth_cells,13094
+attn_top_eco,timed_endpoints,36018
+attn_top_eco,wire_length_um,725022

@@ -83,7 +83,7 @@ The change that adds COMPUTE_RESET_SEEN and REVISION (Matterhorn-ATTN specificat
 
 The second review worked the corrected change through the release 1.0 RTL, the four-state reset check and the testbench's ring model, every timing by hand, and added rows C5 to C8. It found sound the length of the set hold (exactly enough when the request synchronizer resolves late), the joint reset rule, the window in which bit-2 writes are ignored, a ring reset alone at its minimum, a compute reset alone, the four-state power-up, the status synchronizer, the crossing constraints, the scan chains, shift mode, REVISION, and reads and writes that meet on one address.
 
-The covering runs are runs of the release 1.1 testbench, named by their plusargs in ``designs/attn_top_eco.json``. The new cases are all in one run, ``+test=reset_seen``, because sign-off takes at most twelve runs. They run in the sign-off of ``attn_top_eco`` on the patched RTL and, by gate-level simulation, on the ECO netlist. The four-state reset check runs on the patched RTL under ``make eco-checks``. The table gives no results for these runs yet.
+The covering runs are runs of the release 1.1 testbench, named by their plusargs in ``designs/attn_top_eco.json``. The new cases are all in one run, ``+test=reset_seen``, because sign-off takes at most twelve runs. They run in the sign-off of ``attn_top_eco`` on the patched RTL and, by gate-level simulation, on the ECO netlist. The four-state reset check runs on the patched RTL under ``make eco-checks``. In the sign-off of run 029 all twelve runs pass on the RTL and on both netlists, and the four-state reset check passes on the patched RTL in both orders, so every row below is covered by a passing run.
 
 .. list-table::
    :header-rows: 1

@@ -423,7 +423,7 @@ The block draws 221.0 mW on the workload run (run 021), of which each tile draws
 Test
 ----
 
-``scan_en`` high selects shift mode, with both clocks at 100 MHz. The block has nine chains. Chains 0 to 7 are on ``clk`` and hold 6,574 to 6,579 flops each in release 1.0, with a lock-up latch behind each of the four tiles on the chain. Release 1.1 adds seven flops to the chains that hold the SRAM sequencer's registers. Chain 8 is on ``ring_clk`` and holds 58 flops in release 1.0 and 63 in release 1.1. ``scan_en`` must be held low in func mode.
+``scan_en`` high selects shift mode, with both clocks at 100 MHz. The block has nine chains. Chains 0 to 7 are on ``clk`` and hold 6,574 to 6,579 flops each in release 1.0, with a lock-up latch behind each of the four tiles on the chain. Release 1.1 adds seven flops to the chains that hold the SRAM sequencer's registers, which then hold 6,574 to 6,582 flops (run 029). Chain 8 is on ``ring_clk`` and holds 58 flops in release 1.0 and 63 in release 1.1. ``scan_en`` must be held low in func mode.
 
 
 Views

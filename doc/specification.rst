@@ -1374,3 +1374,5 @@ The ECO runs as stages of its own on release 1.0's final routed database, each w
      - writes the GDS and the top's hand-off views with release 1.0's view script
 
 The repair leaves the frozen design alone. The router's own hold pass pads every end that meets hold narrowly, hundreds across the top, so the ECO pads only the register inputs on the nets that the patch changed, and setup repair runs without the steps that may change the clock tree. The sign-off configuration ``attn_top_eco`` keeps the top's limits, modes and constraints, names the new crossing of the flag, and judges the layout against release 1.0's final DEF under ``[frozen]``: pins, pin order, outline, placement and clock tree, with the 12 new registers and the 8 swept gates listed. Its goals bound the size of the change from its design: at most 74 cells added (the 62 of the patch and one hold buffer for each new register), 8 removed, none resized or moved, and 150 nets rerouted.
+
+Release 1.1 was signed off on its ECO layout in run 029 (``SIGNOFF PASS attn_top_eco``, 30 checks passed). The top's setup slack at SS is +49.3 ps and its hold slack at FF +16.6 ps, against +47.4 ps and +16.6 ps in release 1.0. Flat timing, the accumulator loop of every tile instance, the skew across the hierarchy, the drop and the power are those of release 1.0.

@@ -6,6 +6,8 @@ base-two online softmax weights, accumulates the weighted INT8 value vectors of 
 returns the 4 x 64 results as BF16. It is an ASAP7 macro at 1.0 GHz: sixteen copies of one hardened
 tile, `attn_tile`, under a top, `attn_top`, that holds eight value SRAMs, the score front end, the
 fill link, the result collector, an activation pass-through bus and a register ring on its own clock.
+Release 1.1 adds a sticky record of every compute reset (STATUS[4]) and a REVISION register to the
+top, built as an ECO of release 1.0's routed top.
 
 ![The routed top: SRAM pairs at the west, the 4 x 4 tile array, the result collector at the east](runs/025_top_route.png)
 
@@ -16,11 +18,117 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is **signed off**. One `make signoff` from a clean checkout of commit a273e0f (run 025)
-rebuilt both levels to GDS and hand-off views and gave SIGNOFF PASS at both levels, in both modes at
-SS, TT and FF, and every one of the project's own checks passed. `signoff run --release` then gave
-SIGNOFF PASS at both levels on commit 442f916, which adds that run's record (run 025). The RTL is frozen at commit e77486f. Every figure below comes from run 025 on commit
-a273e0f unless the table names another run.
+Release 1.1 is **signed off** on its ECO layout, and release 1.0 stays signed off as released.
+`signoff run signoff/attn_top_eco.toml --record` gave `SIGNOFF PASS attn_top_eco: 30 passed`, with
+`frozen` judged and passing against release 1.0's final layout, and the project's own checks and view
+checks passed on the ECO layout (run 029). The figures of release 1.1 come from run 029, on commit
+87cc4a1, whose ECO inputs are those of this commit; the tile's and release 1.0's figures come from run
+025 on commit a273e0f. The release run of `attn_top_eco` and one `make signoff` of all three
+configurations from a clean checkout are open (see Open).
+
+| target | limit | release 1.1 | run |
+|---|---|---|---|
+| tile setup at SS / hold at FF | >= 0 | +43.7 / +10.6 ps (unchanged tile) | 025, 029 |
+| top setup at SS / hold at FF, sign-off timing | >= 0 | +49.3 / +16.6 ps | 029 |
+| flat setup at SS / hold at FF, both modes | >= 0 | +30.8 / +11.0 ps | 029 |
+| accumulator loop, every tile instance, flat, SS / FF | >= 0, no exception | +30.8 / +26.6 ps (setup SS / hold FF) | 029 |
+| clock skew across the hierarchy, SS | <= 50 ps (proposed) | 48.5 ps | 029 |
+| port skew at port registers, top, SS | <= 50 ps | 25.4 ps | 029 |
+| result latency with `res_ready` high | <= 48 cycles | 38 cycles | 029 |
+| sustained throughput, two-cycle fabric | >= 980 keys per 1000 cycles | 992 | 029 |
+| outlines, pins, tile and die | unchanged from release 1.0 | unchanged (`frozen`: pins, pin order, outline) | 029 |
+| SLVT share | <= 28% of cells per level | tile 4.75%, top 4.39% | 029 |
+| static IR drop | tile <= 1.0%, top <= 2.0% | tile 0.12%; top 1.04% (1.16% together) | 029 |
+| power on the workload, TT | | top 219.9 mW (estimate on the SRAMs' typical view) | 029 |
+| coverage, top | 90% lines and branches | 100% / 100% | 029 |
+| mutants, top | 85% all, 70% control | 100% / 95%; the survivor is proved equivalent | 029, 022 |
+| size of the change | 74 added, 8 removed, 0 resized, 0 moved, 150 nets (goals) | 62, 8, 0, 0, 125 | 029 |
+| all placed cells | about 344,000 (corrected plan) | 341,313 in the flat netlists | 029 |
+
+### Closed
+
+- Specification, interface, integration notes and the review table, with both reviews of the plan and
+  the two reviews of the release 1.1 change (rows C1 to C8).
+- Bit-exact reference model with its error against exact division, and generated tables and vectors.
+- RTL of both levels at full size, frozen as release 1.0; release 1.1's change is `eco/rtl.patch`.
+- The testbench passes its twelve runs in the ECO's sign-off, on the RTL and on both netlists; release
+  1.1's new run covers rows C1 to C8 of the review.
+- Flow of both levels from synthesis to GDS and hand-off views, with a database after every stage, and
+  the ECO flow (`make eco`) on release 1.0's final routed top: 62 cells added, 8 removed, none moved or
+  resized, every start cell, pin and clock-tree sink kept (runs 026 to 029).
+- Both levels of release 1.0 sign off on one clean run (run 025), and release 1.1 signs off on its ECO
+  layout (run 029). The project's own checks pass on both: scan shift through every chain, a four-state
+  reset simulation in the power-up order, flat timing with the loop table of every tile instance and the
+  timing exceptions, utilization, SLVT share, clocks, latency, outlines and the IR split, each seen to
+  fail on a bad input (`make test-checks`, `make test-eco-checks`).
+- Hand-off views of release 1.0's tile and of release 1.1's top (GDS, LEF, Liberty at SS, TT and FF,
+  netlist, SPEF, SDC of both modes), checked as an integrator reads them (`make eco-check-views`).
+- CI runs in lanes side by side, the function sign-off of release 1.1 included: 949 s for all 15
+  steps in a clean clone, measured under load from other work.
+
+### Open
+
+- The release run (`signoff run signoff/attn_top_eco.toml --release`) is running at this commit and has
+  no result here yet.
+- One `make signoff` from a clean checkout, which now runs release 1.0's two levels, the ECO, its
+  sign-off and the checks of both releases, has not been run. Its parts ran in one build folder that
+  make filled from empty (runs 028, 029) and release 1.0's part in run 025; a whole run would take about
+  five hours on this machine.
+- The SRAMs have no layout in the kit, so they are empty cells in the merged GDS and black boxes to
+  drc and lvs. Their timing is a typical-only model with a 10% derate, so every figure through them is
+  an estimate.
+- The skew across the hierarchy (48.5 ps) stands 1.5 ps inside the proposed limit. What remains is the
+  spread of the top's register tree, which the builder builds.
+- A clear of STATUS[4] requested in the fourth cycle after a compute reset at the port may or may not
+  take effect, depending on how its synchronizer resolves. The bench requires the flag to stay 1 there,
+  which holds in simulation only (interface, section Clear against a compute reset).
+- The mutant proofs hold scan off, and rest on the miter of `tools/mutant_proofs`; no second tool checks
+  that miter.
+
+## Release 1.1
+
+Release 1.1 makes every compute reset visible on the register ring. STATUS[2] shows the compute reset
+only through a `ring_clk` synchronizer, so a reset of the specified 8 cycles can fall between two ring
+edges and go unseen while it loses the rows and loads in flight. Release 1.1 adds:
+
+| item | release 1.1 |
+|---|---|
+| STATUS[4] COMPUTE_RESET_SEEN | sticky, set by every compute reset and for 4 cycles after it, through its own synchronizer; STATUS reads 0x0010 after power-up |
+| CLEAR bit 2 | clears it through a third four-phase handshake; a bit-2 write while that handshake is busy is ignored |
+| REVISION at 0x4 | reads 0x0001 (0 in release 1.0) |
+| joint reset | every joint reset follows the power-up order, `ring_rst_n` low for 4 ring cycles when `rst_n` is released |
+
+The host reads REVISION, checks STATUS[4] after every reset, clears it with CLEAR bit 2 and confirms by
+reading 0 (interface, section Host procedure). Ports, pins, outline, the tile and the budgets are
+unchanged.
+
+It is built as an ECO. Release 1.0's RTL, bench, constraints and flow stay as they are and rebuild
+release 1.0. `eco/rtl.patch` and `eco/tb.patch` are applied to a copy of the sources, the patched top is
+synthesized, and the cones of the 2 changed and 12 new endpoints are patched into release 1.0's final
+routed top (specification, section ECO flow). `make eco` builds the ECO layout and its views, and
+`signoff/attn_top_eco.toml` signs it off with the top's limits, a `[frozen]` table and goals on the
+size of the change.
+
+| figure | release 1.0 (025) | release 1.1 (029) |
+|---|---|---|
+| top setup at SS / hold at FF | +47.4 / +16.6 ps | +49.3 / +16.6 ps |
+| flat setup / hold, loop setup / hold | +30.8 / +11.0, +30.8 / +26.6 ps | +30.8 / +11.0, +30.8 / +26.6 ps |
+| skew across the hierarchy, port skew | 48.5 ps, 25.4 ps | 48.5 ps, 25.4 ps |
+| static drop VDD / VSS, power | 0.962% / 1.042%, 219.9 mW | 0.962% / 1.042%, 219.9 mW |
+| synthesized top cells, placed top cells | 13,080, 45,635 | 13,094, 45,689 |
+| scan flops, chain on `ring_clk` | 52,668, 58 | 52,680, 63 |
+
+`SIGNOFF PASS attn_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record` (run 029).
+What is open is listed above.
+
+## Release 1.0
+
+Release 1.0 is commit 442f916, on which its release runs passed; its figures come from the clean run
+of commit a273e0f (run 025), which 442f916 extends only by that run's record. The repository has no
+tags.
+
+    SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS attn_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -51,48 +159,10 @@ or cut. The specification's size section gives the tile's cells by unit and why 
 The top's placed count includes about 16,000 buffers on the long value, result, fill and activation
 nets and the ECO stage's hold buffers.
 
-### Closed
-
-- Specification, interface, integration notes and the review table of both reviews of the plan.
-- Bit-exact reference model with its error against exact division, and generated tables and vectors.
-- RTL of both levels at full size; the self-checking testbench passes its eleven runs in sign-off.
-- Flow of both levels from synthesis to GDS and hand-off views, with a database after every stage.
-- The top's clock distribution: an H-tree of placed buffers drives the sixteen tile clock pins within
-  4 ps, and the register tree is fed from its trunk at the tiles' register arrival (runs 023, 025).
-- Both levels sign off on one clean run (run 025), and the project's own checks all pass on it: scan
-  shift through every chain, a four-state reset simulation, flat timing with the loop table of every
-  tile instance and the timing exceptions, utilization, SLVT share, clocks, latency, outlines and the
-  IR split, each seen to fail on a bad input (`make test-checks`).
-- Hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes),
-  checked as an integrator reads them (`make check-views`, runs 024, 025).
-- The two surviving mutants, the top's `last_valid` and the normalizer's `select_valid` without reset,
-  are proved equivalent to the design under resets of 8 cycles or more from any start state, with scan
-  off (`make mutant-proofs`, run 022).
-- CI passes with the function sign-off of both levels, coverage and mutants included (1,503 s at its
-  last landing).
-
-### Open
-
-- The SRAMs have no layout in the kit, so they are empty cells in the merged GDS and black boxes to
-  drc and lvs. Their timing is a typical-only model with a 10% derate, so every figure through them is
-  an estimate.
-- The skew across the hierarchy (48.5 ps) stands 1.5 ps inside the proposed limit. What remains is the
-  spread of the top's register tree, which the builder builds.
-- The mutant proofs hold scan off, and rest on the miter of `tools/mutant_proofs`, whose data registers
-  are held once in the mutant's copy; no second tool checks that miter.
-- CI took 1,503 s at its last landing, over the 20-minute aim.
-
-## Release 1.0
-
-Tag `v1.0`. The figures come from the clean run of commit a273e0f (run 025), and the release runs
-passed on commit 442f916, which adds only its record:
-
-    SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS attn_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-
-What is closed and open is listed above. To rebuild, check out the tag, link or create build/, and run
-`make signoff`, which rebuilds both levels, their views and every check in about three hours on 15
-cores. `make views` alone writes the hand-off views once the layouts stand.
+To rebuild release 1.0, check out commit 442f916, link or create build/, and run `make signoff`, which
+rebuilds both levels, their views and every check in about three hours on 15 cores. In later commits
+`make views` still rebuilds release 1.0's layouts from the frozen sources, and `make signoff` signs
+them off before the ECO.
 
 ## Building and testing
 
@@ -103,16 +173,20 @@ The test command is
 which runs the reference model's self-test, the tile flow with its floorplan, scan and constraint
 checks, the equivalence check of the placed tile against the RTL, the tile's hand-off views, the early
 sign-off of both levels, the top through detailed placement with its floorplan check, and the function
-sign-off (lock, design, bench, coverage and mutants) of both levels. It ends with a count of passed and failed steps.
+sign-off (lock, design, bench, coverage and mutants) of the tile, the top and release 1.1. The steps run
+in lanes side by side, each on cores of its own, and the run ends with a table of every step's time and
+a count of passed and failed steps.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and hand-off views, runs the whole
-sign-off of each level and then the project's own checks (`make checks`) and those of the views.
-`make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv, against which a release run
-(`signoff run signoff/NAME.toml --release`) compares its figures. `make mutant-proofs` runs the
-sequential proofs of the two mutants that the bench does not catch. `make views` builds the
-hand-off views alone: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC. `make check-views`
-reads them as an integrator does and compares the models with the routed levels, and
-`make test-check-views` sees each of its checks fail on a broken copy.
+sign-off of each level of release 1.0, builds the ECO (`make eco`), runs the sign-off of
+`attn_top_eco`, and then the project's own checks and view checks of both releases (`make checks`,
+`make check-views`, `make eco-checks`, `make eco-check-views`). `make signoff SIGNOFF_ARGS=--record`
+also writes runs/signoff.csv, against which a release run (`signoff run signoff/NAME.toml --release`)
+compares its figures. `make mutant-proofs` runs the sequential proofs of the two mutants that the
+bench does not catch. `make views` and `make eco-views` build the hand-off views alone: GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF and SDC. The view checks read them as an integrator does and
+compare the models with the routed levels, and `make test-check-views` sees each of them fail on a
+broken copy.
 
 build/ holds every result. It may be a link to a cache folder; make rebuilds it from committed files,
 and redoes a stage only when the content of its inputs changes.
@@ -130,10 +204,11 @@ its platform files are read where they are installed.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog of both levels, one module per file |
-| tb/, designs/ | the self-checking testbench and the design descriptions of both levels |
+| tb/, designs/ | the self-checking testbench and the design descriptions of both levels and of release 1.1 |
+| eco/ | release 1.1's RTL and testbench changes, as patches to the frozen sources |
 | model/ | bit-exact reference model, table and vector generators, error measurement |
 | constraints/ | SDC of each level by mode |
-| flow/ | floorplan, grid, scan, placement, clock tree, routing, ECO and view scripts of each level |
+| flow/ | floorplan, grid, scan, placement, clock tree, routing, ECO and view scripts of each level, and the functional ECO of release 1.1 |
 | checks/ | the project's own sign-off scripts |
 | signoff/ | sign-off configurations, locked limits and open items |
 | tools/ | tool-specific make include, synthesis script, hooks and log excerpts |

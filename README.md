@@ -63,8 +63,9 @@ configurations from a clean checkout are open (see Open).
   fail on a bad input (`make test-checks`, `make test-eco-checks`).
 - Hand-off views of release 1.0's tile and of release 1.1's top (GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF, SDC of both modes), checked as an integrator reads them (`make eco-check-views`).
-- CI runs in lanes side by side, the function sign-off of release 1.1 included: 949 s for all 15
-  steps in a clean clone, measured under load from other work.
+- CI runs in lanes side by side, the function sign-off of release 1.1 included. All 15 steps passed in
+  a clean clone with an empty HOME at commit ff8ae6b in 1,160 s of wall time, beside a sign-off run
+  (load 16), and in 949 s in an earlier trial under lighter load.
 
 ### Open
 

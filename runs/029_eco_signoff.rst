@@ -1,7 +1,8 @@
 029 Sign-off of release 1.1
 ===========================
 
-The ECO layout of run 028 (commit 87cc4a1 and later, whose ECO inputs are unchanged) was signed off with
+The ECO layout of run 028 (built by the ECO scripts of commit 87cc4a1, which later commits leave
+unchanged) was signed off on commit 09e5a2c, which holds the bench patch, with
 ``signoff run signoff/attn_top_eco.toml --record``, after a whole run of the tile in the same build
 folder, which the ECO's ``levels`` check reads. The build folder had been filled by ``make views`` and
 ``make eco`` from an empty folder in this series. The configuration keeps the top's locked limits,

@@ -21,8 +21,8 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 Release 1.1 is **signed off** on its ECO layout, and release 1.0 stays signed off as released.
 `signoff run signoff/attn_top_eco.toml --record` gave `SIGNOFF PASS attn_top_eco: 30 passed`, with
 `frozen` judged and passing against release 1.0's final layout, and the project's own checks and view
-checks passed on the ECO layout (run 029). The figures of release 1.1 come from run 029, on commit
-87cc4a1, whose ECO inputs are those of this commit; the tile's and release 1.0's figures come from run
+checks passed on the ECO layout (run 029). The figures of release 1.1 come from run 029, whose sign-off ran
+on commit 09e5a2c on the layout that the ECO scripts of commit 87cc4a1 built (unchanged since); the tile's and release 1.0's figures come from run
 025 on commit a273e0f. The release run of `attn_top_eco` and one `make signoff` of all three
 configurations from a clean checkout are open (see Open).
 

@@ -47,6 +47,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 027_eco_layout_trials,attn_top_eco,ECO trial 1,0.0510,0.0,0.0208,0,0,,,c1a7a1f
 027_eco_layout_trials,attn_top_eco,ECO trial 2,0.0510,0.0,0.0208,0,0,,,
 028_eco_layout,attn_top_eco,ECO,0.0509,0.0,0.0174,0,0,,,87cc4a1
-029_eco_signoff,attn_tile,sign-off,0.0437,0.0,0.0106,0,0,2763.5,18475,4fb70a8
+029_eco_signoff,attn_tile,sign-off,0.0437,0.0,0.0106,0,0,2763.5,18475,138c2a5
 029_eco_signoff,attn_top_eco,sign-off,0.0493,0.0,0.0166,0,0,5961.0,45689,09e5a2c
 029_eco_signoff,attn_top_eco,flat timing,0.0308,0.0,0.0110,,,,341313,09e5a2c

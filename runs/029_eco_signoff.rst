@@ -31,6 +31,14 @@ drop and latency checks read the sign-off's report and bench logs, so they were 
    IR PASS: levels within their shares, 1.158% together
    eco-check-views: all 4 passed
 
+``signoff run signoff/attn_top_eco.toml --release`` then ran on commit 103333c, which adds this run's
+record, and passed in 92 minutes:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS attn_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 The first ``make eco-checks`` passed nine of its ten checks; the drop check failed because the ECO's
 sign-off report did not exist yet. Run again on that report, the drop and latency checks passed, and
 the other eight had passed on the same layout and views. The surviving mutant is release 1.0's, in the

@@ -50,3 +50,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 029_eco_signoff,attn_tile,sign-off,0.0437,0.0,0.0106,0,0,2763.5,18475,138c2a5
 029_eco_signoff,attn_top_eco,sign-off,0.0493,0.0,0.0166,0,0,5961.0,45689,09e5a2c
 029_eco_signoff,attn_top_eco,flat timing,0.0308,0.0,0.0110,,,,341313,09e5a2c
+029_eco_signoff,attn_top_eco,release,0.0493,0.0,0.0166,0,0,5961.0,45689,103333c

@@ -23,8 +23,9 @@ Release 1.1 is **signed off** on its ECO layout, and release 1.0 stays signed of
 `frozen` judged and passing against release 1.0's final layout, and the project's own checks and view
 checks passed on the ECO layout (run 029). The figures of release 1.1 come from run 029, whose sign-off ran
 on commit 09e5a2c on the layout that the ECO scripts of commit 87cc4a1 built (unchanged since); the tile's and release 1.0's figures come from run
-025 on commit a273e0f. The release run of `attn_top_eco` and one `make signoff` of all three
-configurations from a clean checkout are open (see Open).
+025 on commit a273e0f. `signoff run signoff/attn_top_eco.toml --release` then gave
+`SIGNOFF PASS attn_top_eco: 31 passed` on commit 103333c, which adds run 029's record, so release 1.1 is
+commit 103333c. One `make signoff` of all three configurations from a clean checkout is open (see Open).
 
 | target | limit | release 1.1 | run |
 |---|---|---|---|
@@ -69,12 +70,10 @@ configurations from a clean checkout are open (see Open).
 
 ### Open
 
-- The release run (`signoff run signoff/attn_top_eco.toml --release`) is running at this commit and has
-  no result here yet.
 - One `make signoff` from a clean checkout, which now runs release 1.0's two levels, the ECO, its
   sign-off and the checks of both releases, has not been run. Its parts ran in one build folder that
   make filled from empty (runs 028, 029) and release 1.0's part in run 025; a whole run would take about
-  five hours on this machine.
+  five hours on this machine. signoff/pending lists it as `clean_make_signoff`.
 - The SRAMs have no layout in the kit, so they are empty cells in the merged GDS and black boxes to
   drc and lvs. Their timing is a typical-only model with a 10% derate, so every figure through them is
   an estimate.
@@ -119,8 +118,10 @@ size of the change.
 | synthesized top cells, placed top cells | 13,080, 45,635 | 13,094, 45,689 |
 | scan flops, chain on `ring_clk` | 52,668, 58 | 52,680, 63 |
 
-`SIGNOFF PASS attn_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record` (run 029).
-What is open is listed above.
+    SIGNOFF PASS attn_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record   (run 029, --record)
+    SIGNOFF PASS attn_top_eco: 31 passed; not applicable: antenna, rebuilt, faults           (103333c, --release)
+
+Release 1.1 is commit 103333c, on which its release run passed. What is open is listed above.
 
 ## Release 1.0
 

@@ -25,7 +25,11 @@ checks passed on the ECO layout (run 029). The figures of release 1.1 come from 
 on commit 09e5a2c on the layout that the ECO scripts of commit 87cc4a1 built (unchanged since); the tile's and release 1.0's figures come from run
 025 on commit a273e0f. `signoff run signoff/attn_top_eco.toml --release` then gave
 `SIGNOFF PASS attn_top_eco: 31 passed` on commit 103333c, which adds run 029's record, so release 1.1 is
-commit 103333c. One `make signoff` of all three configurations from a clean checkout is open (see Open).
+commit 103333c. One `make signoff SIGNOFF_ARGS=--record` of all three configurations from a clean
+checkout of commit c04c0fb with an empty build folder and an empty HOME gave SIGNOFF PASS for
+`attn_tile`, `attn_top` and `attn_top_eco` with the figures above, and release 1.0's own checks and
+view checks passed (run 030). Release 1.1's own checks and view checks in that run were still
+running at this commit; run 030's record gives their result.
 
 | target | limit | release 1.1 | run |
 |---|---|---|---|
@@ -70,10 +74,6 @@ commit 103333c. One `make signoff` of all three configurations from a clean chec
 
 ### Open
 
-- One `make signoff` from a clean checkout, which now runs release 1.0's two levels, the ECO, its
-  sign-off and the checks of both releases, has not been run. Its parts ran in one build folder that
-  make filled from empty (runs 028, 029) and release 1.0's part in run 025; a whole run would take about
-  five hours on this machine. signoff/pending lists it as `clean_make_signoff`.
 - The SRAMs have no layout in the kit, so they are empty cells in the merged GDS and black boxes to
   drc and lvs. Their timing is a typical-only model with a 10% derate, so every figure through them is
   an estimate.

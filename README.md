@@ -28,8 +28,7 @@ on commit 09e5a2c on the layout that the ECO scripts of commit 87cc4a1 built (un
 commit 103333c. One `make signoff SIGNOFF_ARGS=--record` of all three configurations from a clean
 checkout of commit c04c0fb with an empty build folder and an empty HOME gave SIGNOFF PASS for
 `attn_tile`, `attn_top` and `attn_top_eco` with the figures above, and release 1.0's own checks and
-view checks passed (run 030). Release 1.1's own checks and view checks in that run were still
-running at this commit; run 030's record gives their result.
+view checks, and release 1.1's own checks and view checks, all passed (run 030, 4 h 13 min on 15 cores).
 
 | target | limit | release 1.1 | run |
 |---|---|---|---|
@@ -62,7 +61,8 @@ running at this commit; run 030's record gives their result.
   the ECO flow (`make eco`) on release 1.0's final routed top: 62 cells added, 8 removed, none moved or
   resized, every start cell, pin and clock-tree sink kept (runs 026 to 029).
 - Both levels of release 1.0 sign off on one clean run (run 025), and release 1.1 signs off on its ECO
-  layout (run 029). The project's own checks pass on both: scan shift through every chain, a four-state
+  layout (run 029). One `make signoff` from a clean checkout repeats all three sign-offs and both
+  releases' checks with the same figures (run 030). The project's own checks pass on both: scan shift through every chain, a four-state
   reset simulation in the power-up order, flat timing with the loop table of every tile instance and the
   timing exceptions, utilization, SLVT share, clocks, latency, outlines and the IR split, each seen to
   fail on a bad input (`make test-checks`, `make test-eco-checks`).
@@ -182,7 +182,8 @@ a count of passed and failed steps.
 `make signoff` rebuilds both levels from a clean checkout to GDS and hand-off views, runs the whole
 sign-off of each level of release 1.0, builds the ECO (`make eco`), runs the sign-off of
 `attn_top_eco`, and then the project's own checks and view checks of both releases (`make checks`,
-`make check-views`, `make eco-checks`, `make eco-check-views`). `make signoff SIGNOFF_ARGS=--record`
+`make check-views`, `make eco-checks`, `make eco-check-views`). It took 4 h 13 min on 15 cores from an empty
+build folder (run 030). `make signoff SIGNOFF_ARGS=--record`
 also writes runs/signoff.csv, against which a release run (`signoff run signoff/NAME.toml --release`)
 compares its figures. `make mutant-proofs` runs the sequential proofs of the two mutants that the
 bench does not catch. `make views` and `make eco-views` build the hand-off views alone: GDS, LEF,

@@ -53,3 +53,13 @@ latency                                         38 cycles                   38 c
 The time split: both levels' flows and views took 5 minutes, the tile's sign-off 19 minutes, the
 top's 98 minutes, the ECO 2 minutes, the ECO's sign-off 95 minutes at ``-j 10`` beside release 1.0's
 checks, and release 1.1's checks 34 minutes.
+
+``signoff run signoff/attn_top_eco.toml --release -j 10`` then ran in the project's checkout on commit
+32a9a81, which removes the pending row of this run, on the build folder of this run, and passed in
+102 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS attn_top_eco: 31 passed; not applicable: antenna, rebuilt, faults

@@ -55,3 +55,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 030_clean_signoff,attn_top,sign-off,0.0474,0.0,0.0166,0,0,5953.6,45635,c04c0fb
 030_clean_signoff,attn_top_eco,sign-off,0.0493,0.0,0.0166,0,0,5961.0,45689,c04c0fb
 030_clean_signoff,attn_top_eco,flat timing,0.0308,0.0,0.0110,,,,341313,c04c0fb
+030_clean_signoff,attn_top_eco,release,0.0493,0.0,0.0166,0,0,5961.0,45689,32a9a81

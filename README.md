@@ -28,7 +28,9 @@ on commit 09e5a2c on the layout that the ECO scripts of commit 87cc4a1 built (un
 commit 103333c. One `make signoff SIGNOFF_ARGS=--record` of all three configurations from a clean
 checkout of commit c04c0fb with an empty build folder and an empty HOME gave SIGNOFF PASS for
 `attn_tile`, `attn_top` and `attn_top_eco` with the figures above, and release 1.0's own checks and
-view checks, and release 1.1's own checks and view checks, all passed (run 030, 4 h 13 min on 15 cores).
+view checks, and release 1.1's own checks and view checks, all passed (run 030, 4 h 13 min on 15 cores). The release run of `attn_top_eco`,
+repeated on that build on commit 32a9a81, gave `SIGNOFF PASS attn_top_eco: 31 passed`; release 1.1's
+design and figures are those of commit 103333c.
 
 | target | limit | release 1.1 | run |
 |---|---|---|---|

@@ -5,24 +5,7 @@ set_dont_use $env(FLOW_DONT_USE)
 run_hook power
 set block [ord::get_db_block]
 
-# port buffers
-# Every input that reaches anything but buffers gets a buffer of its own at the pin, because sign-off
-# wants one at each switching port and counts a register as logic; the resets, which reach only their
-# synchronizers' first flop, had none.
-foreach port [$block getBTerms] {
-    if {[$port getIoType] ne "INPUT" || [$port getName] in {clk ring_clk}} continue
-    set net [$port getNet]
-    set logic 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![regexp $repeater_pattern [$master getName]]} { incr logic }
-    }
-    if {!$logic} continue
-    set name [string map {[ _ ] {}} [$port getName]]
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer_$name -net_name ${name}_pin
-    set_dont_touch [get_cells port_buffer_$name*]
-    puts "buffer at input [$port getName]"
-}
+hold_port_buffers
 
 # scan enable tree
 # scan_en is held by case analysis in func, so the repair would leave its net unbuffered without -case_ports.
@@ -333,6 +316,7 @@ repair_clock_nets
 set ::clock_tree_built 1
 read_constraints $env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
 estimate_parasitics -placement
 report_corner_timing 7_clock_tree.built
 
@@ -342,6 +326,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -recover_power 100 -setup_margin $recover_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_scan_enable
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -14,6 +14,15 @@ proc misses {} {
     }
     with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     if {[string trim $limits] ne ""} { incr found }
+    # the scan-enable tree, which the timer sees only with the port free
+    unset_case_analysis [get_ports $::scan_enable]
+    with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+    read_constraints $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    if {[string trim $limits] ne ""} {
+        puts "scan-enable tree breaks a limit:\n$limits"
+        incr found
+    }
     return $found
 }
 
@@ -47,6 +56,7 @@ if {![misses]} {
     remove_fillers
     global_route -start_incremental
     repair_design
+    repair_scan_enable
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin [expr {$eco_hold_margin + 5}]
     set locked {}

@@ -21,6 +21,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -recover_power 100 -setup_margin $recover_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_scan_enable
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -44,6 +44,57 @@ set route_threads 8
 # The fillers come in each threshold voltage, because a gap takes the implant of its neighbours.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# buffers at the ports
+# Sign-off wants a buffer between each switching port and the logic, and counts a register as logic. An
+# input whose loads are all repeaters, or an output that a repeater drives, keeps that repeater, which is
+# set dont_touch, since power recovery may otherwise fold it into the logic behind; any other port gets a
+# buffer of its own at the pin. The clock inputs are left to the tree.
+proc hold_port_buffers {} {
+    set block [ord::get_db_block]
+    set added 0
+    set held 0
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        set direction [$port getIoType]
+        if {$name in {clk ring_clk} || $direction ni {INPUT OUTPUT}} continue
+        set net [$port getNet]
+        if {$net eq "NULL"} continue
+        set repeaters {}
+        set logic 0
+        foreach iterm [$net getITerms] {
+            if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp $::repeater_pattern [[$inst getMaster] getName]]} {
+                lappend repeaters [$inst getName]
+            } else {
+                incr logic
+            }
+        }
+        if {!$logic && [llength $repeaters]} {
+            foreach repeater $repeaters { set_dont_touch [get_cells $repeater] }
+            incr held
+            continue
+        }
+        if {!$logic} continue
+        set label [string map {[ _ ] {}} $name]
+        insert_buffer -net [$net getName] -buffer_cell $::port_buffer -buffer_name port_buffer_$label -net_name ${label}_pin
+        set_dont_touch [get_cells port_buffer_$label*]
+        incr added
+    }
+    puts "port buffers: $added added, $held ports keep their repeaters"
+}
+
+# scan-enable tree
+# scan_en is held by case analysis in both modes, so the timer gives its nets no slew and repair and power
+# recovery leave them alone or shrink them; sign-off still judges their slew. The tree is repaired with the
+# port free, and the constraints are read again after.
+proc repair_scan_enable {} {
+    unset_case_analysis [get_ports $::scan_enable]
+    repair_design
+    read_constraints $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
+
 # slow and fast corners, each with the macros' views
 proc read_corner_libraries {} {
     define_corners slow fast

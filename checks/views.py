@@ -405,6 +405,70 @@ def check_timing(arguments):
     return 0
 
 
+# one release's views against another's
+
+REFERENCE_PIN = re.compile(r"-reference_pin \[get_pins \{[^}]*\}\]")
+
+
+def sdc_commands(path):
+    """Commands of a written SDC, comments and blank lines left out; the register that a port budget
+    counts from, which the flow picks near the tree's mean arrival, is named REF."""
+    commands = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                commands.append(REFERENCE_PIN.sub("-reference_pin REF", line))
+    return commands
+
+
+def check_same(arguments):
+    failures = []
+    for entry in arguments.lef:
+        level, new, old = entry.split("=", 2)
+        try:
+            new_macro, new_size, new_pins = read_lef(new)
+            old_macro, old_size, old_pins = read_lef(old)
+        except (OSError, ValueError) as error:
+            failures.append(f"{level}: missing or unreadable abstract: {error}")
+            continue
+        if (new_macro, new_size) != (old_macro, old_size):
+            failures.append(f"{level}: macro {new_macro} {new_size} against {old_macro} {old_size}")
+        for name in sorted(set(new_pins) | set(old_pins)):
+            a, b = new_pins.get(name), old_pins.get(name)
+            if a is None or b is None:
+                failures.append(f"{level}: pin {name} only in the {'old' if a is None else 'new'} abstract")
+            elif (a["direction"], a["use"], sorted(a["rects"])) != (b["direction"], b["use"], sorted(b["rects"])):
+                failures.append(f"{level}: pin {name} differs in direction, use or shapes")
+        print(f"same: {level} abstract {new_macro} {new_size[0]} x {new_size[1]} um, {len(new_pins)} pins "
+              f"against {len(old_pins)}")
+    for entry in arguments.sdc:
+        label, new, old = entry.split("=", 2)
+        try:
+            new_commands, old_commands = sdc_commands(new), sdc_commands(old)
+        except OSError as error:
+            failures.append(f"{label}: missing constraints: {error}")
+            continue
+        if not new_commands:
+            failures.append(f"{label}: no constraints in {new}")
+        references = sum("-reference_pin REF" in command for command in new_commands)
+        if sorted(new_commands) != sorted(old_commands):
+            only_new = sorted(set(new_commands) - set(old_commands))
+            only_old = sorted(set(old_commands) - set(new_commands))
+            failures.append(f"{label}: {len(only_new)} commands only in the new, {len(only_old)} only in the old"
+                            + (f"; first new: {only_new[0][:120]}" if only_new else "")
+                            + (f"; first old: {only_old[0][:120]}" if only_old else ""))
+        print(f"same: {label} constraints, {len(new_commands)} commands against {len(old_commands)}, "
+              f"{references} with a reference register")
+    for failure in failures[:20]:
+        print(f"same: FAIL {failure}")
+    if failures:
+        print(f"SAME FAIL: {len(failures)} differences")
+        return 1
+    print("SAME PASS: abstracts and constraints equal those of the other build")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -418,6 +482,10 @@ def main():
     gds = commands.add_parser("gds", help="every cell that the DEF and abstract name is in the GDS")
     gds.add_argument("--gds", action="append", required=True, help="LEVEL=GDS=DEF=LEF")
     gds.add_argument("--allow-empty", action="append", default=[], help="pattern of cells that have no layout")
+
+    same = commands.add_parser("same", help="abstracts and written constraints equal another build's")
+    same.add_argument("--lef", action="append", default=[], help="LEVEL=NEW=OLD")
+    same.add_argument("--sdc", action="append", default=[], help="LABEL=NEW=OLD")
 
     timing = commands.add_parser("timing", help="boundary timing of the abstract and model against the layout")
     timing.add_argument("--tool", required=True, help="timer command that runs a Tcl script")
@@ -433,7 +501,7 @@ def main():
     timing.add_argument("--timeout", type=int, default=1200)
 
     arguments = parser.parse_args()
-    return {"pins": check_pins, "sdc": check_sdc, "gds": check_gds, "timing": check_timing}[arguments.command](arguments)
+    return {"pins": check_pins, "sdc": check_sdc, "same": check_same, "gds": check_gds, "timing": check_timing}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

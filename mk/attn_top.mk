@@ -8,7 +8,7 @@ TOP_RTL ?= $(if $(wildcard $(TOP_DESIGN)),$(shell $(PYTHON) -c 'import json,sys;
 TOP_SDC_FUNC := constraints/$(TOP)/func.sdc
 TOP_SDC_SHIFT := constraints/$(TOP)/shift.sdc
 TOP_FLOW := flow/top
-TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl
+TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/pins.tcl
 SYNTH_TOP_SCRIPT := $(firstword $(SYNTH)) tools/synth_top.tcl
 
 SRAM := fakeram_256x128

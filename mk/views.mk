@@ -38,7 +38,7 @@ views_timing = $(CHECK_PIN) $(VIEWS_PY) timing --tool "$(CHECK_TIMER)" --lef $(V
 	--spef SS=$(VIEWS_$(1)_SPEF_SS) --spef FF=$(VIEWS_$(1)_SPEF_FF) \
 	$(foreach port,$(VIEWS_$(1)_PATHS),--path '$(port)') --tolerance $(VIEWS_TOLERANCE_PS) --work $(VIEWS_CHECKS)/$(2)
 
-.PHONY: check-views check-views-timing check-views-pins check-views-sdc check-views-gds
+.PHONY: check-views check-views-timing check-views-pins check-views-sdc check-views-gds check-views-same
 check-views-timing:
 	@echo "views timing: $(TOP) and $(TILE), abstract and model against the routed layout"
 	@status=0; \
@@ -57,6 +57,17 @@ check-views-sdc:
 check-views-gds:
 	$(CHECK_PIN) $(GDS_PYTHON) checks/views.py gds --gds tile=$(VIEWS_TILE_GDS)=$(VIEWS_TILE_DEF)=$(VIEWS_TILE_LEF) \
 		--gds top=$(VIEWS_TOP_GDS)=$(VIEWS_TOP_DEF)=$(VIEWS_TOP_LEF) --allow-empty '$(SRAM)'
+
+# both levels' abstracts and written constraints of both modes against another release's, built from its
+# own commit: make check-views-same OTHER_TILE_VIEWS=DIR OTHER_TOP_VIEWS=DIR (release 1.1's top views are
+# those of its ECO, attn_top_eco/views). The port budgets' reference register is compared by name only.
+OTHER_TILE_VIEWS ?=
+OTHER_TOP_VIEWS ?=
+check-views-same:
+	@test -n "$(OTHER_TILE_VIEWS)" -a -n "$(OTHER_TOP_VIEWS)" || { echo "check-views-same: OTHER_TILE_VIEWS and OTHER_TOP_VIEWS are not given"; exit 1; }
+	$(VIEWS_PY) same --lef tile=$(VIEWS_TILE_LEF)=$(OTHER_TILE_VIEWS)/$(TILE).lef --lef top=$(VIEWS_TOP_LEF)=$(OTHER_TOP_VIEWS)/$(TOP).lef \
+		$(foreach mode,func shift,--sdc tile_$(mode)=$(TILE_VIEWS)/$(TILE)_$(mode).sdc=$(OTHER_TILE_VIEWS)/$(TILE)_$(mode).sdc \
+		--sdc top_$(mode)=$(TOP_VIEWS)/$(TOP)_$(mode).sdc=$(OTHER_TOP_VIEWS)/$(TOP)_$(mode).sdc)
 
 # every check runs, and the run ends with each one's verdict
 check-views:
@@ -95,5 +106,7 @@ test-check-views:
 		-o $(VIEWS_TESTS)/gds_cell_missing.gds > /dev/null
 	@$(call views_expect_fail,gds_cell_missing,$(MAKE) --no-print-directory check-views-gds \
 		VIEWS_TILE_GDS=$(VIEWS_TESTS)/gds_cell_missing.gds,cell SDFHx1_ASAP7_75t_R is missing)
+	@$(call views_expect_fail,views_moved_pin,$(MAKE) --no-print-directory check-views-same \
+		OTHER_TILE_VIEWS=$(TILE_VIEWS) OTHER_TOP_VIEWS=$(TOP_VIEWS) VIEWS_TOP_LEF=$(VIEWS_TESTS)/pin_wrong_edge.lef,pin act_out_data\[0\] differs)
 	@$(call views_expect_fail,views_absent,$(MAKE) --no-print-directory check-views-timing \
 		VIEWS_CHECKS=$(VIEWS_TESTS)/views_absent VIEWS_TOP_LEF=$(VIEWS_TESTS)/absent.lef,missing input)

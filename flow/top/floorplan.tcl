@@ -139,56 +139,28 @@ proc channel_box {c} {
 register_row act_stage_1 {^u_act_pass\..*(data_1_q|valid_1_q|u_data_1_gate)} [channel_box 0]
 register_row act_stage_2 {^u_act_pass\..*(data_2_q|valid_2_q|u_data_2_gate)} [channel_box 2]
 
-# pins by interface edge
-proc port_names {pattern} {
-    set names {}
-    foreach bterm [$::block getBTerms] {
-        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
-    }
-    return [lsort -dictionary $names]
+# pins
+# The pins stay where release 1.0's routed top put them and release 1.1 kept them, so that no neighbour
+# sees a change: each is placed from the pin table, which pin_table.py wrote from release 1.1's abstract.
+# That layout had placed them by interface edge: clock, resets and scan enable mid-west, the score port
+# above and the ring below them, the fill link on the south edge west of the array, the results on the
+# east edge, the activation bus straight north over the array with bit i entering and leaving at the same
+# x, and each scan chain's ports at the height of the tile row that it passes.
+source [file join [file dirname [info script]] pins.tcl]
+if {abs([lindex $pin_table_die 0] - $die_w) > 0.001 || abs([lindex $pin_table_die 1] - $die_h) > 0.001} {
+    error "the pin table's die $pin_table_die is not this die ($die_w x $die_h)"
 }
-set mid_y [expr {$die_h / 2}]
-set west_clock [list clk rst_n ring_clk ring_rst_n scan_en]
-set west_score [concat score_valid score_ready score_row_end [port_names score_data*]]
-set west_ring [concat [port_names ring_in_*] [port_names ring_out_*]]
-set_io_pin_constraint -pin_names $west_clock -region [format "left:%.2f-%.2f" [expr {$mid_y - 10}] [expr {$mid_y + 10}]]
-set_io_pin_constraint -pin_names $west_score -region [format "left:%.2f-%.2f" [expr {$mid_y + 10}] [expr {$mid_y + 90}]]
-set_io_pin_constraint -pin_names $west_ring -region [format "left:%.2f-%.2f" [expr {$mid_y - 90}] [expr {$mid_y - 10}]]
-set_io_pin_constraint -pin_names [port_names fill_*] -region [format "bottom:%.2f-%.2f" 5.0 [expr {$array_x - 2}]]
-set_io_pin_constraint -pin_names [port_names res_*] -region right:*
-
-# the activation bus runs straight north over the array: bit i enters and leaves at the same x
-proc bus_in_order {valid data} {
-    set bits [lsort -integer [lmap name [port_names ${data}*] {regexp -inline {[0-9]+} $name}]]
-    concat $valid [lmap bit $bits { set name $data\[$bit\] }]
+set placed {}
+foreach {name layer x y w h} $pin_table {
+    if {[$block findBTerm $name] eq "NULL"} { error "the pin table names $name, which the netlist lacks" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $w $h] -force_to_die_boundary
+    dict set placed $name 1
 }
-set act_in [bus_in_order act_in_valid act_in_data]
-set act_out [bus_in_order act_out_valid act_out_data]
-set act_step [expr {($array_x1 - $array_x) / [llength $act_in]}]
-set act_step [expr {floor($act_step / $pin_track_pitch) * $pin_track_pitch}]
-for {set i 0} {$i < [llength $act_in]} {incr i} {
-    set x [expr {$array_x + ($i + 0.5) * $act_step}]
-    set x [expr {floor($x / $pin_track_pitch) * $pin_track_pitch + $pin_track_offset}]
-    place_pin -pin_name [lindex $act_in $i] -layer $pin_layer_vertical -location [list $x 0.1] -pin_size {0.024 0.2} -force_to_die_boundary
-    place_pin -pin_name [lindex $act_out $i] -layer $pin_layer_vertical -location [list $x [expr {$die_h - 0.1}]] -pin_size {0.024 0.2} -force_to_die_boundary
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $placed [$bterm getName]]} { error "pin [$bterm getName] is not in the pin table" }
 }
-
-# scan chain k passes through the tiles of grid row k / 2, so its ports sit at that row's height;
-# the ring chain's ports sit with the ring ports
-proc place_west_pin {name y} {
-    set y [expr {floor($y / $::pin_track_pitch) * $::pin_track_pitch + $::pin_track_offset}]
-    place_pin -pin_name $name -layer $::pin_layer_horizontal -location [list 0.042 $y] -pin_size {0.084 0.024} -force_to_die_boundary
-}
-for {set chain 0} {$chain < $compute_chains} {incr chain} {
-    set c [expr {$chain / 2}]
-    set y [expr {$array_y + $c * $pitch_y + $tile_h / 2 + ($chain % 2) * 2.0}]
-    place_west_pin $scan_in_port\[$chain\] $y
-    place_west_pin $scan_out_port\[$chain\] [expr {$y + 1.0}]
-}
-place_west_pin $scan_in_port\[$ring_chain\] [expr {$mid_y - 95}]
-place_west_pin $scan_out_port\[$ring_chain\] [expr {$mid_y - 94}]
-
+puts "pins: [dict size $placed] placed from the pin table"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
 
 write_stage

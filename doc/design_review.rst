@@ -145,6 +145,8 @@ The second review had the corrected change, the requirements, the specification,
 
 The covering runs are runs 031 and 032. Run 031 is the baseline, release 1.1's RTL rebuilt with release 1.1's scripts and run through the sign-off on the locked bench. Its tile signs off, and its top fails the electrical check (SRAM clock slew) and the clock check (port skew), so the unchanged scripts no longer close release 1.1 on the rebuilt top. Run 032 holds the power trials, each judged by the sign-off's power check on its routed layout and by the own clock check. Trial F2 of run 032 is the candidate flow as committed. The release run of the candidate (``make signoff`` of both levels from a clean checkout) had not finished when this table was written, so no row below rests on a sign-off of the candidate.
 
+Rows P14 to P16 were not found by a review: the sign-off of run 033, the own clock check and the comparison of the views with release 1.1's found them while the top was closed (runs 033 and 034), and run 035, one ``make signoff`` from a clean checkout, covers their fixes.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -183,22 +185,22 @@ The covering runs are runs 031 and 032. Run 031 is the baseline, release 1.1's R
      - The accumulator loop cannot be judged at placement, and the ECO stage undoes the setup margin. The loop's slack depends on the skew between each lane's capture-gate and update-gate branches, which exists only once the tree stands. In run 013 it read +26.8 ps at placement, -0.6 ps after the tree, +30.7 ps after repair, +25.3 ps at global route and +30.8 ps routed. A recovery that leaves it at 10 ps at placement can land near -17 ps after the tree. The final stage then repairs setup with margin 0, so a measured saving mixes recovery with upsizing again.
      - high
      - Every attempt is judged after the clock tree and on the routed layout. Recovery runs only in the repair of the clock-tree and global-route stages, down to a 25 ps setup margin at SS. The final stage repairs only where a path misses, with margin 0, as the specification states.
-     - open: check-flat-timing's loop table of all sixteen instances at SS and FF waits for the candidate's whole sign-off. The candidate tile's flow reads +32.0 ps at SS routed, against +30.8 ps in the baseline (run 032)
+     - check-flat-timing's loop table of all sixteen instances in run 035: +32.0 ps of setup at SS and +26.1 ps of hold at FF in every instance, against +30.8 ps of setup in the baseline's tile flow (run 032)
    * - P7
      - The neighbours' clock timing changes, and the plan's interface proof cannot see it. The integration notes ask the chip to clock the neighbours' port registers at about the block's register insertion. Recovery in a clock tree moves that insertion, while the block's sign-off cannot notice, because every port budget counts from the mean arrival. The source SDC files are unchanged by construction, and the written SDC names a different reference register after any rebuild, so neither comparison measures the latency. A mean arrival 20 ps earlier takes 20 ps from the score input budget while the block still signs off.
      - high
      - The tile keeps its tree (mean insertion 164.4 ps at SS against 164.3 ps) and the top keeps its H-tree. The top's register insertion does move, through the SRAM feed and the buffered long clock nets, and no tolerance is held on it. The integration notes give the new range instead, and the view checks compare the timing models with the layouts.
-     - the flow's clock report of run 032, trial F2 (top registers 362.5 to 427.0 ps at SS, mean 396.8 ps, against 396.4 to 450.6 ps in release 1.1, run 030) and the view checks, which are open on the candidate
+     - the final stage's clock report of run 035 (top registers 386.9 to 428.5 ps at SS, mean 409.9 ps, against 396.4 to 450.6 ps and 428.8 ps in release 1.1, run 030), and the view checks of run 035, all four passed
    * - P8
      - Flat skew has 1.5 ps of headroom (48.5 ps against 50 ps), and recovery in the tile's tree moves the tiles against the top's registers. The root of the top's register tree can be fed at only three points on the trunk, so the step is too coarse to take back a shift of a few ps. Clock changes show only on the routed flat arrivals, and the plan does not say what follows if the baseline is itself over 50 ps.
      - medium to high
      - Trials that move the tile's insertion are not taken (A2 +16.3 ps, T3 +34.5 ps). The baseline itself reads 105.6 ps, because release 1.1's SRAM hookup no longer closes on the rebuilt top. The candidate reads 63.9 ps, 51.4 ps with the final stage's clock repair of eight rounds (C7), and stands as a pending row of the clock check.
-     - ``make check-clocks`` on the routed flat arrivals of every trial. Open: 63.9 ps on the candidate (F2), 51.4 ps with the final stage's clock repair of eight rounds (C7), against 50 ps
+     - ``make check-clocks`` on the routed flat arrivals of every trial: 63.9 ps on F2, 51.4 ps with the final stage's clock repair of eight rounds (C7), and 37.6 ps in run 035 with the SRAM clocks trimmed on the routed tree (row P16)
    * - P9
      - Hold has no margin in the plan, and shift-mode and SRAM hold go unjudged. Hold buffers are named as a recovery class, yet the tile's routed hold at FF is +11.0 ps against its 10 ps repair margin. Every layout stage times and repairs with the func constraints only, so the scan hops, the top's worst hold ends (+16.6 ps at FF), are seen only at sign-off. The hold buffers on the SRAM inputs rest on the typical-only model.
      - medium to high
      - The hold margins are unchanged (tile 10 ps, top 25 ps, the top's final stage 10 ps), and hold buffers are not a recovery target. Shift mode is judged by the sign-off in both modes and by the flat timing check.
-     - the sign-off's hold in func and shift mode, and check-flat-timing in shift mode at FF. Run 033's sign-off of the flow of commit 98bda04 passes hold at +6.9 ps at FF; check-flat-timing in shift mode waits for the release run. The candidate top's final stage reads +10.1 ps of hold at FF, against +22.1 ps in the baseline
+     - the sign-off's hold in func and shift mode, and check-flat-timing in shift mode at FF. Run 033's sign-off of the flow of commit 98bda04 passed hold at +6.9 ps at FF. Run 035 passes it at +12.9 ps at FF in both modes, and check-flat-timing reads +9.6 ps of hold at FF in both modes across the hierarchy
    * - P10
      - The power check's activity comes from a gate simulation without delays, so it leaves glitches out. Area mapping, downsizing or a higher Vt on the lanes' products (3,915 cells) or the normalizer's product (2,206 cells) can lower the counted figure while raising glitch power, and the tile could meet 0.9 times its baseline on paper only.
      - high
@@ -213,9 +215,24 @@ The covering runs are runs 031 and 032. Run 031 is the baseline, release 1.1's R
      - The fixed core leaves area-oriented mapping about 1.7% of the tile's cell area (one point of utilization, 45.2 um2) before the utilization check fails, so this class is worth well under 1% of power and cannot count as a well-founded attempt.
      - low to medium
      - No synthesis change was made. The start utilization is 57.97%, as before.
-     - open: ``make check-utilization`` on the candidate waits for its whole sign-off; the tile's synthesis is unchanged
+     - ``make check-utilization`` in run 035: the tile starts at 57.97% and ends at 61.14%; the tile's synthesis is unchanged
    * - P13
      - Power at the tile's input pins is counted at neither level, or at the top alone. The 152 port-driven nets of the tile belong to no instance in the tile's figure. A change to the first cell behind an input pin, or input registers pulled away from their pins, lowers the tile's figure while the cost moves to the top or out of both.
      - low
      - The recovery changed nothing in the tile's power by cell role, drive or Vt (every row within 0.001 mW of the baseline's), so no power moves between the levels.
      - runs 031 and 032, tile power 8.280 mW in both
+   * - P14
+     - Power recovery and the crosstalk setting undo what the sign-off judges and the flow's timer cannot see. Recovery folded the repeaters at three ports into the logic behind them, and the scan-enable nets, held by case analysis in both modes, carry no slew in the flow, so their buffers were shrunk to 402 ps of slew against 320 ps. Found by run 033's sign-off (electrical).
+     - high
+     - Every switching port keeps its repeaters as dont_touch or gets a buffer of its own, outputs too, and the scan-enable tree is repaired with the port free after each recovery; the final stage counts its limits among its misses (commit 4cbd26d).
+     - the sign-off's electrical check: 13 of 13 on trials E1 and E4 (run 034) and in run 035
+   * - P15
+     - The rebuilt top moved 876 of its pins, because the pin placer chooses positions within each edge from the netlist, while the release holds every pin of release 1.1. No check compared the views with release 1.1's. Found by the comparison that the change asks for (run 034).
+     - high
+     - The top's floorplan places every pin from a table written from release 1.1's routed abstract, and stops on a pin that the table lacks or names wrongly (commit 697c4de). ``make check-views-same`` compares both levels' abstracts and written constraints with another build's.
+     - ``make check-views-same`` against release 1.1's clean build: fails on E1 (876 pins) and on a copy with one pin moved, passes on E4 and on run 035's build
+   * - P16
+     - The SRAMs' clock feed is chosen at placement, before the repair of long clock nets; a buffer that the repair put on the shared feed of two SRAMs made them 30 ps late on the routed tree, and the skew across the hierarchy 61.0 ps. Found by check-clocks on trial E4 (run 034).
+     - medium
+     - The final stage sizes each SRAM's clock buffer, and a buffer that feeds only SRAM buffers, toward the registers' median on the extracted wires, inside the router's edit session (commit 5dceb63). Choosing feed and size together at placement, and bounding the feed's distance, were tried and dropped (E5, E6).
+     - ``make check-clocks``: 61.0 ps on E4, 37.6 ps on E7 and in run 035

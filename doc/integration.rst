@@ -3,7 +3,7 @@ Matterhorn-ATTN integration notes
 
 Each block sits beside one tensor cluster, between the score engine on its west side, the fabric's fill port on its south side and the result receiver on its east side. The activation bus of the matrix engine crosses it from south to north, and the register ring enters and leaves on the west. The ports and their handshakes are specified in the Matterhorn-ATTN interface, section Ports of attn_top.
 
-Release 1.2 is the block of release 1.1, laid out again from its RTL at both levels with less power. The function, the ports, the pin positions and layers, the die and tile outlines, the port budgets, the clocks, the modes and the register interface are those of release 1.1. What an integrator sees change is the top's clock insertion (section Clocks and resets), its power (section Power) and the stitching of the scan chains (section Test). The release 1.2 figures below are those of its candidate layout (run 032, trial F2), which has not been signed off yet.
+Release 1.2 is the block of release 1.1, laid out again from its RTL at both levels with less power. The function, the ports, the pin positions and layers, the die and tile outlines, the port budgets, the clocks, the modes and the register interface are those of release 1.1. What an integrator sees change is the top's clock insertion (section Clocks and resets), its power (section Power) and the stitching of the scan chains (section Test). The release 1.2 figures below are those of its signed-off layout, from one ``make signoff`` of a clean checkout of commit 5dceb63 (run 035).
 
 
 Edges and neighbours
@@ -36,7 +36,7 @@ Edges and neighbours
 Pins
 ----
 
-The die of ``attn_top`` is 422.172 x 351.810 um. Positions are the centres of the pin shapes in um from the south-west corner of the die, read from the routed top of run 020. The west and east pins are 0.084 x 0.024 um on M4, and the south and north pins are 0.024 um wide on M5 (0.2 um long for the activation bus, 0.084 um for the fill link). Where a bus is given as a range its bits are spread over it in no particular order, except on the activation bus. The abstract (LEF) carries every pin exactly.
+The die of ``attn_top`` is 422.172 x 351.810 um. Positions are the centres of the pin shapes in um from the south-west corner of the die, read from the routed top of run 020; release 1.2 places every pin from a table written from release 1.1's abstract, and its abstracts equal release 1.1's (run 035, ``make check-views-same``). The west and east pins are 0.084 x 0.024 um on M4, and the south and north pins are 0.024 um wide on M5 (0.2 um long for the activation bus, 0.084 um for the fill link). Where a bus is given as a range its bits are spread over it in no particular order, except on the activation bus. The abstract (LEF) carries every pin exactly.
 
 West edge (x = 0), 124 pins:
 
@@ -285,7 +285,7 @@ Clocks and resets
      - 300 ps, 8 ps
      - ring node
 
-The top's registers are clocked at these delays after the ``clk`` and ``ring_clk`` pins (run 032, trial F2, 6,745 registers on ``clk`` and 63 on ``ring_clk``).
+The top's registers are clocked at these delays after the ``clk`` and ``ring_clk`` pins (the final stage's clock report of run 035, 6,745 registers on ``clk`` and 63 on ``ring_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -297,22 +297,22 @@ The top's registers are clocked at these delays after the ``clk`` and ``ring_clk
      - release 1.1, mean and range
    * - ``clk``
      - SS
-     - 396.8 ps, 362.5 to 427.0 ps
+     - 409.9 ps, 386.9 to 428.5 ps
      - 428.8 ps, 396.4 to 450.6 ps
    * - ``clk``
      - FF
-     - 213.6 ps, 189.8 to 234.1 ps
+     - 217.1 ps, 199.7 to 243.4 ps
      - 225.3 ps, 203.6 to 245.7 ps
    * - ``ring_clk``
      - SS
-     - 79.9 ps, 75.4 to 86.4 ps
+     - 75.4 ps, 72.4 to 83.1 ps
      - 75.0 ps, 72.1 to 79.9 ps
    * - ``ring_clk``
      - FF
-     - 39.6 ps, 36.8 to 45.8 ps
+     - 38.1 ps, 36.6 to 41.5 ps
      - 37.5 ps, 35.7 to 39.9 ps
 
-The chip's tree must clock the port registers of the neighbours at about the mean delay for the budgets to hold. In release 1.2 the ``clk`` registers are clocked 32.0 ps earlier at SS and 11.7 ps earlier at FF than in release 1.1, because each SRAM's clock buffer is now fed from a higher level of the register tree and the long clock nets are buffered. A chip tree left at release 1.1's delay leaves the neighbours' paths into the block about 32 ps less than the input budgets at SS, and their paths from the block as much more than the output budgets. The ``ring_clk`` shift of 4.9 ps is small against its 4.5 ns budgets. The tile's clock insertion is unchanged (164.4 ps at SS against 164.3 ps), and the top's timing models carry the new clock tree path of the ``clk`` pin.
+The chip's tree must clock the port registers of the neighbours at about the mean delay for the budgets to hold. In release 1.2 the ``clk`` registers are clocked 18.9 ps earlier at SS and 8.2 ps earlier at FF than in release 1.1, because each SRAM's clock buffer is now fed from a higher level of the register tree, the long clock nets are buffered and the routed tree is evened out again. A chip tree left at release 1.1's delay leaves the neighbours' paths into the block about 19 ps less than the input budgets at SS, and their paths from the block as much more than the output budgets. The ``ring_clk`` shift of 0.4 ps is small against its 4.5 ns budgets. The tile's clock insertion is unchanged (164.4 ps at SS against 164.3 ps), and the top's timing models carry the new clock tree path of the ``clk`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -446,13 +446,13 @@ Under the bumps the top carries a mesh of 1.6 um straps on M8 and M9, each rail'
 
 The straps below them (M5 to M7 at the top and the M5 straps of the tiles) are given in the Matterhorn-ATTN specification, section Power grid and IR drop. The static IR drop of the block is held within 3% per rail from the bump pads down, 1.0% in the tile and 2.0% at the top. It measures 0.115% in the tile (run 014) and 1.044% at the top (run 021), 1.16% together. The chip's drop above the bumps is outside this budget. The block's sign-off feeds each bump at points 2 um apart along every M8 and M9 strap of its rail under the pad. A package that feeds each bump at one point needs the analysis redone, because a single source point roughly doubles the drop.
 
-On the workload run at TT the top's own logic and clock draw 20.173 mW in release 1.2, against 26.185 mW in release 1.1 rebuilt on the same bench (runs 031 and 032). Each tile draws 8.280 mW, as in that rebuild, and each SRAM is counted at its Liberty power of about 2.85 mW plus the fixed 5 mW, 62.8 mW for the eight. The block then draws about 215.4 mW, against 221.4 mW measured on the rebuilt release 1.1. The figure of release 1.2 is the sum of those parts, not one measurement, and both are estimates, because the SRAM model is typical only.
+On the workload run at TT the top's own logic and clock draw 21.366 mW in release 1.2, against 26.185 mW in release 1.1 rebuilt on the same bench (runs 031 and 035). Each tile draws 8.280 mW, as in that rebuild, and each SRAM is counted at its Liberty power of about 2.85 mW plus the fixed 5 mW, 62.8 mW for the eight. The block then draws about 216.7 mW, against 221.4 mW measured on the rebuilt release 1.1. The figure of release 1.2 is the sum of those parts, not one measurement, and both are estimates, because the SRAM model is typical only.
 
 
 Test
 ----
 
-Release 1.1 adds seven flops to the chains that hold the SRAM sequencer's registers, which then hold 6,574 to 6,582 flops (run 029). Release 1.2 stitches the top's 6,745 flops on ``clk`` again by location, 843 or 844 on each chain, behind the tiles' chains of 1,434 and 1,433 flops, so chains 0 to 7 hold 6,575 to 6,579 flops (run 032, trial F2). Chain 8 is on ``ring_clk`` and holds 58 flops in release 1.0 and 63 in releases 1.1 and 1.2.
+Release 1.1 adds seven flops to the chains that hold the SRAM sequencer's registers, which then hold 6,574 to 6,582 flops (run 029). Release 1.2 stitches the top's 6,745 flops on ``clk`` again by location, 843 or 844 on each chain, behind the tiles' chains of 1,434 and 1,433 flops, so chains 0 to 7 hold 6,575 to 6,579 flops (run 035). Chain 8 is on ``ring_clk`` and holds 58 flops in release 1.0 and 63 in releases 1.1 and 1.2.
 
 
 Views
@@ -494,10 +494,10 @@ Views
 
 The timing models are written from the func constraints without the driving cells. Their delay arcs carry no on-chip variation, so a session that reads them must apply the 5% derate early and late itself. With it, every boundary port of both models agrees with the routed layout within 1.0 ps at SS and FF (run 024).
 
-Release 1.2 is built from its RTL at both levels, and ``make views`` writes both levels' views as above. Releases 1.0 and 1.1 are rebuilt from their release commits. The file names, pins and abstracts of release 1.2 are those of release 1.1. The top's timing models differ in their clock tree path, as given under Clocks and resets.
+Release 1.2 is built from its RTL at both levels, and ``make views`` writes both levels' views as above. Releases 1.0 and 1.1 are rebuilt from their release commits. The file names, pins and abstracts of release 1.2 are those of release 1.1, and so are the written constraints of both modes (run 035, ``make check-views-same`` against release 1.1's clean build). The top's timing models differ in their clock tree path, as given under Clocks and resets.
 
 
 Known limits
 ------------
 
-The clock skew across the hierarchy is 51.4 ps at SS in release 1.2 (run 032, trial C7), over the 50 ps that the specification proposes, and stands open. The block is not signed off on that target. A chip-level change of the clock feed to the ``clk`` port must keep the port driver and input slew that the constraints assume.
+The clock skew across the hierarchy is 37.6 ps at SS in release 1.2 (run 035), within the 50 ps that the specification proposes. A chip-level change of the clock feed to the ``clk`` port must keep the port driver and input slew that the constraints assume.

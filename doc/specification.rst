@@ -1254,15 +1254,19 @@ Recovery is built into the layout flow of both levels as below. The RTL, synthes
      - Each SRAM's clock buffer is fed from the level of the register tree, up to four levels above its leaf, that brings its clock nearest the registers' median. The H-tree's nets are left alone
    * - long clock nets
      - Clock nets that the SRAM hookup made long get buffers of their own
+   * - port buffers
+     - Every switching port of the top other than the clocks keeps a buffer: the repeaters that a port meets are set dont_touch, so that recovery cannot fold them into the logic behind, and any other port gets a buffer of its own, outputs too
+   * - scan-enable tree
+     - ``scan_en`` is held by case analysis in both modes, so its nets carry no slew in the flow's timer and recovery may shrink their buffers. After recovery the tree is repaired to its slew limit with the port free, and the final stage counts its limits among its misses
    * - final stage
-     - The top's final stage repairs the routed clock tree in up to eight rounds aimed at 30 ps of skew, and repairs timing only where a path misses, with a setup margin of 0, as in release 1.1
+     - The top's final stage repairs the routed clock tree in up to eight rounds aimed at 30 ps of skew, then sizes each SRAM's clock buffer, and a buffer that feeds only SRAM buffers, to bring the SRAMs' arrival nearest the registers' median on the extracted wires, and, when a check misses or the trim changed a cell, repairs in the router's edit session with a setup margin of 0 and a hold margin of 15 ps, with every other cell locked
 
-The SRAM clock feed and the long clock nets are not savings in themselves. In the baseline, release 1.1's hookup fed three SRAM clock buffers from one leaf net over about 100 um, their inputs saw 362 ps of slew against 320 ps, and the top failed the sign-off's electrical check.
+The top's pins are placed from a table written from release 1.1's routed abstract (``flow/top/pins.tcl``), because the pin placer, which release 1.0 used, chooses positions within each edge from the netlist and moved 876 pins of the rebuilt top (run 034). The SRAM clock feed, the long clock nets, the port buffers, the scan-enable repair and the SRAM clock trim are not savings in themselves. In the baseline, release 1.1's hookup fed three SRAM clock buffers from one leaf net over about 100 um, their inputs saw 362 ps of slew against 320 ps, and the top failed the sign-off's electrical check.
 
 Results
 ~~~~~~~
 
-Every trial was judged by the power check on its routed layout and by the own clock check (run 032). The candidate is the flow as committed (run 032, trial F2).
+Every trial was judged by the power check on its routed layout and by the own clock check (run 032). The candidate is trial F2 of run 032; the release adds the closure of run 034 to it and was signed off in run 035.
 
 .. list-table::
    :header-rows: 1
@@ -1303,6 +1307,11 @@ Every trial was judged by the power check on its routed layout and by the own cl
      - 20.173 mW
      - 63.9 ps
      - A1, no crosstalk buffering at the top, the SRAM clock feed and the long clock nets buffered
+   * - release (run 035)
+     - 8.280 mW
+     - 21.366 mW
+     - 37.6 ps
+     - the candidate with the port buffers, the scan-enable repair, release 1.1's pins and the SRAM clock trim (run 034); SIGNOFF PASS at both levels
 
 The breakdown of the top shows where the candidate's saving lies.
 
@@ -1345,9 +1354,9 @@ The breakdown of the top shows where the candidate's saving lies.
 
 SLVT cells at the top fall from 1,771 to 40, and cells of drive x6 or more from 2,142 to 424. The hold buffers fell by a third at unchanged margins. The tile's breakdown is the baseline's within 0.001 mW in every row.
 
-The top meets its target with 20.173 mW against 23.567 mW, 23.0% below the baseline. The tile misses its target of 7.452 mW after three trials. The one trial that saved power in the tile (A2, 1.5%) came from its clock tree and moved the tile's insertion, and the tile's setup repair already sizes its cells for area, which leaves recovery nothing to take. The miss stands as the row ``power`` of the pending file with 8.280 mW.
+The candidate met the top's target with 20.173 mW against 23.567 mW, 23.0% below the baseline, and the release meets it with 21.366 mW, 18.4% below: its 440 port buffers draw 0.686 mW, and the final stage's hold repair after the SRAM clock trim leaves 13,492 hold buffers at 3.067 mW (run 035). The tile misses its target of 7.452 mW after three trials. The one trial that saved power in the tile (A2, 1.5%) came from its clock tree and moved the tile's insertion, and the tile's setup repair already sizes its cells for area, which leaves recovery nothing to take. The miss stands as the row ``power`` of the pending file with 8.280 mW.
 
-Two clock changes were tried alone on the baseline placement. Buffering the long clock nets after the SRAM hookup gave 115.7 ps of flat skew, and feeding each SRAM buffer from the tree level nearest the registers' median gave 126.0 ps. Together, on the candidate, they give 63.9 ps. The top's final stage then repairs the routed tree in up to eight rounds aimed at 30 ps, each kept only where the skew falls and every met check stays met, which gives 51.4 ps (run 032, trial C7), still over the project's 50 ps. That figure stands as a pending row of the clock check; its extremes are two activation groups behind their own clock gates. The candidate's figures come from the power check and the own clock check alone. Its full sign-off, which also judges the SRAM clock slew and the port skew, is the release run.
+Two clock changes were tried alone on the baseline placement. Buffering the long clock nets after the SRAM hookup gave 115.7 ps of flat skew, and feeding each SRAM buffer from the tree level nearest the registers' median gave 126.0 ps. Together, on the candidate, they give 63.9 ps. The top's final stage then repairs the routed tree in up to eight rounds aimed at 30 ps, each kept only where the skew falls and every met check stays met, which gives 51.4 ps (run 032, trial C7), still over the project's 50 ps. Its extremes were two activation groups behind their own clock gates. On the release layout, with the pins fixed, the registers spread only 37.6 ps, and the SRAMs set the skew at 61.0 ps, until the final stage's SRAM clock trim brought it to 37.6 ps (runs 034 and 035).
 
 
 Timing
@@ -1696,6 +1705,8 @@ Release 1.2 is the block of release 1.1, laid out again from its RTL at both lev
 
 The function is release 1.1's, and REVISION stays 0x0001, because it names the register interface, which does not change. The ports, pin positions and layers, the tile and die outlines, the tile array and channels, the clocks, modes, constraints and every locked limit are those of release 1.1. The tile's core is taken from release 1.1 (249 rows of 1,245 sites) instead of from the synthesized area, so that a smaller netlist cannot move the outline and the top's tile pitch. The start utilization is 57.97%. The testbench of release 1.1 is locked.
 
-The flow changes are those of section Power, subsection Recovery: recovery in repair down to a 25 ps setup margin at SS after the clock tree, no crosstalk buffering at the top, and the SRAM clock feed with the long clock nets buffered. The tile's clock insertion is unchanged (164.4 ps at SS against 164.3 ps). The top's register insertion moves earlier, from a mean of 428.8 ps to 396.8 ps at SS, and the Matterhorn-ATTN integration notes give the new range.
+The flow changes are those of section Power, subsection Recovery: recovery in repair down to a 25 ps setup margin at SS after the clock tree, no crosstalk buffering at the top, and the SRAM clock feed with the long clock nets buffered. The top's pins are placed from release 1.1's abstract, and both levels' abstracts and written constraints equal release 1.1's (run 035, ``make check-views-same``). The tile's clock insertion is unchanged (164.4 ps at SS against 164.3 ps). The top's register insertion moves earlier, from a mean of 428.8 ps to 409.9 ps at SS, and the Matterhorn-ATTN integration notes give the new range.
 
-Two items are open. The tile's power target is missed after three trials, at 8.280 mW against 7.452 mW. The flat clock skew is 51.4 ps against the project's 50 ps, with the final stage's repair of the routed tree in up to eight rounds (run 032, trial C7).
+One ``make signoff`` from a clean checkout of commit 5dceb63 gives SIGNOFF PASS at both levels, passes every own check and view check, and keeps the tile's power target open (run 035). The top's setup is +35.5 ps at SS and its hold +12.9 ps at FF, the skew across the hierarchy is 37.6 ps, and the top's own power is 21.366 mW.
+
+One item is open: the tile's power target is missed after three trials, at 8.280 mW against 7.452 mW. The release runs of both levels are still to be made.

@@ -9,7 +9,7 @@ fill link, the result collector, an activation pass-through bus and a register r
 Release 1.2 is release 1.1's block, with its register interface, rebuilt from RTL at both levels with
 less power.
 
-![The routed top of the release 1.2 candidate: SRAM pairs at the west, the 4 x 4 tile array, the result collector at the east](runs/032_top_route.png)
+![The routed top of release 1.2 (run 035): SRAM pairs at the west, the 4 x 4 tile array, the result collector at the east](runs/035_top_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), what the neighbouring blocks must do is in
@@ -18,37 +18,36 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Release 1.2 is **not signed off yet**. Release 1.1's change is folded into rtl/ and tb/ (commit b3ec89c),
-the baseline was rebuilt with release 1.1's scripts (run 031), and the flow of commits 4991df3 to c3e9321
-builds the release 1.2 candidate (run 032). A clean `make signoff` of commit 98bda04 (run 033) gave
-SIGNOFF PASS for `attn_tile` and SIGNOFF FAIL for `attn_top` on the electrical check alone. The top meets
-its power target; the tile's power target and the skew across the hierarchy are missed. Releases 1.1
-(commit 103333c) and 1.0 (commit 442f916) stay signed off. The figures below come from runs 031 to 033.
+Release 1.2 gives SIGNOFF PASS at both levels in one `make signoff` from a clean checkout of commit
+5dceb63 (run 035): `attn_tile` 26 passed and `attn_top` 28 passed, every own check passed or open as
+listed, and the four view checks passed. The record is commit 42f39b1. The tile's release run
+(`signoff run signoff/attn_tile.toml --release`) passed on that commit with run 035's build, lock and
+record included (28 passed); the top's release run is still open, so release 1.2 is not closed. The top
+meets its power target; the tile's is missed after three trials and stands open. Releases 1.1 (commit
+103333c) and 1.0 (commit 442f916) stay signed off. The figures below come from runs 031 and 035.
 
-| target | limit | baseline (031) | release 1.2 candidate |
+| target | limit | baseline (031) | release 1.2 (035) |
 |---|---|---|---|
-| tile power, workload at TT | <= 0.9 x baseline (7.452 mW) | 8.280 mW | 8.280 mW, missed (pending; 033) |
-| top's own logic and clock power, workload at TT | <= 0.9 x baseline (23.567 mW) | 26.185 mW | 20.173 mW, met at 0.770 (033) |
-| sign-off | SIGNOFF PASS | tile PASS; top FAIL (SRAM clock slew, port skew) | tile PASS; top FAIL (scan-enable slew, 3 port buffers) (033) |
-| tile setup at SS / hold at FF | >= 0 | +43.7 / +10.6 ps | +41.8 / +10.6 ps (033) |
-| top setup at SS / hold at FF | >= 0 | +42.9 / +19.0 ps | +39.9 / +6.9 ps (033) |
-| flat clk skew at SS, own check | <= 50 ps (proposed) | 105.6 ps | 63.9 ps (033's flow); 51.4 ps with c3e9321's clock repair (032, C7), missed (pending) |
-| tile clock insertion at SS | unchanged (164.3 ps) | 164.3 ps | 164.4 ps (032) |
-| static drop at the top | <= 2.0% | | 1.034% (033) |
-| outlines, pins, tile core | unchanged | unchanged | 249 rows of 1,245 sites, held by the flow |
+| sign-off | SIGNOFF PASS | tile PASS; top FAIL (SRAM clock slew, port skew) | tile PASS, top PASS |
+| tile power, workload at TT | <= 0.9 x baseline (7.452 mW) | 8.280 mW | 8.280 mW, missed (pending) |
+| top's own logic and clock power, workload at TT | <= 0.9 x baseline (23.567 mW) | 26.185 mW | 21.366 mW, met at 0.816 |
+| tile setup at SS / hold at FF | >= 0 | +43.7 / +10.6 ps | +41.8 / +10.6 ps |
+| top setup at SS / hold at FF | >= 0 | +42.9 / +19.0 ps | +35.5 / +12.9 ps |
+| flat setup at SS / hold at FF, accumulator loop of all 16 tiles | >= 0 | | +27.2 / +9.6 ps; loop +32.0 / +26.1 ps |
+| flat clk skew at SS, own check | <= 50 ps | 105.6 ps | 37.6 ps |
+| tile clock insertion at SS | unchanged (164.3 ps) | 164.3 ps | 164.4 ps |
+| static drop, both levels | <= 2.0% | | 1.151% (top 1.036%) |
+| pins, abstracts and written constraints | equal to release 1.1's | 876 top pins moved (034) | equal (`make check-views-same`) |
+| tile core | 249 rows of 1,245 sites | held | held |
 
 ### Open
 
-- The top's electrical check (run 033): the scan-enable tree reaches 40 SE pins with 402 ps of slew
-  against 320 ps, and `act_in_valid`, `res_valid` and `ring_out_valid` meet logic without a port buffer.
-  Both came with turning off the router's crosstalk buffering at the top, which had covered them.
-- The skew across the hierarchy: 51.4 ps against the proposed 50 ps, in signoff/pending under `clocks`.
-  Its extremes are two activation groups behind their own clock gates (run 032).
+- The top's release run (`signoff run signoff/attn_top.toml --release`) on the release commit, which
+  takes about 100 minutes; the tile's passed.
 - The tile's power target: three trials reached at best 8.154 mW (0.985), which moved the tile's clock
   insertion by 16 ps; it stands in signoff/pending under `power` with what limits it (run 032).
-- Run 033's own checks and view checks, which had not finished when its record was written, a whole
-  sign-off of the flow of c3e9321, one `make signoff` from a clean checkout of the release commit, and
-  the release runs of both levels.
+- The top's register insertion at SS is 18.9 ps earlier than release 1.1's (integration notes, section
+  Clocks and resets), which the chip's clock tree must follow.
 - From release 1.1: the SRAMs are empty cells with a typical-only timing model (every figure through
   them, power included, is an estimate), a clear of STATUS[4] in the fourth cycle after a compute reset
   depends on how its synchronizer resolves, so the bench's expectation there holds in simulation only,
@@ -62,10 +61,12 @@ its power target; the tile's power target and the skew across the hierarchy are 
   threshold voltage, beside release 1.1's (run 031, `flow/power_report.py`).
 - Four power trials and the candidate, each judged by the sign-off's power check on its routed layout
   (run 032), and the own power check, seen to fail on a figure over its bound (`make test-checks`).
+- The top's closure (run 034): every switching port keeps a buffer and the scan-enable tree is repaired
+  after power recovery (electrical 13 of 13), the pins are placed from release 1.1's abstract, and the
+  SRAM clocks are trimmed on the routed tree (flat skew 37.6 ps).
+- One `make signoff` from a clean checkout (run 035), with the record of both levels.
 - The specification's power and release 1.2 sections, the integration notes for release 1.2 and the
-  review table's rows P1 to P13, written from the candidate's figures.
-- CI passes its 14 steps at commit c3e9321 in a clean clone with an empty HOME, in 854 s of wall time
-  beside a sign-off run.
+  review table's rows P1 to P16.
 - Release 1.1's stale comment in the top's constraints.
 
 ## Release 1.1
@@ -170,7 +171,8 @@ compares its figures. `make mutant-proofs` runs the sequential proofs of the two
 bench does not catch. `make views` builds the hand-off views alone: GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF and SDC. The view checks read them as an integrator does and
 compare the models with the routed levels, and `make test-check-views` sees each of them fail on a
-broken copy.
+broken copy. `make check-views-same OTHER_TILE_VIEWS=DIR OTHER_TOP_VIEWS=DIR` compares both levels'
+abstracts and written constraints with another release's views, built from its own commit.
 
 build/ holds every result. It may be a link to a cache folder; make rebuilds it from committed files,
 and redoes a stage only when the content of its inputs changes.

@@ -1705,7 +1705,7 @@ Release 1.2 is the block of release 1.1, laid out again from its RTL at both lev
 
 The function is release 1.1's, and REVISION stays 0x0001, because it names the register interface, which does not change. The ports, pin positions and layers, the tile and die outlines, the tile array and channels, the clocks, modes, constraints and every locked limit are those of release 1.1. The tile's core is taken from release 1.1 (249 rows of 1,245 sites) instead of from the synthesized area, so that a smaller netlist cannot move the outline and the top's tile pitch. The start utilization is 57.97%. The testbench of release 1.1 is locked.
 
-The flow changes are those of section Power, subsection Recovery: recovery in repair down to a 25 ps setup margin at SS after the clock tree, no crosstalk buffering at the top, and the SRAM clock feed with the long clock nets buffered. The top's pins are placed from release 1.1's abstract, and both levels' abstracts and written constraints equal release 1.1's (run 035, ``make check-views-same``). The tile's clock insertion is unchanged (164.4 ps at SS against 164.3 ps). The top's register insertion moves earlier, from a mean of 428.8 ps to 409.9 ps at SS, and the Matterhorn-ATTN integration notes give the new range.
+The flow changes are those of section Power, subsection Recovery: recovery in repair down to a 25 ps setup margin at SS after the clock tree, no crosstalk buffering at the top, the SRAM clock feed with the long clock nets buffered, and what closing the top needed (run 034): a buffer at every switching port, the scan-enable tree repaired after recovery, and the SRAM clocks trimmed on the routed tree. The top's pins are placed from release 1.1's abstract, and both levels' abstracts and written constraints equal release 1.1's (run 035, ``make check-views-same``). The tile's clock insertion is unchanged (164.4 ps at SS against 164.3 ps). The top's register insertion moves earlier, from a mean of 428.8 ps to 409.9 ps at SS, and the Matterhorn-ATTN integration notes give the new range.
 
 One ``make signoff`` from a clean checkout of commit 5dceb63 gives SIGNOFF PASS at both levels, passes every own check and view check, and keeps the tile's power target open (run 035). The top's setup is +35.5 ps at SS and its hold +12.9 ps at FF, the skew across the hierarchy is 37.6 ps, and the top's own power is 21.366 mW.
 

@@ -98,15 +98,15 @@ TOP_VIEW_INPUTS := $(TOP_FINAL).odb $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/rout
 top_view_run = $(call run_logged,$(TOP_VIEWS)/$(1).log,FLOW_IN=$(TOP_FINAL).odb FLOW_SDC=$(2) FLOW_LIBERTY="$(3)" \
 	FLOW_MACRO_LIBERTY="$(4)" FLOW_TOP=$(TOP) FLOW_REPORTS=$(TOP_BUILD)/reports VIEW_CORNER=$(1) VIEW_OUT=$(TOP_VIEWS) \
 	$(PIN) $(PNR) $(TOP_FLOW)/write_views.tcl)
-$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEW_INPUTS) $(TOP_SDC_FUNC)
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEW_INPUTS) $(TOP_SDC_FUNC) $(TILE_LIB_SS)
 	@mkdir -p $(@D)
 	@$(call top_view_run,layout,$(TOP_SDC_FUNC),$(LIBERTY_SS),$(TILE_LIB_SS) $(SRAM_LIB))
 $(TOP_VIEWS)/$(TOP).v $(TOP_VIEWS)/$(TOP)_func.sdc: $(TOP_VIEWS)/$(TOP).lef
-$(TOP_VIEWS)/$(TOP)_shift.sdc: $(TOP_VIEW_INPUTS) $(TOP_SDC_SHIFT)
+$(TOP_VIEWS)/$(TOP)_shift.sdc: $(TOP_VIEW_INPUTS) $(TOP_SDC_SHIFT) $(TILE_LIB_SS)
 	@mkdir -p $(@D)
 	@$(call top_view_run,shift,$(TOP_SDC_SHIFT),$(LIBERTY_SS),$(TILE_LIB_SS) $(SRAM_LIB))
 define top_corner_view
-$(TOP_VIEWS)/$(TOP)_$(1).lib: $(TOP_VIEW_INPUTS) $(TOP_SDC_VIEW) $(TOP_SDC_FUNC)
+$(TOP_VIEWS)/$(TOP)_$(1).lib: $(TOP_VIEW_INPUTS) $(TOP_SDC_VIEW) $(TOP_SDC_FUNC) $(3)
 	@mkdir -p $$(@D)
 	@$$(call top_view_run,$(1),$(TOP_SDC_VIEW),$(2),$(3) $(SRAM_LIB))
 $(TOP_VIEWS)/$(TOP)_$(1).spef: $(TOP_VIEWS)/$(TOP)_$(1).lib

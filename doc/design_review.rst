@@ -143,7 +143,7 @@ The power recovery of release 1.2 (Matterhorn-ATTN specification, section Releas
 
 The second review had the corrected change, the requirements, the specification, the interface and the integration notes, the layout scripts of both levels, the constraints, the own checks and sign-off configurations, the stage rules of the Makefile, the equivalence job, run 013's record and the sign-off command's documents. It ran no tool and worked every case from the figures in those files, marking its own estimates. It added rows P6 to P13. It found sound the top's target on ``power_mw - macro_power_mw`` (the subtraction removes the tiles and the SRAMs exactly, and the SRAM's internal power is a flat table for each edge, so sizing at the top cannot move power into it), the like-for-like comparison (same locked bench, same workload run, TT corner and extraction, and a cycle-exact function, so the workload has the same length), the fixed tile core with its pitch and channels, the IR-drop split, the SLVT share, the scan chains and the name patterns of the crossing constraints, the latency and throughput, the fixed H-tree buffers, REVISION at 0x0001 with the reset check's STATUS 0x0010, and the own power check.
 
-The covering runs are runs 031 and 032. Run 031 is the baseline, release 1.1's RTL rebuilt with release 1.1's scripts and run through the sign-off on the locked bench. Its tile signs off, and its top fails the electrical check (SRAM clock slew) and the clock check (port skew), so the unchanged scripts no longer close release 1.1 on the rebuilt top. Run 032 holds the power trials, each judged by the sign-off's power check on its routed layout and by the own clock check. Trial F2 of run 032 is the candidate flow as committed. The release run of the candidate (``make signoff`` of both levels from a clean checkout) had not finished when this table was written, so no row below rests on a sign-off of the candidate.
+The covering runs are runs 031 and 032. Run 031 is the baseline, release 1.1's RTL rebuilt with release 1.1's scripts and run through the sign-off on the locked bench. Its tile signs off, and its top fails the electrical check (SRAM clock slew) and the clock check (port skew), so the unchanged scripts no longer close release 1.1 on the rebuilt top. Run 032 holds the power trials, each judged by the sign-off's power check on its routed layout and by the own clock check. Trial F2 of run 032 is the candidate flow as committed. The candidate did not close the top (run 033, rows P14 to P16). Where a row's covering column names run 035 (one ``make signoff`` of the closed flow from a clean checkout) or run 036 (the release runs of both levels), the row rests on the signed-off release.
 
 Rows P14 to P16 were not found by a review: the sign-off of run 033, the own clock check and the comparison of the views with release 1.1's found them while the top was closed (runs 033 and 034), and run 035, one ``make signoff`` from a clean checkout, covers their fixes.
 
@@ -160,7 +160,7 @@ Rows P14 to P16 were not found by a review: the sign-off of run 033, the own clo
      - A bounded power goal that is missed after three attempts stands open, which makes the verdict SIGNOFF OPEN and fails the release run. A release that meets every limit could then not be signed off.
      - high
      - The power figures are recorded by the sign-off as goals without a bound. The 10% target is an own check (``make check-power``), and a miss is listed as the row ``power`` of the pending file.
-     - ``make test-checks``, in which the power check fails on a figure over its bound and on a missing report. The release run of both levels is open
+     - ``make test-checks``, in which the power check fails on a figure over its bound and on a missing report; the release runs of both levels on commit dbee7e0 (run 036), which pass with the tile's power miss listed in the pending file
    * - P2
      - The tile's core is sized from the cell area. A cut of 9 um2 (0.35%) at synthesis drops one row, so the die shrinks from 69.39 to 69.12 um and the top's pitch follows. With the outline held instead, a cut of more than 1.7% fails the own utilization check (58% within 1 point) while the floorplan check in CI (3 points) passes.
      - high

@@ -18,17 +18,20 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Release 1.2 gives SIGNOFF PASS at both levels in one `make signoff` from a clean checkout of commit
-5dceb63 (run 035): `attn_tile` 26 passed and `attn_top` 28 passed, every own check passed or open as
-listed, and the four view checks passed. The record is commit 42f39b1. The tile's release run
-(`signoff run signoff/attn_tile.toml --release`) passed on that commit with run 035's build, lock and
-record included (28 passed); the top's release run is still open, so release 1.2 is not closed. The top
-meets its power target; the tile's is missed after three trials and stands open. Releases 1.1 (commit
-103333c) and 1.0 (commit 442f916) stay signed off. The figures below come from runs 031 and 035.
+Release 1.2 is signed off at both levels. One `make signoff` from a clean checkout of commit 5dceb63
+gives SIGNOFF PASS for `attn_tile` (26 passed) and `attn_top` (28 passed), passes every own check and
+view check, and leaves the tile's power target open (run 035). The release runs of both levels passed
+on the release commit, dbee7e0, which changes no flow script, constraint or RTL from 5dceb63 (run 036):
+`attn_tile` 28 passed and `attn_top` 30 passed, lock and record included. The top meets its power
+target; the tile misses its target after three trials, and the miss stays open in signoff/pending.
+Releases 1.1 (commit 103333c) and 1.0 (commit 442f916) stay signed off. The figures below come from
+runs 031, 035 and 036. To rebuild release 1.2, check out commit dbee7e0, link or create build/, and
+run `make signoff`, which rebuilds both levels, their views and every check in about 2 h 50 min on 15
+cores (run 035).
 
 | target | limit | baseline (031) | release 1.2 (035) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | tile PASS; top FAIL (SRAM clock slew, port skew) | tile PASS, top PASS |
+| sign-off | SIGNOFF PASS | tile PASS; top FAIL (SRAM clock slew, port skew) | tile PASS, top PASS; release runs PASS (036) |
 | tile power, workload at TT | <= 0.9 x baseline (7.452 mW) | 8.280 mW | 8.280 mW, missed (pending) |
 | top's own logic and clock power, workload at TT | <= 0.9 x baseline (23.567 mW) | 26.185 mW | 21.366 mW, met at 0.816 |
 | tile setup at SS / hold at FF | >= 0 | +43.7 / +10.6 ps | +41.8 / +10.6 ps |
@@ -42,8 +45,6 @@ meets its power target; the tile's is missed after three trials and stands open.
 
 ### Open
 
-- The top's release run (`signoff run signoff/attn_top.toml --release`) on the release commit, which
-  takes about 100 minutes; the tile's passed.
 - The tile's power target: three trials reached at best 8.154 mW (0.985), which moved the tile's clock
   insertion by 16 ps; it stands in signoff/pending under `power` with what limits it (run 032).
 - The top's register insertion at SS is 18.9 ps earlier than release 1.1's (integration notes, section
@@ -64,7 +65,9 @@ meets its power target; the tile's is missed after three trials and stands open.
 - The top's closure (run 034): every switching port keeps a buffer and the scan-enable tree is repaired
   after power recovery (electrical 13 of 13), the pins are placed from release 1.1's abstract, and the
   SRAM clocks are trimmed on the routed tree (flat skew 37.6 ps).
-- One `make signoff` from a clean checkout (run 035), with the record of both levels.
+- One `make signoff` from a clean checkout (run 035), with the record of both levels, and the release
+  runs of both levels on commit dbee7e0 (run 036).
+- `make top-views` builds the tile's TT and FF models that the top's views need.
 - The specification's power and release 1.2 sections, the integration notes for release 1.2 and the
   review table's rows P1 to P16.
 - Release 1.1's stale comment in the top's constraints.

@@ -3,7 +3,7 @@ Matterhorn-ATTN integration notes
 
 Each block sits beside one tensor cluster, between the score engine on its west side, the fabric's fill port on its south side and the result receiver on its east side. The activation bus of the matrix engine crosses it from south to north, and the register ring enters and leaves on the west. The ports and their handshakes are specified in the Matterhorn-ATTN interface, section Ports of attn_top.
 
-Release 1.2 is the block of release 1.1, laid out again from its RTL at both levels with less power. The function, the ports, the pin positions and layers, the die and tile outlines, the port budgets, the clocks, the modes and the register interface are those of release 1.1. What an integrator sees change is the top's clock insertion (section Clocks and resets), its power (section Power) and the stitching of the scan chains (section Test). The release 1.2 figures below are those of its signed-off layout, from one ``make signoff`` of a clean checkout of commit 5dceb63 (run 035).
+Release 1.2 is the block of release 1.1, laid out again from its RTL at both levels with less power. The function, the ports, the pin positions and layers, the die and tile outlines, the port budgets, the clocks, the modes and the register interface are those of release 1.1. What an integrator sees change is the top's clock insertion (section Clocks and resets), its power (section Power) and the stitching of the scan chains (section Test). The release 1.2 figures below are those of its signed-off layout, from one ``make signoff`` of a clean checkout of commit 5dceb63 (run 035), which a clean checkout of the release commit dbee7e0 repeats byte for byte (run 037).
 
 
 Edges and neighbours

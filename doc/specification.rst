@@ -1709,4 +1709,4 @@ The flow changes are those of section Power, subsection Recovery: recovery in re
 
 One ``make signoff`` from a clean checkout of commit 5dceb63 gives SIGNOFF PASS at both levels, passes every own check and view check, and keeps the tile's power target open (run 035). The top's setup is +35.5 ps at SS and its hold +12.9 ps at FF, the skew across the hierarchy is 37.6 ps, and the top's own power is 21.366 mW.
 
-The release runs of both levels passed on the release commit, dbee7e0, with the lock and the record of run 035 (run 036): ``attn_tile`` 28 checks passed and ``attn_top`` 30. One item is open: the tile's power target is missed after three trials, at 8.280 mW against 7.452 mW.
+The release runs of both levels passed on the release commit, dbee7e0, with the lock and the record of run 035 (run 036): ``attn_tile`` 28 checks passed and ``attn_top`` 30. One ``make signoff`` from a clean checkout of dbee7e0 gives the same layouts, figures and verdicts as run 035 (run 037). One item is open: the tile's power target is missed after three trials, at 8.280 mW against 7.452 mW.

@@ -75,3 +75,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 035_clean_signoff,attn_top,sign-off,0.0355,0.0,0.0129,0,0,4788.7,33637,5dceb63
 036_release_runs,attn_tile,release run,0.0418,0.0,0.0106,0,0,2763.5,18475,dbee7e0
 036_release_runs,attn_top,release run,0.0355,0.0,0.0129,0,0,4788.7,33637,dbee7e0
+037_release_clean_signoff,attn_tile,sign-off,0.0418,0.0,0.0106,0,0,2763.5,18475,dbee7e0
+037_release_clean_signoff,attn_top,sign-off,0.0355,0.0,0.0129,0,0,4788.7,33637,dbee7e0

@@ -18,18 +18,18 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Release 1.2 is signed off at both levels. One `make signoff` from a clean checkout of commit 5dceb63
-gives SIGNOFF PASS for `attn_tile` (26 passed) and `attn_top` (28 passed), passes every own check and
-view check, and leaves the tile's power target open (run 035). The release runs of both levels passed
-on the release commit, dbee7e0, which changes no flow script, constraint or RTL from 5dceb63 (run 036):
-`attn_tile` 28 passed and `attn_top` 30 passed, lock and record included. The top meets its power
-target; the tile misses its target after three trials, and the miss stays open in signoff/pending.
-Releases 1.1 (commit 103333c) and 1.0 (commit 442f916) stay signed off. The figures below come from
-runs 031, 035 and 036. To rebuild release 1.2, check out commit dbee7e0, link or create build/, and
-run `make signoff`, which rebuilds both levels, their views and every check in about 2 h 50 min on 15
-cores (run 035).
+Release 1.2 is signed off at both levels on its release commit, dbee7e0. One `make signoff` from a
+clean checkout of that commit gives SIGNOFF PASS for `attn_tile` (26 passed) and `attn_top` (28
+passed), passes every own check and view check, and leaves the tile's power target open (run 037, the
+same layouts and figures as run 035 on commit 5dceb63). The release runs of both levels passed on that
+commit (run 036): `attn_tile` 28 passed and `attn_top` 30 passed, lock and record included. The top
+meets its power target; the tile misses its target after three trials, and the miss stays open in
+signoff/pending. Releases 1.1 (commit 103333c) and 1.0 (commit 442f916) stay signed off. The figures
+below come from runs 031, 035, 036 and 037. To rebuild release 1.2, check out commit dbee7e0, link or
+create build/, and run `make signoff`, which rebuilds both levels, their views and every check in about
+2 h 20 min to 2 h 50 min on 15 cores (runs 037 and 035).
 
-| target | limit | baseline (031) | release 1.2 (035) |
+| target | limit | baseline (031) | release 1.2 (035, 037) |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | tile PASS; top FAIL (SRAM clock slew, port skew) | tile PASS, top PASS; release runs PASS (036) |
 | tile power, workload at TT | <= 0.9 x baseline (7.452 mW) | 8.280 mW | 8.280 mW, missed (pending) |
@@ -65,8 +65,9 @@ cores (run 035).
 - The top's closure (run 034): every switching port keeps a buffer and the scan-enable tree is repaired
   after power recovery (electrical 13 of 13), the pins are placed from release 1.1's abstract, and the
   SRAM clocks are trimmed on the routed tree (flat skew 37.6 ps).
-- One `make signoff` from a clean checkout (run 035), with the record of both levels, and the release
-  runs of both levels on commit dbee7e0 (run 036).
+- One `make signoff` from a clean checkout (run 035), with the record of both levels; the release runs
+  of both levels on commit dbee7e0 (run 036) and one `make signoff` from a clean checkout of that commit
+  (run 037).
 - `make top-views` builds the tile's TT and FF models that the top's views need.
 - The specification's power and release 1.2 sections, the integration notes for release 1.2 and the
   review table's rows P1 to P16.

@@ -12,7 +12,7 @@ top_supply_layer = "M5"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.952
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

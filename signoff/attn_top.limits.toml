@@ -15,7 +15,7 @@ macro_mw.fakeram_256x128 = 5.0
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.952
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

@@ -85,7 +85,7 @@ $(TILE_BUILD)/synth/synth.v: $(STAMPS)/tile_synth.sha
 # layout stages: $(call tile_stage,NUMBER_NAME,INPUT,SCRIPT,SDC[,FAST_LIBERTY])
 # Stages from the clock tree on are timed and repaired at the fast corner too.
 define tile_stage
-$(eval $(call content_stamp,tile_$(1),$(2) $(TILE_FLOW)/$(3).tcl $(TILE_COMMON) $(4) $(wildcard $(PNR_HOOKS)/$(3).tcl $(PNR_HOOKS)/power.tcl),$(PNR) $(LIBERTY_SS) $(DONT_USE)$(if $(5), $(5))))
+$(eval $(call content_stamp,tile_$(1),$(2) $(TILE_FLOW)/$(3).tcl $(TILE_COMMON) $(4) $(wildcard $(PNR_HOOKS)/$(3).tcl),$(PNR) $(LIBERTY_SS) $(DONT_USE)$(if $(5), $(5))))
 $(TILE_BUILD)/$(1).odb: $(STAMPS)/tile_$(1).sha
 	@echo "$(TILE): $(3)"
 	@$$(call run_logged,$(TILE_BUILD)/logs/$(1).log,FLOW_IN=$(2) FLOW_OUT=$(TILE_BUILD)/$(1) FLOW_SDC=$(4) \

@@ -4,7 +4,7 @@ foreach netlist $env(VIEWS_NETLISTS) { read_verilog $netlist }
 link_design $env(VIEWS_TOP)
 
 # clocks at the ports, as the integrator sees them
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 952 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 if {[llength [get_ports -quiet ring_clk]]} {

@@ -45,7 +45,7 @@ $(TOP_BUILD)/synth/synth.v: $(STAMPS)/top_synth.sha
 
 # layout stages: $(call top_stage,NUMBER_NAME,INPUT,SCRIPT,SDC)
 define top_stage
-$(eval $(call content_stamp,top_$(1),$(2) $(TOP_FLOW)/$(3).tcl $(TOP_COMMON) $(4) $(TILE_LEF) $(TILE_LIB_SS) $(wildcard $(PNR_HOOKS)/$(3).tcl $(PNR_HOOKS)/power.tcl),$(PNR) $(LIBERTY_SS) $(DONT_USE)))
+$(eval $(call content_stamp,top_$(1),$(2) $(TOP_FLOW)/$(3).tcl $(TOP_COMMON) $(4) $(TILE_LEF) $(TILE_LIB_SS) $(wildcard $(PNR_HOOKS)/$(3).tcl),$(PNR) $(LIBERTY_SS) $(DONT_USE)))
 $(TOP_BUILD)/$(1).odb: $(STAMPS)/top_$(1).sha
 	@echo "$(TOP): $(3)"
 	@$$(call run_logged,$(TOP_BUILD)/logs/$(1).log,FLOW_IN=$(2) FLOW_OUT=$(TOP_BUILD)/$(1) FLOW_SDC=$(4) \
@@ -63,7 +63,7 @@ TOP_PLACED_DEF := $(TOP_BUILD)/6_detail_place.def
 
 # stages from the clock tree on, timed and repaired at SS and FF with the macros' views of both
 define top_routed_stage
-$(eval $(call content_stamp,top_$(1),$(2) $(TOP_FLOW)/$(3).tcl $(TOP_COMMON) $(TOP_FLOW)/routed.tcl $(4) $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(wildcard $(PNR_HOOKS)/$(3).tcl $(PNR_HOOKS)/power.tcl),$(PNR) $(LIBERTY_SS) $(LIBERTY_FF) $(DONT_USE)))
+$(eval $(call content_stamp,top_$(1),$(2) $(TOP_FLOW)/$(3).tcl $(TOP_COMMON) $(TOP_FLOW)/routed.tcl $(4) $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(wildcard $(PNR_HOOKS)/$(3).tcl),$(PNR) $(LIBERTY_SS) $(LIBERTY_FF) $(DONT_USE)))
 $(TOP_BUILD)/$(1).odb: $(STAMPS)/top_$(1).sha
 	@echo "$(TOP): $(3)"
 	@$$(call run_logged,$(TOP_BUILD)/logs/$(1).log,FLOW_IN=$(2) FLOW_OUT=$(TOP_BUILD)/$(1) FLOW_SDC=$(4) \

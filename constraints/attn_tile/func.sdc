@@ -1,7 +1,7 @@
 # units: ps and fF, from the slow corner's Liberty
 
 # clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 952 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

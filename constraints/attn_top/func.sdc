@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 952 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -81,21 +81,21 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 # rst_n and ring_rst_n are asserted asynchronously at the port and reach only the first stage
 # of their synchronizer, so each path is bounded rather than timed to a clock edge; one compute
 # period keeps the release within the synchronizer's two-cycle latency
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_sync.meta*/D]
+set_max_delay 952 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_sync.meta*/D]
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_rst_sync.meta*/D]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_ring_rst_sync.meta*/D]
+set_max_delay 952 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_ring_rst_sync.meta*/D]
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins u_ring_rst_sync.meta*/D]
 
 # compute to ring crossings
 # the five status levels and the three clear acknowledges each enter a two-flop synchronizer on
 # ring_clk; the bound of one compute period keeps a read 2 to 3 ring cycles behind the source
 set ring_sync [get_pins u_ring_node.*sync.meta*/D]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $ring_sync
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to $ring_sync
 set_false_path -hold -from [get_clocks clk] -to $ring_sync
 
 # ring to compute crossings
 # the three clear requests enter two-flop synchronizers on clk; the four-phase handshake holds
 # each request until its acknowledge returns, so one compute period of skew is harmless
 set compute_sync [get_pins u_sram_seq.g_clear*.u_clear_sync.meta*/D]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $compute_sync
+set_max_delay 952 -ignore_clock_latency -from [get_clocks ring_clk] -to $compute_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $compute_sync

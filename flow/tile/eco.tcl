@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 read_stage
 set_dont_use $env(FLOW_DONT_USE)
-run_hook power
 
 proc extract {} {
     extract_parasitics -for_timing -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 read_stage
 set_dont_use $env(FLOW_DONT_USE)
-run_hook power
 
 # global route
 # Overflow stops the stage, so that no congested route reaches the detailed router.

@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] routed.tcl]
 
 read_routed_stage
 set_dont_use $env(FLOW_DONT_USE)
-run_hook power
 set block [ord::get_db_block]
 
 hold_port_buffers

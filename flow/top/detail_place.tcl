@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_stage
 set_dont_use $env(FLOW_DONT_USE)
-run_hook power
 
 # The SRAM channel's density cap serves global placement. The legalizer counts the taps and
 # endcaps in the channel as fixed cells under a blockage, so the cap is lifted here.

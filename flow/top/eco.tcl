@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] routed.tcl]
 set ::clock_tree_built 1
 read_routed_stage
 set_dont_use $env(FLOW_DONT_USE)
-run_hook power
 
 # ends that miss setup, or hold with the ECO's margin, at either corner, and broken limits
 proc misses {} {

@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_stage
 set_dont_use $env(FLOW_DONT_USE)
-run_hook power
 check_supplies
 
 check_constrained 1

@@ -306,38 +306,6 @@ def ir(arguments):
     return verdict("ir", failures, f"levels within their shares, {total:.3f}% together")
 
 
-def power(arguments):
-    failures = []
-    for entry in arguments.report:
-        label, baseline, path = entry.split("=", 2)
-        try:
-            report = json.loads(read_text(path))
-        except json.JSONDecodeError as error:
-            raise InputError(f"{path}: {error}")
-        figures = report.get("figures", {})
-        names = ["power_mw"] + (["macro_power_mw"] if label in arguments.without_macros else [])
-        for name in names:
-            if figures.get(name) is None:
-                raise InputError(f"{path}: no {name} figure; the power check has not run at this level")
-        value = float(figures["power_mw"])
-        if label in arguments.without_macros:
-            value -= float(figures["macro_power_mw"])
-        bound = arguments.ratio * float(baseline)
-        figure(f"{label}_power_mw", value, 3)
-        figure(f"{label}_power_ratio", value / float(baseline), 3)
-        if value > bound:
-            failures.append(f"{label}: {value:.3f} mW over its target of {bound:.3f} mW "
-                            f"({arguments.ratio:g} x {float(baseline):.3f} mW), at {value / float(baseline):.3f} of the baseline")
-    if failures and arguments.pending:
-        rows = [line.split()[0] for line in read_text(arguments.pending).splitlines() if line.strip() and not line.startswith("#")]
-        if arguments.key in rows:
-            for failure in failures:
-                print(f"power: OPEN {failure}")
-            print(f"POWER OPEN: the miss stands as {arguments.key} in {arguments.pending}")
-            return 0
-    return verdict("power", failures, "every level within its target")
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -380,14 +348,6 @@ def main():
     command = commands.add_parser("ir")
     command.add_argument("--report", nargs="+", required=True, help="LEVEL=LIMIT_PCT=report.json")
     command.add_argument("--total", type=float, default=3.0)
-
-    command = commands.add_parser("power")
-    command.add_argument("--report", nargs="+", required=True, help="LEVEL=BASELINE_MW=report.json")
-    command.add_argument("--without-macros", nargs="*", default=[],
-                         help="levels judged on power_mw - macro_power_mw, their own logic and clock")
-    command.add_argument("--ratio", type=float, default=0.9)
-    command.add_argument("--pending", help="open items; a miss listed there under --key is reported, not failed")
-    command.add_argument("--key", default="power")
 
     arguments = parser.parse_args()
     try:

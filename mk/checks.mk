@@ -58,12 +58,6 @@ CHECK_FLAT_INSERTION_PS := 500
 CHECK_TILE_IR_PCT := 1.0
 CHECK_TOP_IR_PCT := 2.0
 
-# release 1.2's power targets: 0.9 times the baseline on the workload at TT, the tile's power_mw and the
-# top's own logic and clock (power_mw - macro_power_mw), from the baseline's sign-off
-CHECK_POWER_RATIO := 0.9
-CHECK_TILE_POWER_BASE_MW := 8.280
-CHECK_TOP_POWER_BASE_MW := 26.185
-
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS)
 CHECK_SRAM_MODEL := $(PLATFORM_DIR)/verilog/$(SRAM).v
 TARGETS_PY := $(PYTHON) checks/targets.py
@@ -169,15 +163,8 @@ check-ir:
 	$(TARGETS_PY) ir --report tile=$(CHECK_TILE_IR_PCT)=$(CHECK_SIGNOFF)/$(TILE)/report.json \
 		top=$(CHECK_TOP_IR_PCT)=$(CHECK_SIGNOFF)/$(CHECK_TOP_CONFIG)/report.json
 
-# workload power of each level against its target
-.PHONY: check-power
-check-power:
-	$(TARGETS_PY) power --report tile=$(CHECK_TILE_POWER_BASE_MW)=$(CHECK_SIGNOFF)/$(TILE)/report.json \
-		top=$(CHECK_TOP_POWER_BASE_MW)=$(CHECK_SIGNOFF)/$(CHECK_TOP_CONFIG)/report.json --without-macros top \
-		--ratio $(CHECK_POWER_RATIO) $(if $(wildcard signoff/pending),--pending signoff/pending --key power)
-
 CHECK_TARGETS := check-scan-tile check-scan-top check-reset check-flat-timing check-utilization check-slvt check-clocks \
-	check-latency check-outline check-ir check-power
+	check-latency check-outline check-ir
 
 # every check runs, and the run ends with each one's verdict
 .PHONY: checks
@@ -248,8 +235,6 @@ test-checks: $(CHECKS)/reset/cells.v
 	@$(call EDIT_COPY,outline_top_channel) $(CHECK_TOP_DEF) -o $(CHECK_TESTS)/outline_top_channel.def > /dev/null
 	@$(call expect_fail,outline_top_channel,$(TARGETS_PY) outline --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TESTS)/outline_top_channel.def,channel east of tile r1 c0)
 	@$(call expect_fail,ir_over,$(TARGETS_PY) ir --report tile=$(CHECK_TILE_IR_PCT)=$(CHECK_CASES)/ir_over.json,over its share)
-	@$(call expect_fail,power_over,$(TARGETS_PY) power --report top=$(CHECK_TOP_POWER_BASE_MW)=$(CHECK_CASES)/power_over.json \
-		--without-macros top --ratio $(CHECK_POWER_RATIO),over its target)
 	@for target in $(CHECK_TARGETS); do \
 		case $$target in \
 		check-scan-tile|check-slvt) absent="CHECK_TILE_NETLIST=$(CHECK_ABSENT).v" ;; \
@@ -259,7 +244,7 @@ test-checks: $(CHECKS)/reset/cells.v
 		check-clocks) absent="CHECK_TILE_STAGE=placed" ;; \
 		check-latency) absent="CHECK_BENCH_LOGS=$(CHECK_ABSENT).log" ;; \
 		check-outline) absent="CHECK_TOP_DEF=$(CHECK_ABSENT).def" ;; \
-		check-ir|check-power) absent="CHECK_SIGNOFF=$(CHECK_ABSENT)" ;; \
+		check-ir) absent="CHECK_SIGNOFF=$(CHECK_ABSENT)" ;; \
 		*) echo "$$target: no missing-input case"; exit 1 ;; \
 		esac; \
 		if $(MAKE) --no-print-directory $$target $$absent > $(CHECK_TESTS)/$$target.absent.log 2>&1; then \

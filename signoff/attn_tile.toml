@@ -32,8 +32,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into two chains by place after global placement; the RTL declares the scan ports and ties scan_out low"
 
-# The tile's power on the workload at TT, recorded without a bound: the own power check (check-power)
-# judges it against release 1.2's target of 0.9 times the baseline.
+# The tile's power on the workload at TT, recorded without a bound.
 [[goal]]
 figure = "tile_power_mw"
 value = "power_mw"

@@ -414,16 +414,43 @@ def sdc_commands(path):
     """Commands of a written SDC, comments and blank lines left out; the register that a port budget
     counts from, which the flow picks near the tree's mean arrival, is named REF."""
     commands = []
+    pending = ""
     with open(path) as handle:
         for line in handle:
             line = line.strip()
-            if line and not line.startswith("#"):
-                commands.append(REFERENCE_PIN.sub("-reference_pin REF", line))
+            if not pending and (not line or line.startswith("#")):
+                continue
+            if line.endswith("\\"):
+                pending += line[:-1] + " "
+                continue
+            commands.append(REFERENCE_PIN.sub("-reference_pin REF", pending + line))
+            pending = ""
+    if pending:
+        commands.append(REFERENCE_PIN.sub("-reference_pin REF", pending))
     return commands
+
+
+def period_commands(commands, old, new):
+    """The old release's commands with clk's period, and the bounds of one period, set to the new period."""
+    old_text, new_text = f"{old:.4f}", f"{new:.4f}"
+    mapped, count = [], 0
+    for command in commands:
+        changed = command
+        if command.startswith("create_clock -name clk "):
+            changed = command.replace(f"-period {old_text} ", f"-period {new_text} ")
+        elif command.startswith("set_max_delay ") and command.endswith(f" {old_text}"):
+            changed = command[: -len(old_text)] + new_text
+        count += changed != command
+        mapped.append(changed)
+    return mapped, count
 
 
 def check_same(arguments):
     failures = []
+    period = None
+    if arguments.period:
+        old, new = (float(value) for value in arguments.period.split("=", 1))
+        period = (old, new)
     for entry in arguments.lef:
         level, new, old = entry.split("=", 2)
         try:
@@ -449,6 +476,9 @@ def check_same(arguments):
         except OSError as error:
             failures.append(f"{label}: missing constraints: {error}")
             continue
+        mapped = 0
+        if period:
+            old_commands, mapped = period_commands(old_commands, *period)
         if not new_commands:
             failures.append(f"{label}: no constraints in {new}")
         references = sum("-reference_pin REF" in command for command in new_commands)
@@ -459,7 +489,8 @@ def check_same(arguments):
                             + (f"; first new: {only_new[0][:120]}" if only_new else "")
                             + (f"; first old: {only_old[0][:120]}" if only_old else ""))
         print(f"same: {label} constraints, {len(new_commands)} commands against {len(old_commands)}, "
-              f"{references} with a reference register")
+              f"{references} with a reference register"
+              + (f", {mapped} of the old at the new period" if period else ""))
     for failure in failures[:20]:
         print(f"same: FAIL {failure}")
     if failures:
@@ -486,6 +517,7 @@ def main():
     same = commands.add_parser("same", help="abstracts and written constraints equal another build's")
     same.add_argument("--lef", action="append", default=[], help="LEVEL=NEW=OLD")
     same.add_argument("--sdc", action="append", default=[], help="LABEL=NEW=OLD")
+    same.add_argument("--period", help="OLD=NEW in ps: the old constraints are read with clk at the new period")
 
     timing = commands.add_parser("timing", help="boundary timing of the abstract and model against the layout")
     timing.add_argument("--tool", required=True, help="timer command that runs a Tcl script")

@@ -61,13 +61,17 @@ check-views-gds:
 # both levels' abstracts and written constraints of both modes against another release's, built from its
 # own commit: make check-views-same OTHER_TILE_VIEWS=DIR OTHER_TOP_VIEWS=DIR (release 1.1's top views are
 # those of its ECO, attn_top_eco/views). The port budgets' reference register is compared by name only.
+# OTHER_PERIOD_PS=OLD=NEW reads the other release's constraints with clk at this release's period, and its
+# bounds of one period (the crossings and resets) at the new period too.
 OTHER_TILE_VIEWS ?=
 OTHER_TOP_VIEWS ?=
+OTHER_PERIOD_PS ?=
 check-views-same:
 	@test -n "$(OTHER_TILE_VIEWS)" -a -n "$(OTHER_TOP_VIEWS)" || { echo "check-views-same: OTHER_TILE_VIEWS and OTHER_TOP_VIEWS are not given"; exit 1; }
 	$(VIEWS_PY) same --lef tile=$(VIEWS_TILE_LEF)=$(OTHER_TILE_VIEWS)/$(TILE).lef --lef top=$(VIEWS_TOP_LEF)=$(OTHER_TOP_VIEWS)/$(TOP).lef \
 		$(foreach mode,func shift,--sdc tile_$(mode)=$(TILE_VIEWS)/$(TILE)_$(mode).sdc=$(OTHER_TILE_VIEWS)/$(TILE)_$(mode).sdc \
-		--sdc top_$(mode)=$(TOP_VIEWS)/$(TOP)_$(mode).sdc=$(OTHER_TOP_VIEWS)/$(TOP)_$(mode).sdc)
+		--sdc top_$(mode)=$(TOP_VIEWS)/$(TOP)_$(mode).sdc=$(OTHER_TOP_VIEWS)/$(TOP)_$(mode).sdc) \
+		$(if $(OTHER_PERIOD_PS),--period $(OTHER_PERIOD_PS))
 
 # every check runs, and the run ends with each one's verdict
 check-views:

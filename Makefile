@@ -61,7 +61,7 @@ TILE_RTL ?= $(if $(wildcard $(TILE_DESIGN)),$(shell $(PYTHON) -c 'import json,sy
 TILE_SDC_FUNC := constraints/$(TILE)/func.sdc
 TILE_SDC_SHIFT := constraints/$(TILE)/shift.sdc
 TILE_FLOW := flow/tile
-TILE_COMMON := $(TILE_FLOW)/common.tcl $(TILE_FLOW)/settings.tcl
+TILE_COMMON := $(TILE_FLOW)/common.tcl $(TILE_FLOW)/settings.tcl $(TILE_FLOW)/pins.tcl
 
 export FLOW_PLATFORM_DIR := $(PLATFORM_DIR)
 export FLOW_TECH_LEF := $(TECH_LEF)

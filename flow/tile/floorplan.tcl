@@ -44,9 +44,26 @@ source $env(FLOW_PLATFORM_DIR)/openRoad/make_tracks.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # pins
+# The pins stay where release 1.2's routed tile has them, so that the top and its tile array see no
+# change: each is placed from the pin table, which pin_table.py wrote from that tile's abstract. That
+# layout had placed them by direction, inputs on the west edge and outputs on the east, on M4.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_io_pin_constraint -direction input -region $input_edge:*
-set_io_pin_constraint -direction output -region $output_edge:*
-place_pins -hor_layers $pin_layer -ver_layers $strap_layer -corner_avoidance 1
+source [file join [file dirname [info script]] pins.tcl]
+set die [$block getDieArea]
+set die_size [list [expr {([$die xMax] - [$die xMin]) / double($dbu)}] [expr {([$die yMax] - [$die yMin]) / double($dbu)}]]
+foreach table $pin_table_die actual $die_size {
+    if {abs($table - $actual) > 0.001} { error "the pin table's die $pin_table_die is not this die ($die_size)" }
+}
+set placed {}
+foreach {name layer x y w h} $pin_table {
+    if {[$block findBTerm $name] eq "NULL"} { error "the pin table names $name, which the netlist lacks" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $w $h] -force_to_die_boundary
+    dict set placed $name 1
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $placed [$bterm getName]]} { error "pin [$bterm getName] is not in the pin table" }
+}
+puts "pins: [dict size $placed] placed from the pin table"
 
 write_stage

@@ -3,7 +3,7 @@ Matterhorn-ATTN integration notes
 
 Each block sits beside one tensor cluster, between the score engine on its west side, the fabric's fill port on its south side and the result receiver on its east side. The activation bus of the matrix engine crosses it from south to north, and the register ring enters and leaves on the west. The ports and their handshakes are specified in the Matterhorn-ATTN interface, section Ports of attn_top.
 
-Release 1.2 is the block of release 1.1, laid out again from its RTL at both levels with less power. The function, the ports, the pin positions and layers, the die and tile outlines, the port budgets, the clocks, the modes and the register interface are those of release 1.1. What an integrator sees change is the top's clock insertion (section Clocks and resets), its power (section Power) and the stitching of the scan chains (section Test). The release 1.2 figures below are those of its signed-off layout, from one ``make signoff`` of a clean checkout of commit 5dceb63 (run 035), which a clean checkout of the release commit dbee7e0 repeats byte for byte (run 037).
+Release 1.3 is release 1.2's block closed at 1.05 GHz, a ``clk`` period of 952 ps, and release 1.2 stays the 1.0 GHz grade. The function, the ports, the pin positions and layers, the die and tile outlines, the port budgets, the ring clock, the modes and the register interface are those of release 1.2, so either grade fits the same place in the chip. What an integrator sees change is the period of ``clk`` and the bounds that follow from it (sections Port budgets and Clocks and resets), and the clock insertion and the power, which the layouts of release 1.3 measure anew. Unless another release is named, the measured figures below are release 1.2's at 1.0 GHz, from its signed-off layout (one ``make signoff`` of a clean checkout of commit 5dceb63 in run 035, which a clean checkout of the release commit dbee7e0 repeats byte for byte in run 037). The figures of the 1.05 GHz grade are given in the Matterhorn-ATTN specification, section Release 1.3.
 
 
 Edges and neighbours
@@ -180,7 +180,7 @@ Each bit of the activation bus enters and leaves at the same x, and the bus runs
 Port budgets
 ------------
 
-Each budget is the delay outside the block, counted from the mean clock arrival at the registers inside it. The minimum delay is 0 on all ports. Inputs are timed as driven by a BUFx4_ASAP7_75t_R, outputs into a 10 fF load, and all nets within a 320 ps transition.
+Each budget is the delay outside the block, counted from the mean clock arrival at the registers inside it. The budgets are the neighbours' delays, so they stay in picoseconds at 1.05 GHz, and the paths inside the block take the 48 ps by which the period shrinks (Matterhorn-ATTN specification, section Top port budgets). The minimum delay is 0 on all ports. Inputs are timed as driven by a BUFx4_ASAP7_75t_R, outputs into a 10 fF load, and all nets within a 320 ps transition.
 
 .. list-table::
    :header-rows: 1
@@ -254,12 +254,12 @@ Each budget is the delay outside the block, counted from the mean clock arrival 
    * - ``rst_n``, ``ring_rst_n``
      - in
      - none
-     - 1.0 ns
-     - 1.0 ns
+     - 0.952 ns
+     - 0.952 ns
 
-``scan_en`` is held at 0 in func mode and at 1 in shift mode, and is not timed. The two resets are asynchronous, and their figure is a maximum delay from the port to the first flop of their synchronizer. In shift mode ``clk`` runs at 100 MHz, and the func budgets leave the shift paths ample room.
+``scan_en`` is held at 0 in func mode and at 1 in shift mode, and is not timed. The two resets are asynchronous, and their figure is a maximum delay from the port to the first flop of their synchronizer, one ``clk`` period of func mode, in both modes. In shift mode ``clk`` runs at 100 MHz, and the func budgets leave the shift paths ample room.
 
-``score_ready`` is the only output that depends on an input in the same cycle (``score_row_end``). The score engine's 350 ps on each side apply to that path as well, which leaves it 300 ps inside the block.
+``score_ready`` is the only output that depends on an input in the same cycle (``score_row_end``). The score engine's 350 ps on each side apply to that path as well, which leaves it 252 ps inside the block.
 
 
 Clocks and resets
@@ -275,7 +275,7 @@ Clocks and resets
      - uncertainty, setup and hold
      - drives
    * - ``clk``
-     - 1.0 GHz
+     - 1.05 GHz
      - 100 MHz
      - 30 ps, 8 ps
      - compute domain, tiles, SRAMs
@@ -285,7 +285,7 @@ Clocks and resets
      - 300 ps, 8 ps
      - ring node
 
-The top's registers are clocked at these delays after the ``clk`` and ``ring_clk`` pins (the final stage's clock report of run 035, 6,745 registers on ``clk`` and 63 on ``ring_clk``).
+In release 1.2 at 1.0 GHz the top's registers were clocked at these delays after the ``clk`` and ``ring_clk`` pins (the final stage's clock report of run 035, 6,745 registers on ``clk`` and 63 on ``ring_clk``). Release 1.3 builds the top's clock tree again, and the delays of the 1.05 GHz grade are given in the Matterhorn-ATTN specification, section Release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +312,7 @@ The top's registers are clocked at these delays after the ``clk`` and ``ring_clk
      - 38.1 ps, 36.6 to 41.5 ps
      - 37.5 ps, 35.7 to 39.9 ps
 
-The chip's tree must clock the port registers of the neighbours at about the mean delay for the budgets to hold. In release 1.2 the ``clk`` registers are clocked 18.9 ps earlier at SS and 8.2 ps earlier at FF than in release 1.1, because each SRAM's clock buffer is now fed from a higher level of the register tree, the long clock nets are buffered and the routed tree is evened out again. A chip tree left at release 1.1's delay leaves the neighbours' paths into the block about 19 ps less than the input budgets at SS, and their paths from the block as much more than the output budgets. The ``ring_clk`` shift of 0.4 ps is small against its 4.5 ns budgets. The tile's clock insertion is unchanged (164.4 ps at SS against 164.3 ps), and the top's timing models carry the new clock tree path of the ``clk`` pin.
+The chip's tree must clock the port registers of the neighbours at about the mean delay for the budgets to hold, so a chip tree set for release 1.2 must be set again for the 1.05 GHz grade. In release 1.2 the ``clk`` registers are clocked 18.9 ps earlier at SS and 8.2 ps earlier at FF than in release 1.1, because each SRAM's clock buffer is now fed from a higher level of the register tree, the long clock nets are buffered and the routed tree is evened out again. A chip tree left at release 1.1's delay leaves the neighbours' paths into the block about 19 ps less than the input budgets at SS, and their paths from the block as much more than the output budgets. The ``ring_clk`` shift of 0.4 ps is small against its 4.5 ns budgets. The tile's clock insertion is unchanged (164.4 ps at SS against 164.3 ps), and the top's timing models carry the new clock tree path of the ``clk`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +371,7 @@ Result receiver
 
 The receiver takes beats with ``res_ready``. Beat k of a row group carries column 16c + k of query row r in ``res_data[16(4r+c)+15:16(4r+c)]``, and ``res_last`` marks beat 15. The block holds the beat stable while ``res_ready`` is low.
 
-The last beat of a row group is transferred 38 cycles after the row's last score while ``res_ready`` is high, as the sign-off bench measures in all its runs (run 021), against a limit of 48. The block buffers one whole row group, so a receiver that holds ``res_ready`` low loses nothing. The next row-end beat then waits at the score port until ``res_last`` has been transferred, which stalls the score engine.
+The last beat of a row group is transferred 38 cycles (36.2 ns at 1.05 GHz) after the row's last score while ``res_ready`` is high, as the sign-off bench measures in all its runs (run 021), against a limit of 48. The block buffers one whole row group, so a receiver that holds ``res_ready`` low loses nothing. The next row-end beat then waits at the score port until ``res_last`` has been transferred, which stalls the score engine.
 
 
 Activation bus
@@ -379,13 +379,13 @@ Activation bus
 
 The bus crosses the block through exactly two register stages that the top owns, with no backpressure. ``act_out_*`` in cycle n + 2 repeats ``act_in_*`` of cycle n, and ``act_out_data`` holds the last valid beat between valid beats.
 
-The matrix engine has 400 ps on each side. Its driving flop and wire must bring ``act_in_*`` to the south pins within 400 ps of the clock, and the block delivers ``act_out_*`` at the north pins within 600 ps, which leaves the receiving side 400 ps. The valid stages are reset by ``rst_n``. Beats sent while the block's compute domain is in reset are lost, so the matrix engine must not rely on the bus during that time.
+The matrix engine has 400 ps on each side. Its driving flop and wire must bring ``act_in_*`` to the south pins within 400 ps of the clock, and the block delivers ``act_out_*`` at the north pins within 552 ps, which leaves the receiving side 400 ps. The valid stages are reset by ``rst_n``. Beats sent while the block's compute domain is in reset are lost, so the matrix engine must not rely on the bus during that time.
 
 
 Register ring
 -------------
 
-The node answers to hop count 0 and forwards every other packet one ``ring_clk`` cycle later. The ring master addresses this block by the number of nodes between them. The packet format and the register map (STATUS, CLEAR, SCRATCH, ID and REVISION at addresses 0x0 to 0x4) are specified in the Matterhorn-ATTN interface, section Register ring. ID reads 0xA771. REVISION reads 0x0001 in releases 1.1 and 1.2, whose register interface is the same, and a release 1.0 block reads 0 at that address. A host therefore cannot tell release 1.2 from release 1.1 over the ring.
+The node answers to hop count 0 and forwards every other packet one ``ring_clk`` cycle later. The ring master addresses this block by the number of nodes between them. The packet format and the register map (STATUS, CLEAR, SCRATCH, ID and REVISION at addresses 0x0 to 0x4) are specified in the Matterhorn-ATTN interface, section Register ring. ID reads 0xA771. REVISION reads 0x0001 in releases 1.1, 1.2 and 1.3, whose register interface is the same, and a release 1.0 block reads 0 at that address. A host therefore cannot tell release 1.2 from release 1.1 over the ring, nor the 1.05 GHz grade from the 1.0 GHz grade.
 
 A compute reset loses the rows and loads in flight, and one of the minimum length can be too short for STATUS.COMPUTE_RESET to show. The host therefore finds compute resets through STATUS[4] (COMPUTE_RESET_SEEN), which every compute reset sets and only a CLEAR write with bit 2 clears. After power-up it reads 1, and STATUS reads 0x0010.
 
@@ -444,9 +444,9 @@ Under the bumps the top carries a mesh of 1.6 um straps on M8 and M9, each rail'
      - x = 4.08 + 12.5 k
      - x = 10.33 + 12.5 k
 
-The straps below them (M5 to M7 at the top and the M5 straps of the tiles) are given in the Matterhorn-ATTN specification, section Power grid and IR drop. The static IR drop of the block is held within 3% per rail from the bump pads down, 1.0% in the tile and 2.0% at the top. It measures 0.115% in the tile (run 014) and 1.044% at the top (run 021), 1.16% together. The chip's drop above the bumps is outside this budget. The block's sign-off feeds each bump at points 2 um apart along every M8 and M9 strap of its rail under the pad. A package that feeds each bump at one point needs the analysis redone, because a single source point roughly doubles the drop.
+The straps below them (M5 to M7 at the top and the M5 straps of the tiles) are given in the Matterhorn-ATTN specification, section Power grid and IR drop. The static IR drop of the block is held within 3% per rail from the bump pads down, 1.0% in the tile and 2.0% at the top. At 1.0 GHz it measured 0.115% in the tile (run 014) and 1.044% at the top (run 021) in release 1.0, 1.16% together. The chip's drop above the bumps is outside this budget. The block's sign-off feeds each bump at points 2 um apart along every M8 and M9 strap of its rail under the pad. A package that feeds each bump at one point needs the analysis redone, because a single source point roughly doubles the drop.
 
-On the workload run at TT the top's own logic and clock draw 21.366 mW in release 1.2, against 26.185 mW in release 1.1 rebuilt on the same bench (runs 031 and 035). Each tile draws 8.280 mW, as in that rebuild, and each SRAM is counted at its Liberty power of about 2.85 mW plus the fixed 5 mW, 62.8 mW for the eight. The block then draws about 216.7 mW, against 221.4 mW measured on the rebuilt release 1.1. The figure of release 1.2 is the sum of those parts, not one measurement, and both are estimates, because the SRAM model is typical only.
+On the workload run at TT at 1.0 GHz the top's own logic and clock draw 21.366 mW in release 1.2, against 26.185 mW in release 1.1 rebuilt on the same bench (runs 031 and 035). Each tile draws 8.280 mW, as in that rebuild, and each SRAM is counted at its Liberty power of about 2.85 mW plus the fixed 5 mW, 62.8 mW for the eight. The block then draws about 216.7 mW, against 221.4 mW measured on the rebuilt release 1.1. The figure of release 1.2 is the sum of those parts, not one measurement, and both are estimates, because the SRAM model is typical only. These are release 1.2's figures at 1.0 GHz. Power rises with the clock frequency, and the power and drop of the 1.05 GHz grade are given in the Matterhorn-ATTN specification, section Release 1.3.
 
 
 Test
@@ -494,10 +494,10 @@ Views
 
 The timing models are written from the func constraints without the driving cells. Their delay arcs carry no on-chip variation, so a session that reads them must apply the 5% derate early and late itself. With it, every boundary port of both models agrees with the routed layout within 1.0 ps at SS and FF (run 024).
 
-Release 1.2 is built from its RTL at both levels, and ``make views`` writes both levels' views as above. Releases 1.0 and 1.1 are rebuilt from their release commits. The file names, pins and abstracts of release 1.2 are those of release 1.1, and so are the written constraints of both modes (run 035, ``make check-views-same`` against release 1.1's clean build). The top's timing models differ in their clock tree path, as given under Clocks and resets.
+Release 1.2 is built from its RTL at both levels, and ``make views`` writes both levels' views as above. Releases 1.0 and 1.1 are rebuilt from their release commits. The file names, pins and abstracts of release 1.2 are those of release 1.1, and so are the written constraints of both modes (run 035, ``make check-views-same`` against release 1.1's clean build). The top's timing models differ in their clock tree path, as given under Clocks and resets. The constraints of the 1.05 GHz grade differ from release 1.2's in the period of ``clk`` and in the one-period bounds of the resets and crossings, 952 ps in place of 1,000 ps.
 
 
 Known limits
 ------------
 
-The clock skew across the hierarchy is 37.6 ps at SS in release 1.2 (run 035), within the 50 ps that the specification proposes. A chip-level change of the clock feed to the ``clk`` port must keep the port driver and input slew that the constraints assume.
+The clock skew across the hierarchy is 37.6 ps at SS in release 1.2 (run 035), within the 50 ps that the specification proposes. The limit is the same at 1.05 GHz, and the skew of that grade is given in the Matterhorn-ATTN specification, section Release 1.3. A chip-level change of the clock feed to the ``clk`` port must keep the port driver and input slew that the constraints assume.

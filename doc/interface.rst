@@ -391,7 +391,7 @@ Registers
      - REVISION
      - RO
      - 0x0001
-     - release of the block, 0x0001 for release 1.1
+     - revision of the register interface, 0x0001 from release 1.1 on
    * - 0x5 to 0xF
      -
      - reads 0
@@ -446,7 +446,7 @@ Host procedure
 
 A host learns of compute resets from COMPUTE_RESET_SEEN, because COMPUTE_RESET can miss a reset shorter than one ``ring_clk`` period.
 
-#. Read REVISION. 0x0001 is release 1.1. A block that reads 0 there is release 1.0 and has no COMPUTE_RESET_SEEN.
+#. Read REVISION. 0x0001 is release 1.1 or later. A block that reads 0 there is release 1.0 and has no COMPUTE_RESET_SEEN.
 #. After every reset, and whenever it polls the block, read STATUS and check bit 4.
 #. When bit 4 is 1, write CLEAR with bit 2 set. Then read STATUS with a data flit sampled 4 or more ring cycles after the write's data flit. Bit 4 = 0 confirms the clear. Bit 4 = 1 means that a compute reset came after the write or that the write was ignored, and the step is repeated.
 #. Treat the reset as having lost the rows and loads that were in flight at the CLEAR write.

@@ -5,7 +5,7 @@ Matterhorn-ATTN is the softmax-and-value block of an attention engine. One block
 
 The scores arrive in log2 units, because the score engine folds log2(e) and the head-dimension scale into the query quantization scale. Every exponent is therefore an integer shift and a lookup of a fraction.
 
-The block is an ASAP7 macro clocked at 1.0 GHz. It is built at two levels. ``attn_tile`` holds one query row and 16 value columns and is hardened once. ``attn_top`` places sixteen copies of it, eight value SRAMs and the shared logic. Tile (r, c) owns query row r and columns 16c to 16c + 15. What is seen at the ports and registers is specified in the Matterhorn-ATTN interface, and what the neighbouring blocks and the chip must do in the Matterhorn-ATTN integration notes.
+The block is an ASAP7 macro clocked at 1.05 GHz, a period of 952 ps. Releases 1.0 to 1.2 were built for 1.0 GHz, and release 1.2 stays the 1.0 GHz grade of the same block. It is built at two levels. ``attn_tile`` holds one query row and 16 value columns and is hardened once. ``attn_top`` places sixteen copies of it, eight value SRAMs and the shared logic. Tile (r, c) owns query row r and columns 16c to 16c + 15. What is seen at the ports and registers is specified in the Matterhorn-ATTN interface, and what the neighbouring blocks and the chip must do in the Matterhorn-ATTN integration notes.
 
 
 Formats
@@ -620,7 +620,7 @@ Edges are counted from edge 0, the ``clk`` edge at which the top accepts a beat.
      - receiver
      - beat 15 is transferred, with ``res_ready`` high
 
-Beat 0 of a row group is transferred at edge 23 and beat 15 at edge 38 after the edge that accepted the row's last key. The limit is 48. No accepted beat waits inside the block, so every row group whose results are not held back by ``res_ready`` meets this latency. The testbench measures it on every row. Its worst figure (``bench_result_latency_cycles``) is 38 in every one of the eleven runs of the sign-off bench of ``signoff/attn_tile.toml``, on the RTL and testbench of commit 05e6762.
+Beat 0 of a row group is transferred at edge 23 and beat 15 at edge 38 after the edge that accepted the row's last key. The limit is 48. No accepted beat waits inside the block, so every row group whose results are not held back by ``res_ready`` meets this latency. The testbench measures it on every row. Its worst figure (``bench_result_latency_cycles``) is 38 in every one of the eleven runs of the sign-off bench of ``signoff/attn_tile.toml``, on the RTL and testbench of commit 05e6762. The pipeline is the same at 1.05 GHz, so the latency stays 38 cycles, which take 36.2 ns at 952 ps.
 
 
 Score admission
@@ -636,7 +636,7 @@ The front end accepts a beat only when it can issue it to the tiles at once::
 
 The first beat accepted after reset, and the beat after each accepted row end, is a row start. The front end gives it to the tiles as ``score_row_start``.
 
-The path from ``score_row_end`` to ``score_ready`` is combinational. The two 350 ps port budgets leave it 300 ps inside the block, 270 ps after the setup uncertainty.
+The path from ``score_row_end`` to ``score_ready`` is combinational. The two 350 ps port budgets leave it 252 ps of the 952 ps cycle inside the block, 222 ps after the setup uncertainty.
 
 
 Value buffers and fill link
@@ -743,7 +743,7 @@ Clocks
      - uncertainty setup, hold
      - drives
    * - ``clk``
-     - 1.0 ns
+     - 0.952 ns
      - 10 ns
      - 30 ps, 8 ps
      - compute domain, tiles, SRAMs
@@ -779,7 +779,7 @@ A reset of the ring domain alone does the following.
 
 * The ring node and its side of the crossings reset. SCRATCH becomes 0, the clear requests drop, the flits held in the node are lost and ``ring_out_valid`` is low.
 * The compute domain runs on. Its flags keep their values, COMPUTE_RESET_SEEN included, and appear in STATUS after the reset.
-* A clear whose request the compute side had already synchronized is done, otherwise it is lost. This holds for bit 2 as for bits 0 and 1. In func mode a request is high for at least one ``ring_clk`` cycle, ten ``clk`` cycles, so the compute side always sees it unless it is itself in reset.
+* A clear whose request the compute side had already synchronized is done, otherwise it is lost. This holds for bit 2 as for bits 0 and 1. In func mode a request is high for at least one ``ring_clk`` cycle, 10.5 ``clk`` cycles, so the compute side always sees it unless it is itself in reset.
 
 When both resets are asserted together and meet the joint minimum, each domain behaves as above, and the block starts from its reset state with no request pending and STATUS at 0x0010. Resets that overlap without meeting it behave as two resets alone.
 
@@ -795,7 +795,7 @@ Modes
      - clocks
    * - func
      - 0
-     - ``clk`` at 1.0 GHz, ``ring_clk`` at 100 MHz
+     - ``clk`` at 1.05 GHz, ``ring_clk`` at 100 MHz
    * - shift
      - 1
      - ``clk`` and ``ring_clk`` at 100 MHz
@@ -822,7 +822,7 @@ Every flop is on a scan chain, and a chain never mixes clocks. The scan flops ar
      - 8
      - the flops on ``ring_clk``, those of the ring node and its side of the crossings. 58 in release 1.0 and 63 in release 1.1
 
-A lock-up latch (DLLx1, 32 in all) follows each tile's scan output. It is transparent while ``clk`` is low, so the next element of the chain captures half a cycle later whatever the skew between the tile's tree and the top's. Each chain's ports sit on the west edge at the height of its grid row. No chain ends on the first stage of a synchronizer. The chain figures are from run 009 and the scan shift check, which shifts a walking one and a random pattern through every chain of both levels.
+A lock-up latch (DLLx1, 32 in all) follows each tile's scan output. It is transparent while ``clk`` is low, so the next element of the chain captures half a cycle later (476 ps in func mode, 5 ns in shift) whatever the skew between the tile's tree and the top's. Each chain's ports sit on the west edge at the height of its grid row. No chain ends on the first stage of a synchronizer. The chain figures are from run 009 and the scan shift check, which shifts a walking one and a random pattern through every chain of both levels.
 
 Release 1.1 adds 12 flops to the top, 7 on ``clk`` in the SRAM sequencer and 5 on ``ring_clk`` in the ring node. Each is stitched into the chain of its own clock just ahead of a register of the same clock, so chain 8 grows by five and the compute chains that hold those sequencer registers grow by seven flops in all. The scan shift check counts the chains from the netlist.
 
@@ -1035,7 +1035,7 @@ The bumps stand in rows 50 um apart, with VDD and VSS alternating every 25 um al
      - 1.38%
      - run 010, an estimate at SS with guessed activity and 21.5 mW a tile, fed at the bump pads
 
-The tile draws 8.30 mW on the workload run at TT (tile sign-off). The power of the block is planned at about 250 mW in func mode, of which 40 mW is in the SRAMs (an estimate, since the SRAM model is typical only). The top's sign-off measures 221.0 mW with the activity of the workload run (run 021), an estimate for the same reason. Section Power gives release 1.2's figures.
+Both drops were taken at 1.0 GHz in release 1.0. In that release the tile drew 8.30 mW on the workload run at TT (tile sign-off). The power of the block was planned at about 250 mW in func mode at 1.0 GHz, of which 40 mW is in the SRAMs (an estimate, since the SRAM model is typical only). The top's sign-off measured 221.0 mW with the activity of the workload run (run 021), an estimate for the same reason. Section Power gives release 1.2's figures, also at 1.0 GHz.
 
 
 Power
@@ -1480,52 +1480,59 @@ A tile's registers follow its pin by the clock tree path of the tile's slow view
 
 In the flat arrivals of run 023 the sixteen tiles' registers span 15.2 ps together, 11.1 ps of which lies inside a tile, and the skew across the hierarchy is 48.5 ps. What remains is the spread of the builder's register tree, whose collector registers span about 48 ps. The ECO stage still evens out the routed register tree with a limit of 40 ps before its last hold repair, which took the skew from 72.6 to 61.2 ps on the builder's tree of run 020. A limit of 25 ps narrowed the router's register arrivals but left the flat skew at 48.9 ps.
 
-The proposed limits are 30 ps of skew and 300 ps of insertion delay at SS in the tile, and 50 ps of skew and 500 ps of insertion across the hierarchy from the top's clock port (``mk/checks.mk``). The insertion limits keep the 5% derate on the tree within 25 ps. The top's tree figures are taken from its routed run.
+The proposed limits are 30 ps of skew and 300 ps of insertion delay at SS in the tile, and 50 ps of skew and 500 ps of insertion across the hierarchy from the top's clock port (``mk/checks.mk``). The insertion limits keep the 5% derate on the tree within 25 ps. The limits are set in picoseconds and are the same at 1.05 GHz as at 1.0 GHz. The top's tree figures are taken from its routed run.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
 
-The budgets are the share of the cycle taken outside the block, in func mode, counted from the mean clock arrival at the registers. The minimum delay is 0 on every port.
+The budgets are the delays of the neighbouring blocks outside this block, in func mode, counted from the mean clock arrival at the registers. The minimum delay is 0 on every port. Because they are the neighbours' delays, the budgets stay in picoseconds and do not shrink with this block's period. Each port path inside the block is therefore left the period less its budget, 48 ps less than at 1.0 GHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 18 18 18 16
 
    * - ports
      - input delay
      - output delay
+     - left inside the block
      - clock
    * - ``score_*``
      - 350 ps
      - 350 ps
+     - 602 ps
      - ``clk``
    * - ``fill_*``
      - 500 ps
      - 500 ps
+     - 452 ps
      - ``clk``
    * - ``res_*``
      - 450 ps
      - 450 ps
+     - 502 ps
      - ``clk``
    * - ``act_*``
      - 400 ps
      - 400 ps
+     - 552 ps
      - ``clk``
    * - ``scan_in``, ``scan_out`` (func)
      - 300 ps
      - 300 ps
+     - 652 ps
      - ``clk``
    * - ``ring_in_*``, ``ring_out_*``
      - 4.5 ns (45%)
      - 4.5 ns (45%)
+     - 5.5 ns
      - ``ring_clk``
 
-In shift mode the ports keep the budgets of func mode, and the scan ports on ``clk`` take 4.0 ns. The 10 ns clocks meet them with room. ``rst_n`` and ``ring_rst_n`` are asynchronous and are bounded by a maximum delay into the first flop of their synchronizer. ``scan_en`` is static in func mode. The crossings inside the block keep a maximum-delay bound of one ``clk`` period, with the clock latencies ignored and hold not checked, because the synchronizer resolves the arrival time.
+In shift mode the ports keep the budgets of func mode, and the scan ports on ``clk`` take 4.0 ns. The 10 ns clocks meet them with room. ``rst_n`` and ``ring_rst_n`` are asynchronous and are bounded, in both modes, by a maximum delay of 952 ps, one ``clk`` period of func mode, into the first flop of their synchronizer. ``scan_en`` is static in func mode. The crossings inside the block keep the same bound of 952 ps in both modes, with the clock latencies ignored and hold not checked, because the synchronizer resolves the arrival time.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
-Every tile input is registered at the west pins and every output comes straight from a register at the east pins. The tile's budgets are the split of the 1 ns cycle between the top's driving flop and wire and the tile's own pin paths. They are set in the tile's constraints and in its sign-off configuration, counted from the mean clock arrival at the tile's registers, with a BUFx4 driver and a 10 fF load on every port.
+Every tile input is registered at the west pins and every output comes straight from a register at the east pins. The tile's budgets split the 952 ps cycle between the top's driving flop and wire and the tile's own pin paths. They are set in the tile's constraints and in its sign-off configuration, counted from the mean clock arrival at the tile's registers, with a BUFx4 driver and a 10 fF load on every port.
 
 .. list-table::
    :header-rows: 1
@@ -1537,23 +1544,23 @@ Every tile input is registered at the west pins and every output comes straight 
      - tile constraint
    * - every input
      - 600 ps
-     - 400 ps
+     - 352 ps
      - input delay 600 ps max, 0 min
    * - ``res_valid``, ``res_data``, ``scan_out``
      - 700 ps
-     - 300 ps
+     - 252 ps
      - output delay 700 ps max, 0 min
 
-The top's 600 ps on the input side covers its flop's clock-to-output (about 70 to 110 ps in the SS Liberty), the longest wire and the skew between the top's registers and the tile's. The longest wire runs from the value register to the farthest tile pin, about 350 um. A 350 um M6 route is about 4.2 kOhm and 62 fF from the kit's layer values, which two or three repeaters bring to about 200 ps at SS (an estimate). The score path has two pipe registers on the way, and each copy of pipe register 2 feeds only the four tiles of its grid column, so its segments are no longer. The tile's 400 ps leaves its pin-to-register path one buffer and the register's setup.
+The top's 600 ps on the input side covers its flop's clock-to-output (about 70 to 110 ps in the SS Liberty), the longest wire and the skew between the top's registers and the tile's. The longest wire runs from the value register to the farthest tile pin, about 350 um. A 350 um M6 route is about 4.2 kOhm and 62 fF from the kit's layer values, which two or three repeaters bring to about 200 ps at SS (an estimate). The score path has two pipe registers on the way, and each copy of pipe register 2 feeds only the four tiles of its grid column, so its segments are no longer. None of these delays shrinks with the period, so the top keeps its 600 ps and 700 ps at 952 ps, and the tile's own pin paths give up the 48 ps by which the period shrinks. The tile's 352 ps leaves its pin-to-register path one buffer and the register's setup.
 
-On the output side the tile needs only its register's clock-to-output and a pin buffer within 300 ps. The placed tile meets the 700 ps budget with 87.2 ps to spare at ``scan_out[1]``, the end of a chain, and the result outputs with 136 ps or more (run 012). The top's 700 ps covers the result wire to the collector and the collector register's setup. Flat timing across the hierarchy checks both sides with the real clock arrivals.
+On the output side the tile needs only its register's clock-to-output and a pin buffer within 252 ps. At 1.0 GHz the placed tile met the 700 ps budget with 87.2 ps to spare at ``scan_out[1]``, the end of a chain, and the result outputs with 136 ps or more (release 1.0, run 012), so each had more than the 48 ps that the shorter period takes. The top's 700 ps covers the result wire to the collector and the collector register's setup. Flat timing across the hierarchy checks both sides with the real clock arrivals.
 
 Accumulator loop
 ~~~~~~~~~~~~~~~~
 
 The update acc_j = (clear ? 0 : acc_j >>> dc) + product must complete in one cycle, because the next key's term depends on it at the next edge. The loop runs from the accumulator, the registered dc, the registered clear flag and the registered product, through the clamped arithmetic shift and the clear select, into the W-bit add and back to the accumulator. No multicycle or false path may cover it, because the loop carries a new operand every cycle and a relaxed check would accept a wrong sum.
 
-The dc and clear registers are copied seventeen times, one copy in each lane and one in the row sum, so that the fanout inside the loop is one lane's shifter. The weight p is kept in four copies, one for each group of four lanes. The copies carry keep attributes so that synthesis does not merge them. The loop is the tile's worst path after routing, with +30.8 ps at SS and +466.9 ps at FF on extracted wires (run 013). Each lane has a capture gate and an update gate, and the skew between their branches is what the repair after the tree closes. The worst slack of the loop is reported for every tile instance at both corners from flat timing.
+The dc and clear registers are copied seventeen times, one copy in each lane and one in the row sum, so that the fanout inside the loop is one lane's shifter. The weight p is kept in four copies, one for each group of four lanes. The copies carry keep attributes so that synthesis does not merge them. At 1.0 GHz the loop was the tile's worst path after routing, with +30.8 ps at SS and +466.9 ps at FF on extracted wires (release 1.0, run 013). Each lane has a capture gate and an update gate, and the skew between their branches is what the repair after the tree closes. The worst slack of the loop is reported for every tile instance at both corners from flat timing.
 
 Threshold voltage mix
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1576,6 +1583,8 @@ SLVT cells are limited to 28% of the cells at each level, following the product'
 
 Timing results
 ~~~~~~~~~~~~~~
+
+The figures below were measured at 1.0 GHz in release 1.0. Those of release 1.2, also at 1.0 GHz, are given in section Release 1.2.
 
 .. list-table::
    :header-rows: 1

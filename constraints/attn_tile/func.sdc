@@ -35,7 +35,7 @@ set_input_delay {*}$outside -min 0 $tile_inputs
 
 # results, registered at the east pins
 # The top takes 700 ps for the result wire to the collector, about 290 um from grid column 0, and the
-# collector register's setup, which leaves the tile 300 ps for its register's clock-to-output and pin buffer.
+# collector register's setup, which leaves the tile 252 ps for its register's clock-to-output and pin buffer.
 set_output_delay {*}$outside -max 700 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data[*]}]
 

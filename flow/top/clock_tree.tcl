@@ -12,15 +12,15 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 # SRAM and tile clock pins off the tree
-# The builder would put the SRAMs and tiles on one macro tree of its own. The SRAMs are hung on the
-# register tree once it stands, and the tiles on the H-tree below.
+# The builder would put the SRAMs and tiles on one macro tree of its own. Both are hung on placed
+# buffers below the trunk instead.
 set sram_pins {}
 set tile_pins {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq $sram_master} {
         set iterm [$inst findITerm $sram_clock_pin]
-        lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+        lappend sram_pins $iterm
         $iterm disconnect
     } elseif {$master eq $tile_master} {
         set iterm [$inst findITerm $tile_clock_pin]
@@ -197,107 +197,100 @@ puts [format "tiles' registers at %.1f ps (pins %.1f ps), top registers' median 
     $tile_register_arrival $tile_pin_arrival $register_arrival [$best_feed getName]]
 $register_root connect $best_feed
 
-# SRAM clock pins onto the register tree
-# Each SRAM gets a leaf buffer of its own beside its pin, driven from the net that feeds the leaf of the
-# register nearest to it, so that it is clocked with the registers of that leaf. The tree is walked down from the
-# clock port through buffers and inverters alone, which keeps the SRAMs off gated branches. An SRAM pin
-# (25 fF) put straight on a leaf net slowed that leaf's registers by up to 60 ps.
-proc ungated_leaf_nets {root} {
-    set leaves {}
-    set queue [list $root]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[regexp $::repeater_pattern [$master getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-                }
-            } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-                incr registers
-            }
-        }
-        if {$registers && [$net getName] ne [$root getName]} { lappend leaves $net }
-    }
-    return $leaves
+# SRAM branch
+# The SRAMs' clock pins face each other in pairs across the channel between the two stacks. The branch
+# runs up that channel: a buffer at the middle height of the pins, one at the middle of each half, and one
+# for each pair at the pins' height, its output halfway between the two pins. Every pin then sees the same
+# three buffers and the same wire.
+set sram_rows {}
+foreach iterm $sram_pins {
+    lassign [center_of [$iterm getBBox]] x y
+    dict lappend sram_rows [format %.3f $y] $iterm
 }
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+set pin_heights [lsort -real [dict keys $sram_rows]]
+if {[llength $pin_heights] != 4} { error "SRAM clock pins are not in four rows" }
+set middle_y [expr {([lindex $pin_heights 0] + [lindex $pin_heights 3]) / 2}]
+set middle_net [clock_net htree_sram]
+set middle_buffer [clock_buffer htree_sram_buffer $htree_buffer $sram_channel_x $middle_y $clock_net $middle_net]
+foreach half {0 1} {
+    set low [lindex $pin_heights [expr {2 * $half}]]
+    set high [lindex $pin_heights [expr {2 * $half + 1}]]
+    set half_net [clock_net htree_sram_half_$half]
+    clock_buffer htree_sram_half_buffer_$half $htree_buffer $sram_channel_x [expr {($low + $high) / 2}] $middle_net $half_net
+    foreach y [list $low $high] {
+        set pins [dict get $sram_rows $y]
+        if {[llength $pins] != 2} { error "expected two SRAM clock pins at $y um, found [llength $pins]" }
+        set pair [lsearch $pin_heights $y]
+        set pair_net [clock_net htree_sram_pair_$pair]
+        set buffer [clock_buffer htree_sram_pair_buffer_$pair $htree_buffer $sram_channel_x $y $half_net $pair_net]
+        lassign [center_of [[$buffer findITerm Y] getBBox]] output_x
+        lassign [$buffer getLocation] x0 y0
+        $buffer setLocation [expr {$x0 + round(($sram_channel_x - $output_x) * $dbu)}] $y0
+        foreach iterm $pins { $iterm connect $pair_net }
     }
-    return NULL
-}
-set dbu [$block getDbUnitsPerMicron]
-set sram_index 0
-foreach entry $sram_pins {
-    lassign $entry iterm root_name
-    set sram [$iterm getInst]
-    set pin_box [$iterm getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    # the leaf of the register nearest to the pin
-    set best NULL
-    set best_distance 1e30
-    foreach net [ungated_leaf_nets [$block findNet $root_name]] {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} continue
-        foreach sink [$net getITerms] {
-            set master [[$sink getInst] getMaster]
-            if {![$sink isInputSignal] || ![$master isSequential] || [$master isBlock]} continue
-            lassign [[$sink getInst] getLocation] sx sy
-            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-            if {$distance < $best_distance} {
-                set best $driver
-                set best_distance $distance
-            }
-        }
-    }
-    if {$best eq "NULL"} { error "no leaf of the $root_name tree for [$sram getName]" }
-    set feed [[$best findITerm A] getNet]
-    $iterm connect $feed
-    # the buffer stands in the channel beside the pin, which faces it
-    set side [expr {[$sram getOrient] eq "MY" ? 1.5 : -1.5}]
-    set location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]]
-    insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [list [$sram getName]/$sram_clock_pin] \
-        -location $location -buffer_name sram_clock_buffer_$sram_index -net_name sram_clock_$sram_index
-    puts [format "%s/%s behind its own %s, fed by the net of %s, whose nearest register is %.1f um away" [$sram getName] $sram_clock_pin \
-        [[$best getMaster] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-    incr sram_index
 }
 
-# Each SRAM's buffer is fed from the level of the tree, up to four levels above its leaf, that brings its
-# clock nearest the registers' median. The H-tree's nets are left alone.
-estimate_parasitics -placement
-set register_arrival [median [late_arrivals [register_clock_pins [get_clocks clk]]]]
-foreach entry $sram_pins {
-    set iterm [lindex $entry 0]
-    set buffer [net_driver [$iterm getNet]]
-    set input [$buffer findITerm A]
-    set pin [get_pins [[$iterm getInst] getName]/$sram_clock_pin]
-    set best_net [$input getNet]
-    set best_error [expr {abs([lindex [late_arrivals $pin] 0] - $register_arrival)}]
-    for {set level 0} {$level < $sram_feed_levels} {incr level} {
-        set parent [net_driver [$input getNet]]
-        if {$parent eq "NULL" || [$parent findITerm A] eq "NULL"} break
-        set feed [[$parent findITerm A] getNet]
-        if {[string match htree_* [$feed getName]]} break
-        $input connect $feed
+# tap and delay stages
+# The branch has three buffers where the register tree has eight to ten levels, so delay stages stand
+# ahead of it, below its middle buffer. Stages are added until the SRAMs come late enough from either tap,
+# and the tap and count that bring their late arrival at SS nearest the aim are kept. The port net is no
+# tap: its driver is the port's, and the branch's wire on it made every clock pin 30 ps later.
+# The stages are SLVT because their delay then scales from SS to FF as the register tree's does; with LVT
+# stages the SRAMs came 14 ps ahead of the registers at FF.
+set sram_delay_buffer BUFx4f_ASAP7_75t_SL
+# The branch is aimed 10 ps ahead of the registers' estimated median. The estimate prices the register
+# tree's long nets above what extraction finds, so that after routing and the tree's repair its median came
+# 13 to 28 ps earlier in four builds, and the branch, which is mostly cells, 10 to 13 ps earlier.
+set sram_clock_lead 10
+proc sram_arrival {} {
+    set values [late_arrivals [get_pins u_sram_*.u_macro/$::sram_clock_pin]]
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set branch_input [$middle_buffer findITerm A]
+set delay_stages {}
+set best_error 1e30
+while 1 {
+    set earliest 1e30
+    foreach tap [list [$block findNet htree_trunk_1] [$block findNet htree_trunk_2]] {
+        $branch_input connect $tap
         estimate_parasitics -placement
-        set error [expr {abs([lindex [late_arrivals $pin] 0] - $register_arrival)}]
-        if {$error < $best_error} {
-            set best_net $feed
-            set best_error $error
+        set aim [expr {[median [late_arrivals [register_clock_pins [get_clocks clk]]]] - $sram_clock_lead}]
+        set arrival [sram_arrival]
+        set earliest [expr {min($earliest, $arrival)}]
+        if {abs($arrival - $aim) < $best_error} {
+            set best_error [expr {abs($arrival - $aim)}]
+            set best_tap $tap
+            set best_count [llength $delay_stages]
         }
     }
-    $input connect $best_net
-    estimate_parasitics -placement
-    puts [format "%s: fed from %s, %.1f ps from the registers' median" [$buffer getName] [$best_net getName] \
-        [expr {[lindex [late_arrivals $pin] 0] - $register_arrival}]]
+    if {$earliest > $aim} break
+    set index [expr {[llength $delay_stages] + 1}]
+    set net [clock_net htree_sram_delay_$index]
+    set stage [clock_buffer htree_sram_delay_buffer_$index $sram_delay_buffer $sram_channel_x \
+        [expr {$middle_y - $index * $row_height}] $tap $net]
+    $branch_input connect $net
+    set branch_input [$stage findITerm A]
+    lappend delay_stages $stage
 }
+
+# stages beyond the best count, from the tap end
+while {[llength $delay_stages] > $best_count} {
+    set stage [lindex $delay_stages end]
+    set net [[$stage findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set branch_input $iterm }
+    }
+    set delay_stages [lrange $delay_stages 0 end-1]
+    set htree_cells [lsearch -all -inline -exact -not $htree_cells $stage]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $net
+}
+$branch_input connect $best_tap
+estimate_parasitics -placement
+puts [format "SRAM branch: %d delay stages from %s, SRAMs at %.1f ps, top registers' median %.1f ps" \
+    [llength $delay_stages] [$best_tap getName] [sram_arrival] [median [late_arrivals [register_clock_pins [get_clocks clk]]]]]
+
 detailed_placement
 
 # the H-tree stays as placed and routed
@@ -307,7 +300,7 @@ foreach inst $htree_cells {
 set_dont_touch [get_cells htree_*]
 set_dont_touch [get_nets htree_*]
 
-# clock nets that the SRAM hookup made long get buffers of their own
+# long clock nets
 estimate_parasitics -placement
 repair_clock_nets
 

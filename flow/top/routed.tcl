@@ -21,7 +21,6 @@ set htree_root_buffer BUFx16f_ASAP7_75t_L
 set htree_buffer BUFx12f_ASAP7_75t_L
 set htree_leaf_offset 4.05
 set htree_port_offset 4.0
-set sram_feed_levels 4
 
 # port buffers
 set port_buffer BUFx4f_ASAP7_75t_R

@@ -317,8 +317,11 @@ report_corner_timing 7_clock_tree.built
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -recover_power 100 -setup_margin $recover_margin
-repair_timing -hold -hold_margin $hold_margin
+# The scan-enable repair also buffers the nets into and over the tiles against crosstalk, which slows
+# them after setup repair, so setup is repaired again before hold.
 repair_scan_enable
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -19,8 +19,11 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -recover_power 100 -setup_margin $recover_margin
-repair_timing -hold -hold_margin $hold_margin
+# The scan-enable repair also buffers the nets into and over the tiles against crosstalk, which slows
+# them after setup repair, so setup is repaired again before hold.
 repair_scan_enable
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

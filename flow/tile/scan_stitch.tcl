@@ -72,10 +72,21 @@ dict for {chain path} $chains {
     }
 
     # the scan output leaves its tie cell for the chain's last flop
+    # The last flop also drives its own logic, so the port gets a buffer of its own beside the pin, which
+    # sign-off asks of every switching port.
     set port [$block findBTerm $scan_out_port\[$chain\]]
     set tied [$port getNet]
     $port disconnect
-    $port connect $previous
+    set pin_net [odb::dbNet_create $block ${scan_out_port}_${chain}_pin]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${scan_out_port}_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $pin_net
+    $port connect $pin_net
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    $buffer setLocation [expr {[$box xMin] - 3 * $dbu}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells ${scan_out_port}_buffer_$chain]
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
         set loads 0
         foreach iterm [$tied getITerms] {

@@ -197,6 +197,39 @@ puts [format "tiles' registers at %.1f ps (pins %.1f ps), top registers' median 
     $tile_register_arrival $tile_pin_arrival $register_arrival [$best_feed getName]]
 $register_root connect $best_feed
 
+# delay stages at the register tree's root
+# The trunk offers the feed in steps of about 35 ps, and what the step left put the top's registers 13 ps
+# ahead of the tiles' at SS and 20 ps at FF on the routed top, which cost the result outputs their hold
+# across the hierarchy. SLVT delay stages between the feed and the root take up the rest; each stage is
+# kept only if it brings the registers' median nearer the tiles'.
+set register_delay_buffer BUFx4f_ASAP7_75t_SL
+lassign [[$register_root getInst] getLocation] root_x root_y
+set root_input $register_root
+set register_stages 0
+estimate_parasitics -placement
+set error [expr {$tile_register_arrival - [median [late_arrivals [register_clock_pins [get_clocks clk]]]]}]
+while {$error > 0} {
+    set net [clock_net htree_register_delay_[expr {$register_stages + 1}]]
+    set stage [clock_buffer htree_register_delay_buffer_[expr {$register_stages + 1}] $register_delay_buffer \
+        [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] $best_feed $net]
+    $root_input connect $net
+    estimate_parasitics -placement
+    set trial [expr {$tile_register_arrival - [median [late_arrivals [register_clock_pins [get_clocks clk]]]]}]
+    if {abs($trial) >= abs($error)} {
+        $root_input connect $best_feed
+        set htree_cells [lsearch -all -inline -exact -not $htree_cells $stage]
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $net
+        break
+    }
+    set root_input [$stage findITerm A]
+    set error $trial
+    incr register_stages
+}
+estimate_parasitics -placement
+puts [format "register tree: %d delay stages at its root, top registers' median %.1f ps, %.1f ps from the tiles' registers" \
+    $register_stages [median [late_arrivals [register_clock_pins [get_clocks clk]]]] $error]
+
 # SRAM branch
 # The SRAMs' clock pins face each other in pairs across the channel between the two stacks. The branch
 # runs up that channel: a buffer at the middle height of the pins, one at the middle of each half, and one

@@ -236,3 +236,82 @@ Rows P14 to P16 were not found by a review: the sign-off of run 033, the own clo
      - medium
      - The final stage sizes each SRAM's clock buffer, and a buffer that feeds only SRAM buffers, toward the registers' median on the extracted wires, inside the router's edit session (commit 5dceb63). Choosing feed and size together at placement, and bounding the feed's distance, were tried and dropped (E5, E6).
      - ``make check-clocks``: 61.0 ps on E4, 37.6 ps on E7 and in run 035
+
+Release 1.3 change
+------------------
+
+The 1.05 GHz speed grade (Matterhorn-ATTN specification, section Release 1.3) was reviewed before its layouts were built, by a reviewer who had no part in it and had the requirements, the plan's release 1.3 section as first drafted (a 952 ps period at both levels, port paths closed where needed by a register stage at the port, the result latency's limit of 48 cycles taken as 10 cycles of margin, synthesis growth "under 2%", energy per key as power times period), the limits with the new period and release 1.2's figures. It found the five faults in rows S1 to S5. It found sound release 1.2's slacks less 48 ps as the starting point (tile -6.2, top -12.5, flat -20.8 and loop -16.0 ps), hold and both 100 MHz modes being independent of the period, the combinational row-end path into ``score_ready`` with 222 ps left, the activation bus's segments, the SLVT shares and a drop of about 1.21% with 5% more power.
+
+A second reviewer with no part in the change had the requirements, the plan, the specification, the interface and the integration notes and the change as committed before the closure started (the period in the constraints, the view check's period mapping, the tile's pin table), and ran no tool. It added rows S6 to S12. It found sound the port budgets kept in picoseconds (602, 452, 502 and 552 ps inside the block for scores, fill, results and bus), the lock-up latches' half cycle of 476 ps, the crossings, the reset lengths against the ring period, the latency of 38 cycles (36.2 ns), the throughput of 992 keys per 1,000 cycles, the SLVT shares, the insertion and skew limits in picoseconds, the drop estimate and the unchanged pins.
+
+The covering runs are run 038, release 1.2's flow at 952 ps, and run 039, the closure and its sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - S1
+     - A register stage on the fill link moves a buffer's closure from F+1 to F+2 after the edge that samples ``fill_last``, so the locked bench fails a score held back while a closed word is available. A stage on ``fill_credit`` fails the credit monitor, which expects each credit 2 cycles after a buffer's last read. The sustained rate would also fall below the locked 980 keys per 1,000 cycles.
+     - high
+     - No cycle is added at any port, and the RTL is release 1.2's. The fill path did not need the planned change, because resynthesis at 952 ps left ``fill_valid`` more than 33 ps of slack (run 038).
+     - the locked bench's ``fill_timing`` and ``fill_errors`` runs and its credit monitor on the RTL at 952 ps, passed in the tile's sign-off of run 039 (13 of the 14 runs pass, and the workload run fails on row S12)
+   * - S2
+     - The 10 cycles between the latency of 38 and its limit of 48 are no margin. The bench's back-to-back rows of 39 keys fail when a row end is held one cycle, so any stage from score acceptance to ``res_data``, or a skid behind a registered ``res_ready``, fails the locked bench.
+     - high
+     - The cycle behaviour at every port is release 1.2's, and no register stage is added. ``res_ready`` kept more than 33 ps at 952 ps without a change (run 038).
+     - the bench's latency figure of 38 cycles and its ``short_rows`` run at 952 ps, passed in the tile's sign-off of run 039
+   * - S3
+     - The lock now holds 0.952 ns, so a rebuild of release 1.2 from its commit with the lock beside it fails the lock check at both levels.
+     - medium
+     - Release 1.2 is rebuilt in a clone with no lock beside it, where the lock check does not apply, as in runs 030, 035 and 037. Its commit holds its own copies of the 1.0 GHz limits.
+     - none yet. No rebuild of release 1.2 was made after the lock changed
+   * - S4
+     - The fixed core of 4,519.9 um2 holds 2,620.2 um2 of cells at 57.97%, and the utilization check's ceiling of 59.0% is 2,666.7 um2, so synthesis may add 1.78% of area. A growth of 1.9%, inside the drafted "under 2%", fails the check.
+     - low
+     - The bound is 1.7% (46 um2). Synthesis at 952 ps adds 0.38% of cell area (2,420.1 against 2,410.9 um2), and the loop needs no change of its cone.
+     - ``make check-utilization``: the tile starts at 58.17% (runs 038 and 039)
+   * - S5
+     - The workload accepts fewer keys than cycles, so power times period is the energy per cycle, which understates the energy per key by the rate's shortfall.
+     - low
+     - The energy per key is power times period times the bench's cycles per accepted key.
+     - none. The power check could not run at 952 ps (row S12)
+   * - S6
+     - The SRAMs cannot reach the registers' median from a tap on the trunk alone. The trunk's taps span about 70 ps, and a branch of three buffer levels brings the SRAM pins to about 230 ps at SS, far ahead of the registers at about 410 ps.
+     - high
+     - The branch takes SLVT delay stages between its tap and its middle buffer, their count chosen at build time from the estimated arrivals, with SLVT so that their delay scales from SS to FF as the register tree's does.
+     - run 039, trial c2: the SRAMs' clock pins within 1.8 ps of each other at every corner and 10 ps after the top registers' mean at SS, and ``make check-clocks`` across the hierarchy at 37.3 ps
+   * - S7
+     - Taking the sequencer's next state from the input register's fill bits, as the plan proposed for ``fill_valid``, would judge a load against the buffer state one edge later and can accept a load that release 1.2 drops, which changes a specified outcome.
+     - medium
+     - The change was not made, because the path met timing without it (row S1).
+     - run 038
+   * - S8
+     - The utilization check's point is 58%, so the headroom from 57.97% is 1.3 um2 and not 46 um2.
+     - not upheld
+     - The own check passes within one point of 58% (58 +- 1%), so its ceiling is 59.0% and row S4's bound stands.
+     - ``make check-utilization``: 58.17% passes (run 039)
+   * - S9
+     - The documents give figures that follow from a 1 ns period: the clock frequency, 300 ps inside the block for ``score_row_end`` to ``score_ready``, ``act_out`` within 600 ps, reset bounds of 1.0 ns, the tile's share of 400 and 300 ps, a ring cycle of ten ``clk`` cycles, and REVISION, which cannot tell the two grades apart.
+     - medium
+     - The specification, the interface and the integration notes give the 952 ps figures (252 ps, 552 ps, 0.952 ns, 352 and 252 ps, 10.5 cycles), and the integration notes say that REVISION stays 0x0001 in both grades.
+     - the documents of commit 51c82a4
+   * - S10
+     - The crosstalk cures put buffers on the tile inputs and on the wires over the tiles, in the channels that also hold the H-tree and the activation registers. They can add skew and speed up hold paths, and they cost about 3 mW.
+     - medium
+     - Hold is repaired after the cures at every stage, and the skew across the hierarchy is judged on every candidate. The cures also undid the setup repair where the scan-enable repair ran after it, so setup is now repaired again after that repair.
+     - run 039: the global-route stage at -186.5 ps before the reorder and +22.2 ps after it, and the skew across the hierarchy of each trial. Their power was not measured (row S12)
+   * - S11
+     - Known misses at 952 ps need pending rows with their figures.
+     - low
+     - Every miss that stands is in tb/pending or signoff/pending with its figure.
+     - run 039
+   * - S12
+     - Not found by a review. The locked bench's workload run checks the rate with a 6-cycle fabric against 984.6 +- 2 keys per 1,000 cycles, and its random stimulus shares one generator with the ring's idle data, which is drawn on every ``ring_clk`` edge. At 952 ps there are 10.5 ``clk`` cycles to a ring cycle instead of 10, the stimulus differs, and the rate reads 982.5. The RTL is release 1.2's, and at 1.0 ns with a 10.504 ns ring clock, the same ratio, it reads 982.5 as well. Every check that needs the workload (bench, coverage, mutants, power, drop) then fails at both levels.
+     - high
+     - The bench is locked, so the miss stands in tb/pending and release 1.3 is not signed off.
+     - run 039's sign-off of both levels

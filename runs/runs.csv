@@ -77,3 +77,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 036_release_runs,attn_top,release run,0.0355,0.0,0.0129,0,0,4788.7,33637,dbee7e0
 037_release_clean_signoff,attn_tile,sign-off,0.0418,0.0,0.0106,0,0,2763.5,18475,dbee7e0
 037_release_clean_signoff,attn_top,sign-off,0.0355,0.0,0.0129,0,0,4788.7,33637,dbee7e0
+038_before_column,attn_tile,final stage,0.0309,0.0,0.0092,,,,,5bd8e46
+038_before_column,attn_top,final stage,0.0126,0.0,0.0176,,,,,5bd8e46
+039_closure_trials,attn_top,final stage (b2),-0.0010,-0.0020,0.0186,,,,,7d532e1
+039_closure_trials,attn_top,final stage (e2),0.0110,0.0,0.0198,,,,,a55bc4e
+039_closure_trials,attn_tile,final stage (c1),0.0314,0.0,0.0099,,,,,d2669b8
+039_closure_trials,attn_top,final stage (c1),0.0224,0.0,0.0125,,,,,d2669b8
+039_closure_trials,attn_top,final stage (c2),0.0295,0.0,0.0094,,,,,b38d9fc

@@ -1249,9 +1249,9 @@ Recovery is built into the layout flow of both levels as below. The RTL, synthes
    * - hold
      - The hold margins are unchanged (tile 10 ps, top 25 ps, the top's final stage 10 ps), and hold buffers are not recovered
    * - crosstalk buffering
-     - The router's buffering against crosstalk is turned off at the top. Those buffers sat on the top's nets into the tiles and over them, which no limit asks for
+     - The router's buffering against crosstalk is turned off at the top in release 1.2. Those buffers sat on the top's nets into the tiles and over them, which no limit asks for. Release 1.3 turns it on again
    * - SRAM clock feed
-     - Each SRAM's clock buffer is fed from the level of the register tree, up to four levels above its leaf, that brings its clock nearest the registers' median. The H-tree's nets are left alone
+     - Each SRAM's clock buffer is fed from the level of the register tree, up to four levels above its leaf, that brings its clock nearest the registers' median. The H-tree's nets are left alone. Release 1.3 replaces the feed with the SRAM branch (section Top clock distribution)
    * - long clock nets
      - Clock nets that the SRAM hookup made long get buffers of their own
    * - port buffers
@@ -1477,6 +1477,10 @@ The sixteen tile clock pins lie on the tiles' west edges, on M4, 42.54 um above 
 The positions are computed from the tile instances and their pins by query, and the buffers are fixed and kept from repair. Every branch of a level has the same length and the same load, so each pin sees five buffer levels below the trunk and 256 um of wire. The trunk and the root's branches run on M6 along the port's height, and the column branches on M7 in the vertical channels. The placement estimate gives the pins 264.3 ps at SS within 0.7 ps, and the extracted layout of run 023 239.6 to 243.8 ps.
 
 A tile's registers follow its pin by the clock tree path of the tile's slow view, 164 to 171 ps at the pin's slew. The builder's register tree alone takes about 380 ps from its root, so its root is fed from the trunk at the point (the port, or after the first or second trunk buffer) whose arrival brings the median register arrival nearest to the tiles' registers. In run 023 the tiles' registers stand at 440.2 ps on the estimate and the median register at 384.2 ps when fed from the port, so the root is fed after the second trunk buffer. Each SRAM is first hung, as before, beside the ungated leaf whose register lies nearest to its pin. Up to release 1.1, an SRAM whose pin then lands more than 10 ps after the median register is fed one level higher up the tree, at most twice. From release 1.2 on, each SRAM's buffer is fed from the level, up to four above its leaf, that brings its pin nearest the median register, and the clock nets that this leaves long are buffered (section Power, subsection Recovery).
+
+From release 1.3 on, the SRAMs hang on no register leaf. Their clock pins face each other in pairs across the channel between the two SRAM stacks, and a branch of placed buffers runs up that channel: one buffer at the middle height of the eight pins, one at the middle of each half, and one for each facing pair at the pair's height, with its output midway between the two pins. Every SRAM pin therefore sees the same three buffers and the same wire. The branch is fed after the first or second trunk buffer through a chain of SLVT delay stages, BUFx4f, because its three levels alone would clock the SRAMs about 200 ps ahead of the registers. The tap and the number of stages are chosen at build time so that the SRAMs' estimated late arrival at SS lands 10 ps ahead of the registers' median, which allows for the register tree's long nets coming out faster after routing than the estimate prices them. SLVT stages scale from SS to FF as the register tree does. The branch is fixed and kept from repair like the H-tree, and nothing trims it afterwards.
+
+The trunk offers the register tree's feed only in steps of about 35 ps. In release 1.3 SLVT delay stages at the register tree's root take up what the step leaves, each kept only while it brings the registers' median nearer the tiles' registers. Without them the top's registers stood 13 ps ahead of the tiles' at SS and 20 ps at FF on the routed top, which left the hold of the result outputs at -0.2 ps across the hierarchy (run 039).
 
 In the flat arrivals of run 023 the sixteen tiles' registers span 15.2 ps together, 11.1 ps of which lies inside a tile, and the skew across the hierarchy is 48.5 ps. What remains is the spread of the builder's register tree, whose collector registers span about 48 ps. The ECO stage still evens out the routed register tree with a limit of 40 ps before its last hold repair, which took the skew from 72.6 to 61.2 ps on the builder's tree of run 020. A limit of 25 ps narrowed the router's register arrivals but left the flat skew at 48.9 ps.
 
@@ -1719,3 +1723,31 @@ The flow changes are those of section Power, subsection Recovery: recovery in re
 One ``make signoff`` from a clean checkout of commit 5dceb63 gives SIGNOFF PASS at both levels, passes every own check and view check, and keeps the tile's power target open (run 035). The top's setup is +35.5 ps at SS and its hold +12.9 ps at FF, the skew across the hierarchy is 37.6 ps, and the top's own power is 21.366 mW.
 
 The release runs of both levels passed on the release commit, dbee7e0, with the lock and the record of run 035 (run 036): ``attn_tile`` 28 checks passed and ``attn_top`` 30. One ``make signoff`` from a clean checkout of dbee7e0 gives the same layouts, figures and verdicts as run 035 (run 037). One item is open: the tile's power target is missed after three trials, at 8.280 mW against 7.452 mW.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's block closed at 1.05 GHz, a ``clk`` period of 952 ps, as a speed grade that drops into the same place in the chip. The function, the register interface (REVISION stays 0x0001), the ports, the pins and their layers, the tile and die outlines, the tile array and its channels, the ring clock and scan shift at 100 MHz, and every other locked limit are those of release 1.2. The testbench of release 1.1 stays locked. Release 1.2 stays the 1.0 GHz grade and is rebuilt from its release commit in a clone with no lock beside it. The change was reviewed before its layouts were built (Matterhorn-ATTN design review, section Release 1.3 change).
+
+The port budgets stay in picoseconds, so every port path inside the block has 48 ps less (section Top port budgets). The tile keeps the top's side of its own budgets, 600 ps in and 700 ps out, and its pin paths take the 48 ps (section Tile port budgets). No register stage is added at any port, because the locked bench checks the fill link, its credits, row admission and the result latency of 38 cycles to the cycle. The RTL is release 1.2's.
+
+Release 1.2's flow at 952 ps gives the tile and the accumulator loop enough slack with no change, because synthesis reads the shorter period (run 038). Synthesis adds 0.38% of the tile's cell area, and the tile starts at 58.17% of its fixed core. The top's worst path becomes the combinational one from ``score_row_end`` to ``score_ready``, and ``fill_valid`` and ``res_ready`` keep more than 33 ps, so the sequencer's next-state logic was not changed.
+
+The flow changes of release 1.3 are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - change
+     - what it does
+   * - crosstalk cures
+     - The router's cures against crosstalk run at the top again, on the reset nets, the tiles' inputs and the wires over the tiles, as in release 1.1.
+   * - setup after the scan-enable repair
+     - The scan-enable repair, which runs with the scan enable free after power recovery, also cures the nets into and over the tiles, so setup is repaired again after it at the clock-tree and global-route stages.
+   * - SRAM clock branch
+     - The SRAMs have a branch of their own from the trunk, with placed buffers and SLVT delay stages (section Top clock distribution). The hookup to register leaves, the feed levels and the trim on the routed tree are retired.
+   * - register tree's root
+     - SLVT delay stages at the root of the register tree bring the top's registers to the tiles' registers.
+   * - tile pins and scan outputs
+     - The tile's pins are placed from a table written from release 1.2's routed abstract, because the pin placer moved 169 pins on the resynthesized netlist. Each scan output of the tile has a buffer of its own beside its pin.

@@ -3,13 +3,13 @@
 Matterhorn-ATTN is the softmax-and-value block of an attention engine, one of 64 in an inference
 accelerator. It takes log2-domain attention scores for four query rows at one key per cycle, forms
 base-two online softmax weights, accumulates the weighted INT8 value vectors of head dimension 64 and
-returns the 4 x 64 results as BF16. It is an ASAP7 macro at 1.0 GHz: sixteen copies of one hardened
-tile, `attn_tile`, under a top, `attn_top`, that holds eight value SRAMs, the score front end, the
-fill link, the result collector, an activation pass-through bus and a register ring on its own clock.
-Release 1.2 is release 1.1's block, with its register interface, rebuilt from RTL at both levels with
-less power.
+returns the 4 x 64 results as BF16. It is an ASAP7 macro: sixteen copies of one hardened tile,
+`attn_tile`, under a top, `attn_top`, that holds eight value SRAMs, the score front end, the fill link,
+the result collector, an activation pass-through bus and a register ring on its own clock. Release 1.3
+is the 1.05 GHz speed grade (a 952 ps clock period) of release 1.2's block, with the same function,
+register interface, ports, pins and outlines; release 1.2 stays the 1.0 GHz grade.
 
-![The routed top of release 1.2 (run 035): SRAM pairs at the west, the 4 x 4 tile array, the result collector at the east](runs/035_top_route.png)
+![The routed top of release 1.3 (run 039, trial c2): SRAM pairs at the west, the 4 x 4 tile array, the result collector at the east](runs/039_top_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), what the neighbouring blocks must do is in
@@ -18,60 +18,74 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Release 1.2 is signed off at both levels on its release commit, dbee7e0. One `make signoff` from a
-clean checkout of that commit gives SIGNOFF PASS for `attn_tile` (26 passed) and `attn_top` (28
-passed), passes every own check and view check, and leaves the tile's power target open (run 037, the
-same layouts and figures as run 035 on commit 5dceb63). The release runs of both levels passed on that
-commit (run 036): `attn_tile` 28 passed and `attn_top` 30 passed, lock and record included. The top
-meets its power target; the tile misses its target after three trials, and the miss stays open in
-signoff/pending. Releases 1.1 (commit 103333c) and 1.0 (commit 442f916) stay signed off. The figures
-below come from runs 031, 035, 036 and 037. To rebuild release 1.2, check out commit dbee7e0, link or
-create build/, and run `make signoff`, which rebuilds both levels, their views and every check in about
-2 h 20 min to 2 h 50 min on 15 cores (runs 037 and 035).
+Release 1.3 is not signed off. At 952 ps the locked bench's workload run misses its own rate check with
+a slow fabric (982.5 against 984.6 +- 2 keys per 1,000 cycles) on release 1.2's unchanged RTL, because
+its random stimulus shares one generator with the ring's idle data and so changes with the ratio of the
+two clocks (run 039). Every check that needs that run fails with it at both levels: bench, coverage,
+mutants, power and drop. The misses stand in signoff/pending, so sign-off can reach SIGNOFF OPEN and not
+SIGNOFF PASS while the bench stays locked. Every layout check of the sign-off and every own check that
+does not need the workload passes on the closed layouts. The figures below come from trial c2 of run 039
+(commit b38d9fc, whose flow is that of the later commits).
 
-| target | limit | baseline (031) | release 1.2 (035, 037) |
+| target | limit | release 1.2 at 1.0 GHz (035) | release 1.3 at 952 ps (039, c2) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | tile PASS; top FAIL (SRAM clock slew, port skew) | tile PASS, top PASS; release runs PASS (036) |
-| tile power, workload at TT | <= 0.9 x baseline (7.452 mW) | 8.280 mW | 8.280 mW, missed (pending) |
-| top's own logic and clock power, workload at TT | <= 0.9 x baseline (23.567 mW) | 26.185 mW | 21.366 mW, met at 0.816 |
-| tile setup at SS / hold at FF | >= 0 | +43.7 / +10.6 ps | +41.8 / +10.6 ps |
-| top setup at SS / hold at FF | >= 0 | +42.9 / +19.0 ps | +35.5 / +12.9 ps |
-| flat setup at SS / hold at FF, accumulator loop of all 16 tiles | >= 0 | | +27.2 / +9.6 ps; loop +32.0 / +26.1 ps |
-| flat clk skew at SS, own check | <= 50 ps | 105.6 ps | 37.6 ps |
-| tile clock insertion at SS | unchanged (164.3 ps) | 164.3 ps | 164.4 ps |
-| static drop, both levels | <= 2.0% | | 1.151% (top 1.036%) |
-| pins, abstracts and written constraints | equal to release 1.1's | 876 top pins moved (034) | equal (`make check-views-same`) |
-| tile core | 249 rows of 1,245 sites | held | held |
+| sign-off | SIGNOFF PASS | tile PASS, top PASS | not reached: the bench's workload run misses (pending) |
+| tile setup at SS / hold at FF, flow | >= 0 | +32.0 / +10.9 ps | +31.4 / +9.9 ps |
+| top setup at SS / hold at FF, flow | >= 0 | +35.6 / +15.4 ps | +29.5 / +9.4 ps |
+| flat setup at SS / hold at FF, both modes | >= 0 | +27.2 / +9.6 ps | +24.6 / +1.9 ps |
+| accumulator loop of all 16 tiles, flat, setup SS / hold FF | >= 0, no exception | +32.0 / +26.1 ps | +37.2 / +27.5 ps |
+| flat clk skew at SS, own check | <= 50 ps | 37.6 ps | 37.3 ps |
+| SRAM clock pins, spread at SS | | hung on register leaves | 1.8 ps, own branch |
+| tile start utilization | 58 +- 1% | 57.97% | 58.17% (synthesis +0.38% of area) |
+| SLVT share, tile / top | <= 28% | 4.75% / 0.13% | 5.98% / 2.98% |
+| top cells without fill and taps | | 33,661 | 43,122, with the crosstalk cures |
+| power and static drop | recorded, no target | tile 8.280 mW, top 216.66 mW, drop 1.151% | not measured (pending) |
+| pins, abstracts and written constraints | equal to release 1.2's | equal to release 1.1's | equal, the constraints at the new period (`make check-views-same`) |
 
 ### Open
 
-- The tile's power target: three trials reached at best 8.154 mW (0.985), which moved the tile's clock
-  insertion by 16 ps; it stands in signoff/pending under `power` with what limits it (run 032).
-- The top's register insertion at SS is 18.9 ps earlier than release 1.1's (integration notes, section
-  Clocks and resets), which the chip's clock tree must follow.
+- The locked bench's workload run at 952 ps, and with it bench, coverage, mutants, power and drop at both
+  levels (signoff/pending). The bench must change, or its stimulus be drawn apart from the ring's idle
+  data, before release 1.3 can be signed off.
+- Power and energy per key of release 1.3, which need the workload's activity.
+- One `make signoff` from a clean checkout and the release runs of both levels.
 - From release 1.1: the SRAMs are empty cells with a typical-only timing model (every figure through
-  them, power included, is an estimate), a clear of STATUS[4] in the fourth cycle after a compute reset
-  depends on how its synchronizer resolves, so the bench's expectation there holds in simulation only,
-  and the mutant proofs hold scan off.
+  them is an estimate), a clear of STATUS[4] in the fourth cycle after a compute reset depends on how its
+  synchronizer resolves, so the bench's expectation there holds in simulation only, and the mutant proofs
+  hold scan off.
 
-### Closed
+### Closed in release 1.3
 
-- Release 1.1's change folded into the sources: tb/ equals the locked bench, `signoff lock` passes, and
-  the functional ECO flow has left main (release 1.1's record and commit 103333c keep it).
-- The baseline at both levels with its power breakdown by class, role, unit, drive strength and
-  threshold voltage, beside release 1.1's (run 031, `flow/power_report.py`).
-- Four power trials and the candidate, each judged by the sign-off's power check on its routed layout
-  (run 032), and the own power check, seen to fail on a figure over its bound (`make test-checks`).
-- The top's closure (run 034): every switching port keeps a buffer and the scan-enable tree is repaired
-  after power recovery (electrical 13 of 13), the pins are placed from release 1.1's abstract, and the
-  SRAM clocks are trimmed on the routed tree (flat skew 37.6 ps).
-- One `make signoff` from a clean checkout (run 035), with the record of both levels; the release runs
-  of both levels on commit dbee7e0 (run 036) and one `make signoff` from a clean checkout of that commit
-  (run 037).
-- `make top-views` builds the tile's TT and FF models that the top's views need.
-- The specification's power and release 1.2 sections, the integration notes for release 1.2 and the
-  review table's rows P1 to P16.
-- Release 1.1's stale comment in the top's constraints.
+- The limits with `clk` at 0.952 ns, copied from the lock; `signoff lock` passes.
+- The constraints, design files and the view check's clocks at 952 ps, with the resets' and crossings'
+  one-period bounds; the documents' period-derived figures.
+- The router's crosstalk cures at the top, with setup repaired again after the scan-enable repair that
+  they also act in (run 039).
+- The SRAMs' own clock branch from the trunk, which retires the hookup, feed levels and routed trim, and
+  delay stages at the register tree's root (run 039).
+- The tile's pins placed from release 1.2's abstract, and a buffer at each of the tile's scan outputs.
+- `make check-views-same OTHER_PERIOD_PS=1000=952` compares the views with release 1.2's at the new
+  period.
+- Release 1.2's own power check and its pending row have left main; its commit keeps them.
+
+## Release 1.2
+
+Release 1.2 is release 1.1's block, rebuilt from RTL at both levels with less power, at 1.0 GHz. It is
+signed off on its release commit, dbee7e0: the release runs passed (`attn_tile` 28 checks, `attn_top`
+30, run 036), and one `make signoff` from a clean checkout of that commit repeats run 035's layouts and
+figures (run 037). The tile's power target stayed open at 8.280 mW against 7.452 mW. To rebuild release
+1.2, clone the repository with no lock folder beside it, check out dbee7e0, link or create build/, and
+run `make signoff` (about 2 h 20 min to 2 h 50 min on 15 cores); its signoff/ holds its own copies of
+the 1.0 GHz limits.
+
+| figure | release 1.2 (035, 037) |
+|---|---|
+| tile setup at SS / hold at FF, sign-off | +41.8 / +10.6 ps |
+| top setup at SS / hold at FF, sign-off | +35.5 / +12.9 ps |
+| flat setup / hold, loop setup / hold | +27.2 / +9.6 ps, +32.0 / +26.1 ps |
+| skew across the hierarchy | 37.6 ps |
+| power on the workload at TT | tile 8.280 mW, top 216.657 mW (own logic and clock 21.366 mW) |
+| static drop, both levels | 1.151% |
 
 ## Release 1.1
 

@@ -308,10 +308,10 @@ The covering runs are run 038, release 1.2's flow at 952 ps, and run 039, the cl
    * - S11
      - Known misses at 952 ps need pending rows with their figures.
      - low
-     - Every miss that stands is in tb/pending or signoff/pending with its figure.
+     - Every miss that stands is in signoff/pending with its figure and cause.
      - run 039
    * - S12
      - Not found by a review. The locked bench's workload run checks the rate with a 6-cycle fabric against 984.6 +- 2 keys per 1,000 cycles, and its random stimulus shares one generator with the ring's idle data, which is drawn on every ``ring_clk`` edge. At 952 ps there are 10.5 ``clk`` cycles to a ring cycle instead of 10, the stimulus differs, and the rate reads 982.5. The RTL is release 1.2's, and at 1.0 ns with a 10.504 ns ring clock, the same ratio, it reads 982.5 as well. Every check that needs the workload (bench, coverage, mutants, power, drop) then fails at both levels.
      - high
-     - The bench is locked, so the miss stands in tb/pending and release 1.3 is not signed off.
+     - The bench is locked, so the miss stands in signoff/pending with the checks that need the run, and release 1.3 is not signed off.
      - run 039's sign-off of both levels

@@ -78,6 +78,11 @@ def trace_chain(design, start, end, scan_pins):
         connections = design.nets.get(net, [])
         if ("PIN", end) in connections:
             return path, None
+        # the port's own buffer between the last flop and the scan output
+        buffers = [owner for owner, pin in connections if pin == "A" and owner in design.components
+                   and design.components[owner].master.startswith("BUF")]
+        if path and len(buffers) == 1 and ("PIN", end) in design.nets.get(pin_net.get((buffers[0], "Y")), []):
+            return path, None
         loads = [owner for owner, pin in connections if pin == scan_pins["in"] and owner in design.components]
         if len(loads) != 1:
             return path, f"net {net} feeds {len(loads)} scan inputs"

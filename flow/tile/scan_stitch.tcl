@@ -101,6 +101,7 @@ dict for {chain path} $chains {
     puts "chain $chain: [llength $path] flops"
 }
 close $report
+global_connect
 
 check_constrained
 repair_design

@@ -315,3 +315,8 @@ The covering runs are run 038, release 1.2's flow at 952 ps, and run 039, the cl
      - high
      - The bench is locked, so the miss stands in signoff/pending with the checks that need the run, and release 1.3 is not signed off.
      - run 039's sign-off of both levels
+   * - S13
+     - Not found by a review. The locked bench's ``reset_seen`` run reads STATUS 4 ``clk`` cycles after its traffic drains and expects ROW_IN_FLIGHT at 0, while the flag reaches ``ring_clk`` 2 to 3 ring cycles late, as the interface specifies. At 952 ps, with the power-up state of the gate-level simulation's seed 1, the read samples the flag before its synchronizer clears it (STATUS 0x001b against 0x0013), on the RTL and on both netlists. The run passes with the other power-up states, and with seed 1 at 1.0 ns.
+     - medium
+     - The bench is locked, so the miss stands in signoff/pending, with the times from a probed copy of the bench that show the race.
+     - run 040's sign-off of the top (gate-level simulation, 22 of 24 runs pass)

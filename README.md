@@ -22,7 +22,9 @@ Release 1.3 is not signed off. At 952 ps the locked bench's workload run misses 
 a slow fabric (982.5 against 984.6 +- 2 keys per 1,000 cycles) on release 1.2's unchanged RTL, because
 its random stimulus shares one generator with the ring's idle data and so changes with the ratio of the
 two clocks (run 039). Every check that needs that run fails with it at both levels: bench, coverage,
-mutants, power and drop. The misses stand in signoff/pending, so sign-off can reach SIGNOFF OPEN and not
+mutants, power and drop. The bench's `reset_seen` run also misses at the top's gate-level simulation with
+one power-up state, where its STATUS read races a synchronizer that the interface allows 2 to 3 ring
+cycles (run 040). The misses stand in signoff/pending, so sign-off can reach SIGNOFF OPEN and not
 SIGNOFF PASS while the bench stays locked. Every layout check of the sign-off and every own check that
 does not need the workload passes on the closed layouts. The figures below come from trial c2 of run 039
 (commit b38d9fc, whose flow is that of the later commits).
@@ -47,6 +49,8 @@ does not need the workload passes on the closed layouts. The figures below come 
 - The locked bench's workload run at 952 ps, and with it bench, coverage, mutants, power and drop at both
   levels (signoff/pending). The bench must change, or its stimulus be drawn apart from the ring's idle
   data, before release 1.3 can be signed off.
+- The bench's `reset_seen` run at the top's gate-level simulation with the power-up state of seed 1
+  (signoff/pending).
 - Power and energy per key of release 1.3, which need the workload's activity.
 - One `make signoff` from a clean checkout and the release runs of both levels.
 - From release 1.1: the SRAMs are empty cells with a typical-only timing model (every figure through

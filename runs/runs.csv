@@ -84,3 +84,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 039_closure_trials,attn_tile,final stage (c1),0.0314,0.0,0.0099,,,,,d2669b8
 039_closure_trials,attn_top,final stage (c1),0.0224,0.0,0.0125,,,,,d2669b8
 039_closure_trials,attn_top,final stage (c2),0.0295,0.0,0.0094,,,,,b38d9fc
+040_clean_signoff,attn_tile,sign-off,0.0365,0.0,0.0099,0,0,2768.2,18581,54bbe0e
+040_clean_signoff,attn_top,sign-off,0.0335,0.0,0.0111,0,0,5765.5,43098,54bbe0e

@@ -9,7 +9,7 @@ the result collector, an activation pass-through bus and a register ring on its 
 is the 1.05 GHz speed grade (a 952 ps clock period) of release 1.2's block, with the same function,
 register interface, ports, pins and outlines; release 1.2 stays the 1.0 GHz grade.
 
-![The routed top of release 1.3 (run 039, trial c2): SRAM pairs at the west, the 4 x 4 tile array, the result collector at the east](runs/039_top_route.png)
+![The routed top of release 1.3 (trial c2 of run 039, equal to run 040): SRAM pairs at the west, the 4 x 4 tile array, the result collector at the east](runs/039_top_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), what the neighbouring blocks must do is in
@@ -25,22 +25,30 @@ two clocks (run 039). Every check that needs that run fails with it at both leve
 mutants, power and drop. The bench's `reset_seen` run also misses at the top's gate-level simulation with
 one power-up state, where its STATUS read races a synchronizer that the interface allows 2 to 3 ring
 cycles (run 040). The misses stand in signoff/pending, so sign-off can reach SIGNOFF OPEN and not
-SIGNOFF PASS while the bench stays locked. Every layout check of the sign-off and every own check that
-does not need the workload passes on the closed layouts. The figures below come from trial c2 of run 039
-(commit b38d9fc, whose flow is that of the later commits).
+SIGNOFF PASS while the bench stays locked.
 
-| target | limit | release 1.2 at 1.0 GHz (035) | release 1.3 at 952 ps (039, c2) |
+One `make signoff` from a clean checkout of commit 54bbe0e (run 040) passed every layout check of the
+sign-off at both levels, nine of the ten own checks (the drop check has no drop to read) and the four
+view checks, and its views equal release 1.2's at the new period. The figures below come from run 040,
+whose layouts equal trial c2 of run 039. Later commits add pending rows, documents, a supply connection
+at the tile's stitch stage that left the placed tile unchanged in a trial (e4t), and the floorplan
+check's step through the scan outputs' buffers; their layouts were not rebuilt in full.
+
+| target | limit | release 1.2 at 1.0 GHz (035) | release 1.3 at 952 ps (040) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | tile PASS, top PASS | not reached: the bench's workload run misses (pending) |
-| tile setup at SS / hold at FF, flow | >= 0 | +32.0 / +10.9 ps | +31.4 / +9.9 ps |
-| top setup at SS / hold at FF, flow | >= 0 | +35.6 / +15.4 ps | +29.5 / +9.4 ps |
+| sign-off | SIGNOFF PASS | tile PASS, top PASS | not reached: the locked bench misses (pending) |
+| tile setup at SS / hold at FF | >= 0 | +41.8 / +10.6 ps | +36.5 / +9.9 ps |
+| top setup at SS / hold at FF | >= 0 | +35.5 / +12.9 ps | +33.5 / +11.1 ps |
 | flat setup at SS / hold at FF, both modes | >= 0 | +27.2 / +9.6 ps | +24.6 / +1.9 ps |
 | accumulator loop of all 16 tiles, flat, setup SS / hold FF | >= 0, no exception | +32.0 / +26.1 ps | +37.2 / +27.5 ps |
 | flat clk skew at SS, own check | <= 50 ps | 37.6 ps | 37.3 ps |
+| top port skew | within 30 ps of the mean | 35.9 ps (passes) | 18.7 ps (passes) |
 | SRAM clock pins, spread at SS | | hung on register leaves | 1.8 ps, own branch |
+| top register insertion at SS (FF) | | 409.9 (217.1) ps | 427.8 (228.0) ps |
 | tile start utilization | 58 +- 1% | 57.97% | 58.17% (synthesis +0.38% of area) |
 | SLVT share, tile / top | <= 28% | 4.75% / 0.13% | 5.98% / 2.98% |
-| top cells without fill and taps | | 33,661 | 43,122, with the crosstalk cures |
+| placed top cells | | 33,637 | 43,098, with the crosstalk cures |
+| result latency | <= 48 cycles | 38 cycles | 38 cycles |
 | power and static drop | recorded, no target | tile 8.280 mW, top 216.66 mW, drop 1.151% | not measured (pending) |
 | pins, abstracts and written constraints | equal to release 1.2's | equal to release 1.1's | equal, the constraints at the new period (`make check-views-same`) |
 
@@ -52,7 +60,10 @@ does not need the workload passes on the closed layouts. The figures below come 
 - The bench's `reset_seen` run at the top's gate-level simulation with the power-up state of seed 1
   (signoff/pending).
 - Power and energy per key of release 1.3, which need the workload's activity.
-- One `make signoff` from a clean checkout and the release runs of both levels.
+- The release runs of both levels, which need a signed-off candidate.
+- The own drop check, which has no drop to read while the power check cannot run.
+- Flat hold at FF stands at +1.9 ps on `res_valid`: the top's registers are still about 15 ps ahead of
+  the tiles' at FF after the root stage aligns them at SS.
 - From release 1.1: the SRAMs are empty cells with a typical-only timing model (every figure through
   them is an estimate), a clear of STATUS[4] in the fourth cycle after a compute reset depends on how its
   synchronizer resolves, so the bench's expectation there holds in simulation only, and the mutant proofs

@@ -42,7 +42,7 @@ check's step through the scan outputs' buffers; their layouts were not rebuilt i
 | flat setup at SS / hold at FF, both modes | >= 0 | +27.2 / +9.6 ps | +24.6 / +1.9 ps |
 | accumulator loop of all 16 tiles, flat, setup SS / hold FF | >= 0, no exception | +32.0 / +26.1 ps | +37.2 / +27.5 ps |
 | flat clk skew at SS, own check | <= 50 ps | 37.6 ps | 37.3 ps |
-| top port skew | within 30 ps of the mean | 35.9 ps (passes) | 18.7 ps (passes) |
+| top port skew, sign-off clocks | port registers within 30 ps of their mean | 35.9 ps, passes | 18.7 ps, passes |
 | SRAM clock pins, spread at SS | | hung on register leaves | 1.8 ps, own branch |
 | top register insertion at SS (FF) | | 409.9 (217.1) ps | 427.8 (228.0) ps |
 | tile start utilization | 58 +- 1% | 57.97% | 58.17% (synthesis +0.38% of area) |

@@ -1751,3 +1751,7 @@ The flow changes of release 1.3 are these.
      - SLVT delay stages at the root of the register tree bring the top's registers to the tiles' registers.
    * - tile pins and scan outputs
      - The tile's pins are placed from a table written from release 1.2's routed abstract, because the pin placer moved 169 pins on the resynthesized netlist. Each scan output of the tile has a buffer of its own beside its pin.
+
+One ``make signoff`` from a clean checkout of commit 54bbe0e passes every layout check of the sign-off at both levels (run 040). The tile's setup is +36.5 ps at SS and its hold +9.9 ps at FF, the top's +33.5 ps and +11.1 ps. Across the hierarchy, flat timing reads +24.6 ps of setup at SS and +1.9 ps of hold at FF in both modes, the accumulator loop +37.2 ps of setup and +27.5 ps of hold in every tile instance, and the skew 37.3 ps. The top's registers are clocked at 427.8 ps at SS and 228.0 ps at FF, and the tile's insertion is 178.6 ps at SS. The tile starts at 58.17% and ends at 61.24%, the SLVT shares are 5.98% in the tile and 2.98% at the top, and the abstracts and written constraints equal release 1.2's at the new period. The crosstalk cures take the top from 33,637 to 43,098 placed cells.
+
+Release 1.3 is not signed off. At 952 ps the locked bench's workload run reads 982.5 keys per 1,000 cycles with a 6-cycle fabric against its window of 984.6 +- 2, because its stimulus shares a random generator with the ring's idle data and so depends on the ratio of the two clocks, and its ``reset_seen`` run reads STATUS within the synchronizer delay of ROW_IN_FLIGHT with one power-up state (runs 039 and 040). The checks that need the workload run, power and drop among them, cannot pass, and the misses stand in signoff/pending. The power and the energy per key of the 1.05 GHz grade are therefore not given.

@@ -242,9 +242,9 @@ Release 1.3 change
 
 The 1.05 GHz speed grade (Matterhorn-ATTN specification, section Release 1.3) was reviewed before its layouts were built, by a reviewer who had no part in it and had the requirements, the plan's release 1.3 section as first drafted (a 952 ps period at both levels, port paths closed where needed by a register stage at the port, the result latency's limit of 48 cycles taken as 10 cycles of margin, synthesis growth "under 2%", energy per key as power times period), the limits with the new period and release 1.2's figures. It found the five faults in rows S1 to S5. It found sound release 1.2's slacks less 48 ps as the starting point (tile -6.2, top -12.5, flat -20.8 and loop -16.0 ps), hold and both 100 MHz modes being independent of the period, the combinational row-end path into ``score_ready`` with 222 ps left, the activation bus's segments, the SLVT shares and a drop of about 1.21% with 5% more power.
 
-A second reviewer with no part in the change had the requirements, the plan, the specification, the interface and the integration notes and the change as committed before the closure started (the period in the constraints, the view check's period mapping, the tile's pin table), and ran no tool. It added rows S6 to S12. It found sound the port budgets kept in picoseconds (602, 452, 502 and 552 ps inside the block for scores, fill, results and bus), the lock-up latches' half cycle of 476 ps, the crossings, the reset lengths against the ring period, the latency of 38 cycles (36.2 ns), the throughput of 992 keys per 1,000 cycles, the SLVT shares, the insertion and skew limits in picoseconds, the drop estimate and the unchanged pins.
+A second reviewer with no part in the change had the requirements, the plan, the specification, the interface and the integration notes and the change as committed before the closure started (the period in the constraints, the view check's period mapping, the tile's pin table), and ran no tool. It added rows S6 to S11 and S14. It found sound the port budgets kept in picoseconds (602, 452, 502 and 552 ps inside the block for scores, fill, results and bus), the lock-up latches' half cycle of 476 ps, the crossings, the reset lengths against the ring period, the latency of 38 cycles (36.2 ns), the throughput of 992 keys per 1,000 cycles, the SLVT shares, the insertion and skew limits in picoseconds, the drop estimate and the unchanged pins.
 
-The covering runs are run 038, release 1.2's flow at 952 ps, and run 039, the closure and its sign-off runs.
+Rows S12 and S13 were not found by a review: the sign-off runs of the closure found them (runs 039 and 040). The covering runs are run 038, release 1.2's flow at 952 ps, run 039, the closure and its trials, and run 040, one ``make signoff`` from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +320,8 @@ The covering runs are run 038, release 1.2's flow at 952 ps, and run 039, the cl
      - medium
      - The bench is locked, so the miss stands in signoff/pending, with the times from a probed copy of the bench that show the race.
      - run 040's sign-off of the top (gate-level simulation, 22 of 24 runs pass)
+   * - S14
+     - The plan's figure for the rate with a fill stage, 977 keys per 1,000 cycles, does not follow from the fill timing: with one more cycle in each buffer's round trip the bench's two-cycle fabric gives about 990. The plan's conclusion rests on the cycle-exact checks of the locked bench, not on this figure.
+     - low
+     - No stage is added (row S1), so the figure is not used.
+     - none

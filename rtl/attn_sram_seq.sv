@@ -149,13 +149,15 @@ module attn_sram_seq (
         end
     end
 
+    // The reset values are the decisions of the reset state: no load open, buffer 0 UNCREDITED, so a
+    // beat in cycle 0 starts a dropped load.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             fill_order_q <= 1'b0;
             loading_q <= 1'b0;
             dropping_q <= 1'b0;
             write_target_q <= 2'b00;
-            drop_target_q <= 1'b0;
+            drop_target_q <= 1'b1;
         end else begin
             fill_order_q <= fill_order_next;
             loading_q <= loading_next;

@@ -339,10 +339,10 @@ The chip's tree must clock the port registers of the neighbours at about the mea
      - two flops on ``ring_clk``, then applied synchronously
    * - both together
      - both
-     - each its own, and ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released
+     - each its own, and ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles by the time ``rst_n`` is released. Either may be released first, and a CLEAR write after ``ring_rst_n`` is released acts as the Matterhorn-ATTN interface describes in section Clear against a compute reset
      - as each alone
 
-Both resets are active low, and each may be asserted and released on its own at any time. When both are asserted together, as at power-up, ``ring_rst_n`` must have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. That order is the minimum of every joint reset. Otherwise the clear requests that the compute side samples from its first cycle out of reset are unknown for a few cycles, and a clear still in flight on the ring side can erase STATUS.COMPUTE_RESET_SEEN. Resets that overlap without this order count as two resets alone. STATUS is defined from 2 to 3 ring cycles after both domains are out of reset and then reads 0x0010.
+Both resets are active low, and each may be asserted and released on its own at any time. When both are asserted together, as at power-up, ``ring_rst_n`` must have been low for at least 4 ``ring_clk`` cycles by the time ``rst_n`` is released. That order is the minimum of every joint reset. Otherwise the clear requests that the compute side samples from its first cycle out of reset are unknown for a few cycles, and a clear still in flight on the ring side can erase STATUS.COMPUTE_RESET_SEEN. Resets that overlap without this order count as two resets alone. STATUS is defined from 2 to 3 ring cycles after both domains are out of reset and then reads 0x0010, or 0x0011 once a fill beat has come before the credits.
 
 ``rst_n`` is shared by the block, the score engine, the fabric's end of the fill link and the result receiver, and they restart together. After the reset the score engine starts with the first key of a new row group, the fabric starts a new load from its new credits, and the result receiver expects beat 0. A neighbour that only stalls during the reset and then continues where it stopped puts its scores, values or result beats out of step with the block, and no flag shows it.
 
@@ -384,7 +384,7 @@ The last beat of a row group is transferred 38 cycles (36.2 ns at 1.05 GHz) afte
 Activation bus
 --------------
 
-The bus crosses the block through exactly two register stages that the top owns, with no backpressure. ``act_out_*`` in cycle n + 2 repeats ``act_in_*`` of cycle n, and ``act_out_data`` holds the last valid beat between valid beats.
+The bus crosses the block through exactly two register stages that the top owns, with no backpressure. ``act_out_*`` in cycle n + 2 repeats ``act_in_*`` of cycle n, and ``act_out_data`` holds the last valid beat between valid beats. After a compute reset it can hold a beat that the reset kept from the port.
 
 The matrix engine has 400 ps on each side. Its driving flop and wire must bring ``act_in_*`` to the south pins within 400 ps of the clock, and the block delivers ``act_out_*`` at the north pins within 552 ps, which leaves the receiving side 400 ps. The valid stages are reset by ``rst_n``. Beats sent while the block's compute domain is in reset are lost, so the matrix engine must not rely on the bus during that time.
 

@@ -138,7 +138,7 @@ Ports of attn_top
      - 512
      - ``clk``
      - north
-     - ``act_in_data`` two cycles later, held between valid beats
+     - ``act_in_data`` two cycles later, held between valid beats. After a compute reset it can hold a beat that the reset kept from the port
    * - ``ring_in_valid``
      - in
      - 1
@@ -213,7 +213,7 @@ Inputs are on the tile's west edge and outputs on its east edge. Every input is 
      - in
      - 1
      - west
-     - a key for this tile in this cycle
+     - a key for this tile in this cycle. ``score_data``, ``score_row_start``, ``score_row_end`` and ``value_data`` are read only in cycles with it high
    * - ``score_data``
      - in
      - 16
@@ -260,7 +260,7 @@ Inputs are on the tile's west edge and outputs on its east edge. Every input is 
      - east
      - tied low in the RTL, stitched by the flow
 
-The tile never stalls and has no ready. If its input registers capture the row's last key at edge T, lane j is in the result register at edge T + 17 + j, and ``res_valid`` is high in cycles T + 17 to T + 32. The top presents two row ends at least 39 cycles apart. The tile's behaviour for row ends closer than that is not specified.
+The tile never stalls and has no ready. If its input registers capture the row's last key at edge T, lane j is in the result register at edge T + 17 + j, and ``res_valid`` is high in cycles T + 17 to T + 32. After a reset the tile takes a key from the second cycle with ``rst_n`` high. The top presents two row ends with no reset between them at least 39 cycles apart. The tile's behaviour for row ends closer than that is not specified.
 
 
 Score stream
@@ -292,13 +292,13 @@ Results
 
 The result of a row group leaves as 16 beats on ``res_*``. Beat k (k = 0 to 15) carries column 16c + k of query row r in ``res_data[16(4r+c)+15:16(4r+c)]``, for every r and c. ``res_last`` is high on beat 15 and low on the others. Beats leave in order, and the beats of one row group leave before any beat of the next.
 
-``res_valid`` and ``res_ready`` follow the usual valid/ready rules. While ``res_valid`` is high and ``res_ready`` is low, ``res_data`` and ``res_last`` are held stable. ``res_ready`` may change in any cycle. The latency with ``res_ready`` high is given in the Matterhorn-ATTN specification, section Pipeline and latency.
+``res_valid`` and ``res_ready`` follow the usual valid/ready rules. While ``res_valid`` is high and ``res_ready`` is low, ``res_data`` and ``res_last`` are held stable. ``res_ready`` may change in any cycle. While beats wait in the result buffer, ``res_valid`` stays high and one beat is transferred at every edge with ``res_ready`` high. The latency with ``res_ready`` high is given in the Matterhorn-ATTN specification, section Pipeline and latency.
 
 
 Activation bus
 --------------
 
-``act_out_valid`` and ``act_out_data`` in cycle n + 2 are ``act_in_valid`` and ``act_in_data`` of cycle n. There is no backpressure. ``act_out_data`` keeps the last valid beat while ``act_out_valid`` is low. While the compute domain is in reset ``act_out_valid`` is low and beats presented at the input are lost.
+``act_out_valid`` and ``act_out_data`` in cycle n + 2 are ``act_in_valid`` and ``act_in_data`` of cycle n. There is no backpressure. ``act_out_data`` keeps the last valid beat while ``act_out_valid`` is low, and after a compute reset it can hold a beat that the reset kept from the port. While the compute domain is in reset ``act_out_valid`` is low and beats presented at the input are lost.
 
 
 Register ring
@@ -400,7 +400,7 @@ Registers
 
 A write to STATUS, ID, REVISION or an unused address is ignored. Its response carries the written data.
 
-STATUS bits 0 to 4 live in the compute domain (FILL_DROPPED, FILL_OVERLENGTH and COMPUTE_RESET_SEEN in the SRAM sequencer, COMPUTE_RESET from the synchronized compute reset, ROW_IN_FLIGHT in the front end). Each crosses into ``ring_clk`` through its own two-flop synchronizer, which no reset clears. A read therefore sees the compute side as it was 2 to 3 ring cycles earlier. FILL_DROPPED is set by the first beat of each dropped load, and FILL_OVERLENGTH by the write of beat 256 of a load without ``fill_last``.
+STATUS bits 0 to 4 live in the compute domain (FILL_DROPPED, FILL_OVERLENGTH and COMPUTE_RESET_SEEN in the SRAM sequencer, COMPUTE_RESET from the synchronized compute reset, ROW_IN_FLIGHT in the front end). Each crosses into ``ring_clk`` through its own two-flop synchronizer, which no reset clears. A read therefore sees the compute side as it was 2 to 3 ring cycles earlier. FILL_DROPPED is set by the first beat of each dropped load, and FILL_OVERLENGTH by beat 256 of a load without ``fill_last``. Each is set at the edge that samples that beat (edge F in section Fill link), which for beat 256 is one edge before its write.
 
 COMPUTE_RESET_SEEN (``reset_seen_q``) records that the compute domain has been reset since the flag was last cleared. It is set at every ``clk`` edge while the synchronized compute reset is asserted and at the four edges after the reset ends, those that begin cycles 1 to 4. Cycle 0 begins at the first edge at which the synchronized reset is deasserted, as for the fill link. A 3-bit hold count, loaded with 4 during the reset and counted down to 0 after it, keeps the set active on those edges. The flag is therefore 1 after every compute reset of the minimum length or longer, the power-up reset included, even when COMPUTE_RESET does not show the reset. It stays 1 until it is cleared through CLEAR bit 2.
 
@@ -415,7 +415,7 @@ Each clear bit i (0 to 2) is a four-phase request and acknowledge between the do
 
 The bits of one write are handled independently, each by its own rule below, so a write that sets bits 0, 1 and 2 clears each flag once.
 
-A bit-0 or bit-1 write while req[i] is high is merged with the pending request, and the flag is cleared once. One that comes while req[i] is low but the synchronized ack[i] is still high is held and raises req[i] once ack[i] has fallen.
+A bit-0 or bit-1 write while req[i] is high is merged with the pending request, and the flag is cleared once. One that comes while req[i] is low but the synchronized ack[i] is still high is held and raises req[i] once ack[i] has fallen. In func mode, with the data flit of the write that raised req[i] sampled at ring edge W, a bit-0 or bit-1 write whose data flit is sampled at W + 1 to W + 3 is merged, one sampled at W + 4 or W + 5 is held and raises req[i] at W + 6, and one sampled at W + 6 or later starts a new clear.
 
 A bit-2 write while req[2] is high or the synchronized ack[2] is high is ignored. It is neither merged nor held, because a held clear would erase a compute reset that came after the write. In func mode, with the data flit of the accepted write sampled at ring edge W, the synchronized ack[2] rises at W + 2, req[2] falls at W + 3 and the synchronized ack[2] falls at W + 5. A bit-2 write whose data flit is sampled at W + 1 to W + 5 is therefore ignored, and one sampled at W + 6 or later is accepted.
 
@@ -439,7 +439,7 @@ A clear of COMPUTE_RESET_SEEN removes the compute resets that ended before it an
    * - in cycle 2 or later
      - Reads 0. The reset is merged into the flag that the clear removes
 
-The compute side clears the flag at the third or fourth ``clk`` edge after req[2] rises, and the set wins at every edge up to the one that begins cycle 4. A clear whose request reaches the compute side during the reset or in cycles 0 to 3 after it is therefore acknowledged without effect. Counted at the port, the synchronized reset ends 2 cycles after ``rst_n`` rises. A clear whose req[2] rises in the last cycles of an 8-cycle reset at the port, or in the first 3 cycles after its release, therefore leaves the flag at 1, and one that rises in the fourth cycle after the release is the cycle-1 case of the table.
+The compute side clears the flag at the third or fourth ``clk`` edge after req[2] rises, and the set wins at every edge up to the one that begins cycle 4. A clear whose request reaches the compute side during the reset or in cycles 0 to 3 after it is therefore acknowledged without effect. Counted at the port, cycle 0 is the second cycle after the one in which ``rst_n`` rises, for a rise at least a setup time before the edge that ends that cycle (section Fill link). A req[2] that rises while ``rst_n`` is low, in the cycle in which ``rst_n`` rises or in the 2 cycles after that cycle therefore leaves the flag at 1, and one that rises in the third cycle after it is the cycle-1 case of the table.
 
 Host procedure
 ~~~~~~~~~~~~~~
@@ -546,7 +546,7 @@ A reset of either domain may begin in any cycle of a transfer. The synchronized 
      - unaffected
      - as ``rst_n`` alone
    * - fill load
-     - Beats dropped without a flag. The load in flight is lost, both buffers are UNCREDITED and credits follow in cycles 16 and 17
+     - Beats dropped without a flag while ``rst_n`` is low. The load in flight is lost, both buffers are UNCREDITED and credits follow in cycles 16 and 17. A beat from cycle 0 on, the rest of the lost load included, starts a dropped load with FILL_DROPPED
      - unaffected
      - as ``rst_n`` alone
    * - result beats
@@ -558,19 +558,19 @@ A reset of either domain may begin in any cycle of a transfer. The synchronized 
      - unaffected
      - as ``rst_n`` alone
    * - ring packet
-     - Forwarded as usual. STATUS reads COMPUTE_RESET = 1, 2 to 3 ring cycles late. A reset shorter than one ``ring_clk`` period may pass unseen in that bit, and one of 20 ``clk`` cycles or more is always seen. After the reset COMPUTE_RESET_SEEN reads 1, and FILL_DROPPED and FILL_OVERLENGTH read 0
+     - Forwarded as usual. STATUS reads COMPUTE_RESET = 1, 2 to 3 ring cycles late. A reset shorter than one ``ring_clk`` period may pass unseen in that bit, and one of 20 ``clk`` cycles or more is always seen. After the reset COMPUTE_RESET_SEEN reads 1, and FILL_DROPPED and FILL_OVERLENGTH read 0 until a fill beat comes before the credits
      - ``ring_out_valid`` low and the flits in the node lost. After the reset the first valid flit is a header
      - both as alone
    * - clear request
-     - A request pending across the reset is acknowledged after it. FILL_DROPPED and FILL_OVERLENGTH have been cleared by the reset. A bit-2 clear whose req[2] rises before the end of cycle 0 after the reset has no effect, so COMPUTE_RESET_SEEN reads 1
+     - A request pending across the reset is acknowledged after it. A pending bit-0 clear can still remove FILL_DROPPED when a fill beat in cycle 0 or 1 after the reset has set it, because the clear synchronizer is not reset. FILL_DROPPED and FILL_OVERLENGTH have been cleared by the reset. A bit-2 clear whose req[2] rises before the end of cycle 0 after the reset has no effect, so COMPUTE_RESET_SEEN reads 1
      - req[0] to req[2] fall. A clear is done if the compute side had synchronized its req, otherwise it is lost. In func mode req is high for at least one ring cycle, which the compute side always sees. COMPUTE_RESET_SEEN keeps its value apart from such a clear
      - Flags and requests both reset, nothing pending. At the joint reset's minimum COMPUTE_RESET_SEEN is 1
    * - status crossing
      - The synchronizers keep sampling. STATUS shows the compute domain's reset values, COMPUTE_RESET_SEEN = 1 among them, 2 to 3 ring cycles after they appear
      - SCRATCH is 0. STATUS is correct from 2 to 3 ring cycles after the reset, since its synchronizers are not reset
-     - STATUS is 0x0010 from 2 to 3 ring cycles after both are out of reset, if the joint reset meets its minimum
+     - STATUS is 0x0010 from 2 to 3 ring cycles after both are out of reset, if the joint reset meets its minimum and no fill beat comes before the credits
 
-In every joint reset, the power-up reset included, ``ring_rst_n`` must have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. This is the minimum of a joint reset. The ring side has then dropped every clear request before the compute side leaves its reset, so the requests are known when the compute side starts sampling them and no request left on the ring side can clear COMPUTE_RESET_SEEN. STATUS is defined from 2 to 3 ring cycles after both domains are out of reset and then reads 0x0010. Resets that overlap without meeting this minimum behave as two resets alone, and a clear in flight can then remove COMPUTE_RESET_SEEN as described in Clear against a compute reset.
+In every joint reset, the power-up reset included, ``ring_rst_n`` must have been low for at least 4 ``ring_clk`` cycles by the time ``rst_n`` is released. This is the minimum of a joint reset. The ring side has then dropped every clear request before the compute side leaves its reset, so the requests are known when the compute side starts sampling them and no request left on the ring side can clear COMPUTE_RESET_SEEN. Either of ``rst_n`` and ``ring_rst_n`` may be released first, and a CLEAR write after ``ring_rst_n`` is released acts as described in Clear against a compute reset. STATUS is defined from 2 to 3 ring cycles after both domains are out of reset and then reads 0x0010, or 0x0011 once a fill beat has come before the credits. Resets that overlap without meeting this minimum behave as two resets alone, and a clear in flight can then remove COMPUTE_RESET_SEEN as described in Clear against a compute reset.
 
 After each reset the first cycle accepts transfers as in normal operation. In cycle 0 after ``rst_n`` no score beat is accepted (no word is available yet), a fill beat starts a load that is dropped with FILL_DROPPED because buffer 0 is UNCREDITED, and ``res_valid`` is low. In the first ring cycle after ``ring_rst_n`` a valid flit is taken as a header and forwarded. The clear handshakes are idle by the end of a ring reset of its minimum length, so a CLEAR write in the first packet after it is accepted for every bit.
 

@@ -764,7 +764,7 @@ The synchronized reset also gates each port's handshake directly, through one ga
 
 The minimum assertion of ``rst_n`` is 8 ``clk`` cycles. The longest chain that must see the reset is the synchronizer (two edges, three when the port changes close to an edge), the front end's tile reset register, the tile's own reset register and one applied edge in the tile, six edges in all. The remaining cycles are margin for the neighbours on the compute side, which restart with the block. The minimum assertion of ``ring_rst_n`` is 4 ``ring_clk`` cycles, which covers its synchronizer and one applied edge. A joint reset has a minimum of its own, the power-up order below.
 
-At power-up both resets must be asserted, and ``ring_rst_n`` must reach the ring node before ``rst_n`` ends. ``ring_rst_n`` must therefore have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. Every joint reset must follow the same order, and that is its minimum. The compute side samples the ring node's clear requests from its first cycle out of reset. A request that the ring reset has not yet cleared is unknown there for a few ``clk`` cycles, and so are the flag that it may clear and the acknowledge that it returns. A bit-2 request that rose after the compute release would also clear COMPUTE_RESET_SEEN. With the order kept, the last CLEAR write that the ring node can accept reaches the compute side before ``rst_n`` is released, while the reset still sets the flag, so the flag reads 1 after every joint reset. The STATUS synchronizers are not reset, so STATUS is defined from 2 to 3 ring cycles after both domains are out of reset, and it then reads 0x0010. The four-state reset check runs the resets in this order at their minimum lengths.
+At power-up both resets must be asserted, and ``ring_rst_n`` must reach the ring node before ``rst_n`` ends. ``ring_rst_n`` must therefore have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. Every joint reset must follow the same order, and that is its minimum. The compute side samples the ring node's clear requests from its first cycle out of reset. A request that the ring reset has not yet cleared is unknown there for a few ``clk`` cycles, and so are the flag that it may clear and the acknowledge that it returns. A bit-2 request that rose after the compute release would also clear COMPUTE_RESET_SEEN. With the order kept, the last CLEAR write that the ring node can accept reaches the compute side before ``rst_n`` is released, while the reset still sets the flag, so the flag reads 1 after every joint reset. The STATUS synchronizers are not reset, so STATUS is defined from 2 to 3 ring cycles after both domains are out of reset, and it then reads 0x0010 until a fill beat comes before the credits. The four-state reset check runs the resets in this order at their minimum lengths.
 
 A reset of the compute domain alone does the following.
 
@@ -1399,14 +1399,14 @@ Every port budget counts from the mean clock arrival at the registers, so each t
      - 50 ps
    * - macro sinks
      - none
-     - none. Tile ``clk`` pins on the H-tree below, SRAM ``clk`` pins hung on the register tree, each behind a leaf buffer of its own
+     - none. Tile ``clk`` pins on the H-tree below, SRAM ``clk`` pins on a branch of their own from the trunk
    * - hold repair margin
      - 10 ps
      - 25 ps, and the ECO stage repairs every end under 10 ps
 
 The tree cells are LVT, so that the trees take no share of the SLVT cap. The trunks run on the upper layers, so the builder prices its wires by their resistance (19.3 ohm/um on M5) in place of the platform's 51.4 ohm/um, which would make it insert buffers that the real wire does not need. The tile's 20 ps bound keeps the builder from spending skew on timing. The tile's 54 clock gates are balanced against the free branches, and the bound covers both.
 
-At the top the builder builds the tree of the top's own registers and clock gates only. The tiles' ``clk`` pins hang from an H-tree of placed buffers, and the SRAMs from the register tree. The structure and its arrivals are derived below.
+At the top the builder builds the tree of the top's own registers and clock gates only. The tiles' ``clk`` pins hang from an H-tree of placed buffers, and the SRAMs' from a branch of their own off the trunk. The structure and its arrivals are derived below.
 
 Hold into the SRAMs takes about 50 ps at every corner (an estimate on the typical-only model), and its buffers go into the SRAM channel.
 

@@ -10,9 +10,22 @@ read_sdc $env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 read_spef $env(BLOCK_SPEF)
 
-lassign [loop_registers "" $env(FLAT_LOOP_FROM) $env(FLAT_LOOP_TO)] from to
-if {![llength $from] || ![llength $to]} { error "$env(BLOCK_TOP): no lane registers or accumulators found" }
 set out [open $env(BLOCK_OUT) w]
-puts $out "FIGURE block_$env(BLOCK_MODE)_loop_ends [llength $to]"
-report_loop_exceptions $out "$env(BLOCK_TOP) $env(BLOCK_MODE)" $env(BLOCK_REPORTS).exceptions.sdc $to
+set loop_ends {}
+foreach loop [loop_list $env(FLAT_LOOPS)] {
+    lassign $loop group from_pattern to_pattern
+    lassign [loop_registers "" $from_pattern $to_pattern] from to
+    if {![llength $from]} {
+        puts $out "NOLOOP $env(BLOCK_TOP) $group no registers match $from_pattern"
+        continue
+    }
+    if {![llength $to]} {
+        puts $out "NOLOOP $env(BLOCK_TOP) $group no loop ends match $to_pattern"
+        continue
+    }
+    puts $out "FIGURE block_$env(BLOCK_MODE)_${group}_loop_ends [llength $to]"
+    set loop_ends [concat $loop_ends $to]
+}
+puts $out "FIGURE block_$env(BLOCK_MODE)_loop_ends [llength $loop_ends]"
+report_loop_exceptions $out "$env(BLOCK_TOP) $env(BLOCK_MODE)" $env(BLOCK_REPORTS).exceptions.sdc $loop_ends
 close $out

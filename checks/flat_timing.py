@@ -45,26 +45,26 @@ def rst_table(header, rows):
     return "\n".join(lines) + "\n"
 
 
-def loop_table_rst(loops, corners, exceptions, labels, source, mode):
-    """The loop slack of every block instance, setup at the first corner and hold at the last, and every
-    timing exception with the loop registers among its end points."""
+def loop_table_rst(loops, not_found, corners, exceptions, labels, source, mode):
+    """The slack of every loop of every block instance, setup at the first corner and hold at the last,
+    and every timing exception with the loop registers among its end points."""
     late_corner, early_corner = corners[0], corners[-1]
     rows = []
-    for name in sorted(loops):
-        late = loops[name].get(late_corner)
-        early = loops[name].get(early_corner)
-        row = [name]
+    for name, loop in sorted(set(loops) | set(not_found)):
+        late = loops.get((name, loop), {}).get(late_corner)
+        early = loops.get((name, loop), {}).get(early_corner)
+        row = [name, loop]
         for value, index, ends in ((late, 0, slice(0, 2)), (early, 1, slice(2, 4))):
             if value is None:
-                row += ["not timed", "-", "-"]
+                row += ["not found" if (name, loop) in not_found else "not timed", "-", "-"]
             else:
                 start, end = value[2][ends] if len(value[2]) >= 4 else ("-", "-")
                 row += [f"{value[index]:+.1f}", start.split("/", 1)[-1], end.split("/", 1)[-1]]
         rows.append(row)
     text = [f"Accumulator loop slack in ps, {mode} mode, flat timing ({source}). Setup is taken at {late_corner} "
             f"and hold at {early_corner}; start and end are registers inside each instance.", ""]
-    text.append(rst_table(["instance", f"setup {late_corner}", "start", "end", f"hold {early_corner}", "start", "end"],
-                          rows))
+    text.append(rst_table(["instance", "loop", f"setup {late_corner}", "start", "end", f"hold {early_corner}", "start",
+                           "end"], rows))
     text.append("")
     text.append("Timing exceptions of both levels as the timer matched them, with the number of accumulator loop "
                 "registers among their end points and the first path that the timer found from them into one.")
@@ -106,8 +106,9 @@ def main():
     parser.add_argument("--block-estimate", nargs=2, metavar=("DB", "SETTINGS"),
                         help="estimate the block's parasitics from its placed database where no SPEF is given")
     parser.add_argument("--platform", required=True)
-    parser.add_argument("--loop-from", required=True)
-    parser.add_argument("--loop-to", required=True)
+    parser.add_argument("--loop", nargs=3, action="append", required=True, metavar=("NAME", "FROM", "TO"),
+                        help="one loop of the block: its registers and those of them where it ends, as patterns "
+                             "of names inside an instance")
     parser.add_argument("--loop-mode", default="func")
     parser.add_argument("--block-top", help="module of the block instances")
     parser.add_argument("--block-sdc", action="append", default=[],
@@ -124,6 +125,10 @@ def main():
     block_spef = corner_map(arguments.block_spef, "block parasitics")
     corners = list(liberty)
     os.makedirs(arguments.work, exist_ok=True)
+    loop_names = [name for name, _, _ in arguments.loop]
+    if len(set(loop_names)) != len(loop_names) or not all(re.fullmatch(r"\w+", name) for name in loop_names):
+        sys.exit(f"flat: loop names {' '.join(loop_names)} must be distinct words")
+    loop_patterns = "\n".join("\t".join(loop) for loop in arguments.loop)
 
     if block_sdc and not arguments.block_top:
         sys.exit("flat: --block-sdc needs --block-top")
@@ -177,6 +182,7 @@ def main():
     failures = []
     figures = {}
     loops = {}
+    not_found = {}
     exceptions = {}
     listed = {}
     for mode in sdc:
@@ -187,8 +193,7 @@ def main():
                            "FLAT_TOP_SPEF": top_spef[corner], "FLAT_BLOCKS": arguments.blocks,
                            "FLAT_BLOCK_SPEF": block_spef[corner], "FLAT_OUT": stem + ".figures", "FLAT_MODE": mode,
                            "FLAT_CORNER": corner, "FLAT_REPORTS": stem}
-            environment["FLAT_LOOP_FROM"] = arguments.loop_from
-            environment["FLAT_LOOP_TO"] = arguments.loop_to
+            environment["FLAT_LOOPS"] = loop_patterns
             if mode == arguments.loop_mode:
                 environment["FLAT_LOOP_SLACK"] = "1"
             if os.path.exists(stem + ".figures"):
@@ -208,7 +213,10 @@ def main():
                         figures[fields[1]] = float(fields[2])
                         print(line.rstrip())
                     elif fields[0] == "LOOP":
-                        loops.setdefault(fields[1], {})[corner] = (float(fields[4]), float(fields[5]), fields[6:10])
+                        loops.setdefault((fields[1], fields[2]), {})[corner] = (float(fields[5]), float(fields[6]),
+                                                                               fields[7:11])
+                    elif fields[0] == "NOLOOP":
+                        not_found.setdefault((fields[1], fields[2]), " ".join(fields[3:]))
                     elif fields[0].startswith("EXCEPTION"):
                         read_exception(line, exceptions, listed)
             for key, label in (("setup_wns_ps", "setup"), ("hold_wns_ps", "hold")):
@@ -232,7 +240,7 @@ def main():
         environment = {"FLAT_LIBERTY": " ".join(liberty[corners[0]]), "BLOCK_NETLIST": arguments.netlist[-1],
                        "BLOCK_TOP": arguments.block_top, "BLOCK_SDC": path, "BLOCK_SPEF": block_spef[corners[0]],
                        "BLOCK_MODE": mode, "BLOCK_OUT": stem + ".figures", "BLOCK_REPORTS": stem,
-                       "FLAT_LOOP_FROM": arguments.loop_from, "FLAT_LOOP_TO": arguments.loop_to}
+                       "FLAT_LOOPS": loop_patterns}
         if os.path.exists(stem + ".figures"):
             os.remove(stem + ".figures")
         status, elapsed = run(tool + [os.path.join(HERE, "block_exceptions.tcl")], environment, stem + ".log",
@@ -249,6 +257,9 @@ def main():
                     read_exception(line, exceptions, listed)
                 elif line.startswith("FIGURE"):
                     print(line.rstrip())
+                elif line.startswith("NOLOOP"):
+                    fields = line.split()
+                    failures.append(f"block {mode}: {fields[1]} {fields[2]}: {' '.join(fields[3:])}")
 
     # every exception of every mode, and whether the timer found a path from it into a loop register
     labels = [f"{arguments.top} {mode}" for mode in sdc] + [f"{arguments.block_top} {mode}" for mode in block_sdc]
@@ -263,14 +274,17 @@ def main():
     if not block_sdc:
         print("flat: the block's own constraints were not given, so their exceptions are not listed")
 
-    # the loop table, one row for each block instance
-    table = [f"{'instance':<16} " + " ".join(f"{'setup ' + c:>10} {'hold ' + c:>10}" for c in corners)]
-    for name in sorted(loops):
+    # the loop table, one row for each loop of each block instance
+    table = [f"{'instance':<16} {'loop':<10} " + " ".join(f"{'setup ' + c:>10} {'hold ' + c:>10}" for c in corners)]
+    for name, loop in sorted(set(loops) | set(not_found)):
+        if (name, loop) in not_found:
+            table.append(f"{name:<16} {loop:<10} not found: {not_found[(name, loop)]}")
+            continue
         cells = []
         for corner in corners:
-            late, early, _ = loops[name].get(corner, (float("nan"), float("nan"), []))
+            late, early, _ = loops[(name, loop)].get(corner, (float("nan"), float("nan"), []))
             cells.append(f"{late:>10.1f} {early:>10.1f}")
-        table.append(f"{name:<16} " + " ".join(cells))
+        table.append(f"{name:<16} {loop:<10} " + " ".join(cells))
     table.append(f"worst accumulator-loop slack in ps, {arguments.loop_mode} mode, {source}")
     table_path = os.path.join(arguments.work, "loop_slack.txt")
     with open(table_path, "w") as handle:
@@ -279,23 +293,35 @@ def main():
     print(f"flat: table written to {table_path}")
     rst_path = os.path.join(arguments.work, "loop_table.rst")
     with open(rst_path, "w") as handle:
-        handle.write(loop_table_rst(loops, corners, exceptions, labels, source, arguments.loop_mode))
+        handle.write(loop_table_rst(loops, not_found, corners, exceptions, labels, source, arguments.loop_mode))
     print(f"flat: loop table and exceptions written to {rst_path}")
 
+    # every loop of every instance must be found and timed at every corner
+    for (name, loop), reason in sorted(not_found.items()):
+        failures.append(f"{name} {loop}: {reason}")
+    instances = sorted({name for name, _ in list(loops) + list(not_found)})
     expected = figures.get(f"flat_{arguments.loop_mode}_{corners[0]}_blocks", 0)
-    if len(loops) != expected or not loops:
-        failures.append(f"loop slack for {len(loops)} of {int(expected)} block instances")
+    if len(instances) != expected or not instances:
+        failures.append(f"loop slack for {len(instances)} of {int(expected)} block instances")
+    for name in instances:
+        for loop in loop_names:
+            if (name, loop) in not_found:
+                continue
+            absent = [corner for corner in corners if corner not in loops.get((name, loop), {})]
+            if absent:
+                failures.append(f"{name} {loop}: no loop slack at {', '.join(absent)}")
     for corner in corners:
-        values = [loops[name][corner][:2] for name in loops if corner in loops[name]]
-        if len(values) != len(loops):
-            failures.append(f"loop slack missing at {corner}")
-            continue
-        if values:
+        for loop in [None] + loop_names:
+            values = [timing[corner][:2] for (name, each), timing in loops.items()
+                      if corner in timing and loop in (None, each)]
+            if not values:
+                continue
             worst_late = min(value[0] for value in values)
             worst_early = min(value[1] for value in values)
-            print(f"FIGURE flat_loop_setup_{corner}_ps {worst_late:.1f}")
-            print(f"FIGURE flat_loop_hold_{corner}_ps {worst_early:.1f}")
-            if worst_late < 0 or worst_early < 0:
+            label = "" if loop is None else f"{loop}_"
+            print(f"FIGURE flat_loop_{label}setup_{corner}_ps {worst_late:.1f}")
+            print(f"FIGURE flat_loop_{label}hold_{corner}_ps {worst_early:.1f}")
+            if loop is None and (worst_late < 0 or worst_early < 0):
                 failures.append(f"accumulator loop misses at {corner}: setup {worst_late:.1f} ps, hold {worst_early:.1f} ps")
 
     for failure in failures:
@@ -303,7 +329,8 @@ def main():
     if failures:
         print(f"FLAT FAIL: {len(failures)} misses ({source})")
         return 1
-    print(f"FLAT PASS: {len(sdc)} modes at {len(corners)} corners, {len(loops)} block instances ({source})")
+    print(f"FLAT PASS: {len(sdc)} modes at {len(corners)} corners, {len(instances)} block instances with "
+          f"{' and '.join(loop_names)} loops ({source})")
     return 0
 
 

@@ -68,29 +68,45 @@ if {$unannotated >= 0} { puts $out "FIGURE flat_${mode}_${corner}_unannotated_lo
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $env(FLAT_REPORTS).setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $env(FLAT_REPORTS).hold.rpt
 
-# The accumulator loop of each block instance: from the lane registers to the accumulators' D pins.
-# Its slack is taken in the loop's own mode; the exceptions of every mode are traced to its registers.
-if {[info exists env(FLAT_LOOP_FROM)]} {
+# The accumulator loops of each block instance (the lanes' and the row sum's), each from its registers
+# to the D pins of its accumulators. Their slack is taken in the loops' own mode; the exceptions of every
+# mode are traced to their registers. A loop that is not found or not timed is reported, not skipped.
+if {[info exists env(FLAT_LOOPS)]} {
     set slack [info exists env(FLAT_LOOP_SLACK)]
     if {$slack} { set loop_report [open $env(FLAT_REPORTS).loop.rpt w] }
     set loop_ends {}
     foreach block $blocks {
         set name [get_full_name $block]
-        lassign [loop_registers $name/ $env(FLAT_LOOP_FROM) $env(FLAT_LOOP_TO)] from to
-        if {![llength $from] || ![llength $to]} { error "$name: no lane registers or accumulators found" }
-        set loop_ends [concat $loop_ends $to]
-        if {!$slack} continue
-        set late [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
-        set early [find_timing_paths -from $from -to $to -path_delay min -group_path_count 1]
-        if {![llength $late] || ![llength $early]} { error "$name: no timed accumulator path" }
-        set ends {}
-        foreach path [list [lindex $late 0] [lindex $early 0]] {
-            lappend ends [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+        foreach loop [loop_list $env(FLAT_LOOPS)] {
+            lassign $loop group from_pattern to_pattern
+            lassign [loop_registers $name/ $from_pattern $to_pattern] from to
+            if {![llength $from]} {
+                puts $out "NOLOOP $name $group no registers match $from_pattern"
+                continue
+            }
+            if {![llength $to]} {
+                puts $out "NOLOOP $name $group no loop ends match $to_pattern"
+                continue
+            }
+            set loop_ends [concat $loop_ends $to]
+            if {!$slack} continue
+            set late [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
+            set early [find_timing_paths -from $from -to $to -path_delay min -group_path_count 1]
+            if {![llength $late] || ![llength $early]} {
+                puts $out "NOLOOP $name $group no timed path from its [llength $from] registers to its [llength $to] ends"
+                continue
+            }
+            set ends {}
+            foreach path [list [lindex $late 0] [lindex $early 0]] {
+                lappend ends [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+            }
+            set late_slack [get_property [lindex $late 0] slack]
+            set early_slack [get_property [lindex $early 0] slack]
+            puts $out [format "LOOP %s %s %d %d %.1f %.1f %s" $name $group [llength $from] [llength $to] $late_slack \
+                $early_slack [join $ends]]
+            puts $loop_report "$name $group: [llength $from] registers, [llength $to] ends, setup [format %.1f $late_slack] ps to\
+                [get_full_name [get_property [lindex $late 0] endpoint]]"
         }
-        set late_slack [get_property [lindex $late 0] slack]
-        set early_slack [get_property [lindex $early 0] slack]
-        puts $out [format "LOOP %s %d %d %.1f %.1f %s" $name [llength $from] [llength $to] $late_slack $early_slack [join $ends]]
-        puts $loop_report "$name: setup [format %.1f $late_slack] ps to [get_full_name [get_property [lindex $late 0] endpoint]]"
     }
     if {$slack} { close $loop_report }
     report_loop_exceptions $out "$env(FLAT_TOP) $mode" $env(FLAT_REPORTS).exceptions.sdc $loop_ends

@@ -1,7 +1,17 @@
 # accumulator loop registers and the timing exceptions that reach them
 
-# Loop registers of one block instance, or of the block itself where the prefix is empty: the lane
-# registers where a loop starts, and the accumulators' D pins where it ends.
+# The loops of the block, one line each with its name and its two patterns separated by tabs. The
+# patterns are split on tabs and never read as Tcl lists, which would take their backslashes.
+proc loop_list {text} {
+    set loops {}
+    foreach line [split $text \n] {
+        if {$line ne ""} { lappend loops [split $line \t] }
+    }
+    return $loops
+}
+
+# Registers of one loop of a block instance, or of the block itself where the prefix is empty: the
+# registers where the loop starts, and the D pins of those where it ends.
 proc loop_registers {prefix from_pattern to_pattern} {
     set starts {}
     set ends {}

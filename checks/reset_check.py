@@ -2,6 +2,7 @@
 """Four-state simulation of the RTL through both resets: no control output may be unknown after them."""
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -31,11 +32,23 @@ def status_argument(text):
     return text.lower()
 
 
+def clock_period(path, port):
+    """period_ns of one clock of a design file, or None"""
+    try:
+        with open(path) as handle:
+            clocks = json.load(handle)["clocks"]
+        period = float(next(clock["period_ns"] for clock in clocks if clock["port"] == port))
+    except (OSError, ValueError, KeyError, TypeError, StopIteration):
+        return None
+    return period if period > 0 else None
+
+
 def simulate(arguments, sources, name, plusargs):
     work = os.path.join(arguments.work, name)
     os.makedirs(work, exist_ok=True)
     command = shlex.split(arguments.simulator) + sources + [os.path.abspath(path) for path in arguments.models] + \
-        [os.path.abspath(arguments.testbench), f"+status={arguments.status}"] + shlex.split(plusargs)
+        [os.path.abspath(arguments.testbench), f"+status={arguments.status}", f"+clk_period_ns={arguments.period:g}"] + \
+        shlex.split(plusargs)
     log_path = os.path.join(work, "simulation.log")
     with open(os.path.join(work, "command.txt"), "w") as handle:
         handle.write(shlex.join(command) + "\n")
@@ -82,6 +95,8 @@ def main():
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--testbench", required=True)
     parser.add_argument("--simulator", required=True, help="command that compiles and runs, files appended")
+    parser.add_argument("--design", help="design file that gives the clock's period; required")
+    parser.add_argument("--clock", default="clk", help="the compute clock's port")
     parser.add_argument("--status", type=status_argument,
                         help="STATUS that the release reads after both resets, in hexadecimal; required")
     parser.add_argument("--order", action="append", type=order_argument,
@@ -95,6 +110,13 @@ def main():
     if arguments.status is None:
         print("reset: no --status, the STATUS that the release reads after both resets")
         print("RESET FAIL: no expected STATUS")
+        return 1
+
+    # the resets are timed at the release's clock, so the period has no default either
+    arguments.period = clock_period(arguments.design, arguments.clock) if arguments.design else None
+    if arguments.period is None:
+        print(f"reset: no period_ns of clock {arguments.clock} in {arguments.design}")
+        print(f"RESET FAIL: no {arguments.clock} period")
         return 1
 
     missing = [path for path in arguments.rtl + arguments.models + [arguments.testbench] +
@@ -137,7 +159,7 @@ def main():
         print(f"RESET FAIL: {failures[0]}")
         return 1
     print(f"RESET PASS: every control output and the ring's registers known after both resets at their minimum "
-          f"length in {len(orders)} orders, STATUS {arguments.status}")
+          f"length in {len(orders)} orders at the {arguments.period:g} ns {arguments.clock}, STATUS {arguments.status}")
     return 0
 
 

@@ -2,7 +2,6 @@
 
 module reset_tb;
 
-  localparam real CLK_PERIOD = 1.0;
   localparam real RING_PERIOD = 10.0;
   localparam int RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 4;
@@ -40,7 +39,15 @@ module reset_tb;
 
   attn_top dut (.*);
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // clk at the design's period, given as +clk_period_ns with no default
+  real clk_period = 0.0;
+
+  initial begin
+    if (!$value$plusargs("clk_period_ns=%f", clk_period) || clk_period <= 0.0)
+      $fatal(1, "no +clk_period_ns=NS, the period of clk");
+    forever #(clk_period / 2) clk = ~clk;
+  end
+
   always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
 
   int unknown_compute;
@@ -112,6 +119,7 @@ module reset_tb;
   // cycles, so that the ring node's clear requests are known before the compute side leaves reset and
   // samples them. ring_rst_n is released 3 ns later, away from both clocks' edges.
   initial begin
+    wait (clk_period > 0.0);
     void'($value$plusargs("ring_fall_ps=%d", ring_fall_ps));
     void'($value$plusargs("lead_ring_cycles=%d", lead_ring_cycles));
     void'($value$plusargs("clear_edge=%d", clear_edge));
@@ -121,9 +129,9 @@ module reset_tb;
     ring_release = compute_release > ring_fall + RING_PERIOD * RING_RESET_CYCLES ?
         compute_release : ring_fall + RING_PERIOD * RING_RESET_CYCLES;
     ring_release += 3.0;
-    $display("reset: ring_rst_n low from %0.1f to %0.1f ns, rst_n low from %0.1f to %0.1f ns", ring_fall, ring_release,
-             compute_release - CLK_PERIOD * RESET_CYCLES, compute_release);
-    if (compute_release - CLK_PERIOD * RESET_CYCLES < 0.0) $error("rst_n would fall before time 0");
+    $display("reset: clk period %0.3f ns, ring_rst_n low from %0.1f to %0.1f ns, rst_n low from %0.3f to %0.3f ns",
+             clk_period, ring_fall, ring_release, compute_release - clk_period * RESET_CYCLES, compute_release);
+    if (compute_release - clk_period * RESET_CYCLES < 0.0) $error("rst_n would fall before time 0");
 
     fork
       begin
@@ -131,9 +139,9 @@ module reset_tb;
         ring_rst_n = 1'b0;
       end
       begin
-        #(compute_release - CLK_PERIOD * RESET_CYCLES);
+        #(compute_release - clk_period * RESET_CYCLES);
         rst_n = 1'b0;
-        #(CLK_PERIOD * RESET_CYCLES);
+        #(clk_period * RESET_CYCLES);
         rst_n = 1'b1;
       end
       begin
@@ -200,7 +208,7 @@ module reset_tb;
     ring_read(4'h0);
     repeat (3) @(negedge ring_clk);
 
-    #(CLK_PERIOD * RUN_CYCLES);
+    #(clk_period * RUN_CYCLES);
     $display("FIGURE unknown_compute_outputs %0d", unknown_compute);
     $display("FIGURE unknown_ring_outputs %0d", unknown_ring);
     $display("FIGURE fill_credits_after_reset %0d", credits);

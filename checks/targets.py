@@ -197,7 +197,21 @@ def clocks(arguments):
     return verdict("clocks", failures, ", ".join(summary))
 
 
+def bench_verdict(text):
+    """The last line that the bench printed before the simulator's closing report, whose lines begin with '- '."""
+    body = re.split(r"^- ", text, maxsplit=1, flags=re.M)[0]
+    lines = [line.strip() for line in body.splitlines() if line.strip()]
+    return lines[-1] if lines else ""
+
+
 def latency(arguments):
+    try:
+        design = json.loads(read_text(arguments.design))
+    except json.JSONDecodeError as error:
+        raise InputError(f"{arguments.design}: {error}")
+    runs = len(design["bench"]["plusargs"])
+    if runs == 0:
+        raise InputError(f"{arguments.design}: the bench has no runs")
     paths = sorted({path for pattern in arguments.log for path in glob.glob(pattern)})
     if not paths:
         raise InputError("no bench log matches " + " ".join(arguments.log))
@@ -206,16 +220,26 @@ def latency(arguments):
     for path in paths:
         text = read_text(path)
         found = [int(value) for value in re.findall(r"^FIGURE result_latency_cycles (-?\d+)\s*$", text, re.M)]
-        if found and not re.search(r"^BENCH PASS\s*$", text, re.M) or re.search(r"^BENCH FAIL", text, re.M):
-            failed.append(path)
+        last = bench_verdict(text)
+        if last != "BENCH PASS" or re.search(r"^BENCH FAIL", text, re.M):
+            failed.append(f"{path} ends with '{last[:100]}'" if last else f"{path} is empty")
         values += [(value, path) for value in found]
+    figure("bench_logs", len(paths))
+    figure("bench_runs", runs)
+    failures = []
+    if len(paths) != runs:
+        failures.append(f"{len(paths)} bench logs for the {runs} runs of {arguments.design}")
+    failures += [f"the bench run did not end in BENCH PASS: {entry}" for entry in failed]
     if not values:
-        raise InputError("no bench log prints FIGURE result_latency_cycles: " + " ".join(paths))
+        failures.append("no bench log prints FIGURE result_latency_cycles")
+        return verdict("latency", failures, "")
     worst, where = max(values)
     figure("result_latency_cycles", worst)
-    failures = [] if worst <= arguments.max else [f"result latency {worst} cycles, over {arguments.max} ({where})"]
-    failures += [f"the bench run did not pass: {path}" for path in failed]
-    return verdict("latency", failures, f"{worst} cycles in {len(values)} runs, at most {arguments.max}")
+    if worst > arguments.max:
+        failures.insert(0, f"result latency {worst} cycles, over {arguments.max} ({where})")
+    measured = len({path for _, path in values})
+    return verdict("latency", failures, f"{worst} cycles at worst in the {measured} of {runs} runs that measure it, "
+                                        f"every run passed, at most {arguments.max}")
 
 
 def outline(arguments):
@@ -331,6 +355,7 @@ def main():
 
     command = commands.add_parser("latency")
     command.add_argument("--log", nargs="+", required=True)
+    command.add_argument("--design", required=True, help="design file whose bench runs the logs must all be")
     command.add_argument("--max", type=int, default=48)
 
     command = commands.add_parser("outline")

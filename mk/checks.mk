@@ -39,6 +39,7 @@ CHECK_TILE_START_DEF ?= $(TILE_BUILD)/3_scan_swap.def
 CHECK_SIGNOFF ?= $(BUILD)/signoff
 CHECK_TOP_CONFIG ?= $(TOP)
 CHECK_BENCH_LOGS ?= $(CHECK_SIGNOFF)/$(CHECK_TOP_CONFIG)/bench/run.*.log
+CHECK_BENCH_DESIGN ?= designs/$(CHECK_TOP_CONFIG).json
 CHECK_TOP_CLOCK_SPEF ?= $(TOP_VIEWS)/$(TOP)_SS.spef
 
 # limits
@@ -81,12 +82,14 @@ check-scan-top:
 	$(SCAN_CHAINS) --top $(TOP) --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_TILE_NETLIST) \
 		--models $(CHECKS)/scan/top/cells.v --models $(CHECK_SRAM_MODEL) --work $(CHECKS)/scan/top
 
-# four-state reset simulation of the RTL, and the STATUS that it reads after both resets: 0010, the
-# compute reset's sticky record (STATUS[4]) set and nothing else
+# four-state reset simulation of the RTL at the period of clk in the design file, and the STATUS that it
+# reads after both resets: 0010, the compute reset's sticky record (STATUS[4]) set and nothing else
 CHECK_RTL = $(sort $(filter %.sv %.v,$(TILE_RTL) $(TOP_RTL)))
 CHECK_RESET_STATUS ?= 0010
+CHECK_RESET_DESIGN ?= $(TOP_DESIGN)
 RESET_CHECK = $(PYTHON) checks/reset_check.py --rtl $(CHECK_RTL) --models $(CHECKS)/reset/cells.v $(CHECK_SRAM_MODEL) \
-	--testbench checks/reset_tb.sv --simulator "$(CHECK_RESET_SIM)" --status $(CHECK_RESET_STATUS)
+	--testbench checks/reset_tb.sv --simulator "$(CHECK_RESET_SIM)" --design $(CHECK_RESET_DESIGN) --clock clk \
+	--status $(CHECK_RESET_STATUS)
 
 .PHONY: check-reset
 $(CHECKS)/reset/cells.v: checks/cell_models.py
@@ -97,10 +100,13 @@ check-reset: $(CHECKS)/reset/cells.v
 	$(RESET_CHECK) --work $(CHECKS)/reset/run
 
 # flat timing across the hierarchy
-FLAT_TIMING = $(CHECK_PIN) $(PYTHON) checks/flat_timing.py --tool "$(CHECK_TIMER)" --top $(TOP) \
-	--netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_TILE_NETLIST) --blocks "u_tile_r*_c*" \
-	--platform $(PLATFORM_DIR) --loop-from 'lane\[*\].u_lane.*' --loop-to 'lane\[*\].u_lane.accumulator*' --block-top $(TILE) \
-	$(CHECK_TOP_PARASITICS) $(CHECK_TILE_PARASITICS)
+# The accumulator loop has seventeen copies in each tile, one in each lane and one in the row sum.
+CHECK_FLAT_LOOPS := --loop lanes 'lane\[*\].u_lane.*' 'lane\[*\].u_lane.accumulator*' \
+	--loop row_sum 'u_rowsum.*' 'u_rowsum.row_sum*'
+FLAT_TIMING_OF = $(CHECK_PIN) $(PYTHON) checks/flat_timing.py --tool "$(CHECK_TIMER)" --top $(TOP) \
+	--netlist $(CHECK_TOP_NETLIST) --netlist $(1) --blocks "u_tile_r*_c*" \
+	--platform $(PLATFORM_DIR) $(CHECK_FLAT_LOOPS) --block-top $(TILE) $(CHECK_TOP_PARASITICS) $(CHECK_TILE_PARASITICS)
+FLAT_TIMING = $(call FLAT_TIMING_OF,$(CHECK_TILE_NETLIST))
 
 .PHONY: check-flat-timing
 check-flat-timing:
@@ -146,10 +152,10 @@ check-clocks:
 	$(TARGETS_PY) clocks --report tile=$(CHECK_TILE_SKEW_PS)=$(CHECK_TILE_INSERTION_PS)=$(CHECKS)/clocks/tile.rpt \
 		flat=$(CHECK_FLAT_SKEW_PS)=$(CHECK_FLAT_INSERTION_PS)=$(CHECKS)/clocks/flat.rpt
 
-# result latency from the bench
+# result latency from the bench logs, one for each run of the bench, every one ending in BENCH PASS
 .PHONY: check-latency
 check-latency:
-	$(TARGETS_PY) latency --log "$(CHECK_BENCH_LOGS)" --max $(CHECK_LATENCY_MAX)
+	$(TARGETS_PY) latency --log "$(CHECK_BENCH_LOGS)" --design $(CHECK_BENCH_DESIGN) --max $(CHECK_LATENCY_MAX)
 
 # outlines of both levels and the channels of the tile array
 .PHONY: check-outline
@@ -212,6 +218,8 @@ test-checks: $(CHECKS)/reset/cells.v
 		--work $(CHECK_TESTS)/reset_joint_early,unknown control output samples)
 	@$(call expect_fail,reset_status_release_1_0,$(RESET_CHECK) --status 0000 \
 		--work $(CHECK_TESTS)/reset_status_release_1_0,STATUS reads 0010 after both resets$(comma) 0000 expected)
+	@$(call expect_fail,reset_period_missing,$(RESET_CHECK) --design $(CHECK_CASES)/reset_period_missing.json \
+		--work $(CHECK_TESTS)/reset_period_missing,no clk period)
 	@$(call expect_fail,reset_status_missing,$(PYTHON) checks/reset_check.py --rtl $(CHECK_RTL) \
 		--models $(CHECKS)/reset/cells.v --testbench checks/reset_tb.sv --simulator "$(CHECK_RESET_SIM)" \
 		--work $(CHECK_TESTS)/reset_status_missing,no expected STATUS)
@@ -219,6 +227,11 @@ test-checks: $(CHECKS)/reset/cells.v
 		--sdc func=$(CHECK_CASES)/flat_loop_uncertainty.sdc --work $(CHECK_TESTS)/flat_loop_uncertainty,accumulator loop misses at SS)
 	@$(call expect_fail,flat_loop_multicycle,$(FLAT_TIMING) --liberty SS="$(LIBERTY_SS) $(SRAM_LIB)" \
 		--sdc func=$(CHECK_CASES)/flat_loop_multicycle.sdc --work $(CHECK_TESTS)/flat_loop_multicycle,reaches an accumulator loop register)
+	@$(call expect_fail,flat_loop_row_sum_multicycle,$(FLAT_TIMING) --liberty SS="$(LIBERTY_SS) $(SRAM_LIB)" \
+		--sdc func=$(CHECK_CASES)/flat_loop_row_sum_multicycle.sdc --work $(CHECK_TESTS)/flat_loop_row_sum_multicycle,reaches an accumulator loop register .*u_rowsum)
+	@$(call EDIT_COPY,flat_loop_row_sum_renamed) $(CHECK_TILE_NETLIST) -o $(CHECK_TESTS)/flat_loop_row_sum_renamed.v > /dev/null
+	@$(call expect_fail,flat_loop_row_sum_renamed,$(call FLAT_TIMING_OF,$(CHECK_TESTS)/flat_loop_row_sum_renamed.v) \
+		--liberty SS="$(LIBERTY_SS) $(SRAM_LIB)" --sdc func=$(TOP_SDC_FUNC) --work $(CHECK_TESTS)/flat_loop_row_sum_renamed,row_sum: no loop ends match)
 	@$(call EDIT_COPY,flat_spef_net_lost) $(TILE_VIEWS)/$(TILE)_SS.spef -o $(CHECK_TESTS)/flat_spef_net_lost.spef > /dev/null
 	@$(call expect_fail,flat_spef_net_lost,$(FLAT_TIMING) --liberty SS="$(LIBERTY_SS) $(SRAM_LIB)" \
 		--block-spef SS=$(CHECK_TESTS)/flat_spef_net_lost.spef --sdc func=$(TOP_SDC_FUNC) \
@@ -229,7 +242,12 @@ test-checks: $(CHECKS)/reset/cells.v
 	@$(call EDIT_COPY,slvt_inverters) $(CHECK_TILE_NETLIST) -o $(CHECK_TESTS)/slvt_inverters.v > /dev/null
 	@$(call expect_fail,slvt_inverters,$(TARGETS_PY) slvt --netlist tile=$(CHECK_TESTS)/slvt_inverters.v --max $(CHECK_SLVT_MAX),SLVT cells$(comma) over 28%)
 	@$(call expect_fail,clock_skew,$(TARGETS_PY) clocks --report top=$(CHECK_TILE_SKEW_PS)=$(CHECK_TILE_INSERTION_PS)=$(CHECK_CASES)/clock_skew.rpt,clk: skew 45.0 ps over)
-	@$(call expect_fail,latency_over,$(TARGETS_PY) latency --log $(CHECK_CASES)/latency_over.log --max $(CHECK_LATENCY_MAX),over 48)
+	@$(call expect_fail,latency_over,$(TARGETS_PY) latency --log "$(CHECK_CASES)/latency_runs/*.log" \
+		$(CHECK_CASES)/latency_over.log --design $(TOP_DESIGN) --max $(CHECK_LATENCY_MAX),over 48)
+	@$(call expect_fail,latency_aborted,$(TARGETS_PY) latency --log "$(CHECK_CASES)/latency_runs/*.log" \
+		$(CHECK_CASES)/latency_aborted.log --design $(TOP_DESIGN) --max $(CHECK_LATENCY_MAX),latency_aborted.log ends with 'Aborting)
+	@$(call expect_fail,latency_runs_missing,$(TARGETS_PY) latency --log "$(CHECK_CASES)/latency_runs/*.log" \
+		--design $(TOP_DESIGN) --max $(CHECK_LATENCY_MAX),[0-9]* bench logs for the [0-9]* runs)
 	@$(call EDIT_COPY,outline_tile_wide) $(CHECK_TILE_DEF) -o $(CHECK_TESTS)/outline_tile_wide.def > /dev/null
 	@$(call expect_fail,outline_tile_wide,$(TARGETS_PY) outline --tile-def $(CHECK_TESTS)/outline_tile_wide.def --top-def $(CHECK_TOP_DEF),tile aspect)
 	@$(call EDIT_COPY,outline_top_channel) $(CHECK_TOP_DEF) -o $(CHECK_TESTS)/outline_top_channel.def > /dev/null

@@ -1562,9 +1562,9 @@ On the output side the tile needs only its register's clock-to-output and a pin 
 Accumulator loop
 ~~~~~~~~~~~~~~~~
 
-The update acc_j = (clear ? 0 : acc_j >>> dc) + product must complete in one cycle, because the next key's term depends on it at the next edge. The loop runs from the accumulator, the registered dc, the registered clear flag and the registered product, through the clamped arithmetic shift and the clear select, into the W-bit add and back to the accumulator. No multicycle or false path may cover it, because the loop carries a new operand every cycle and a relaxed check would accept a wrong sum.
+The update acc_j = (clear ? 0 : acc_j >>> dc) + product, and l = (clear ? 0 : l >> dc) + p in the row sum, must complete in one cycle, because the next key's term depends on it at the next edge. The loop runs from the accumulator, the registered dc, the registered clear flag and the registered product, through the clamped arithmetic shift and the clear select, into the W-bit add and back to the accumulator. No multicycle or false path may cover it, because the loop carries a new operand every cycle and a relaxed check would accept a wrong sum.
 
-The dc and clear registers are copied seventeen times, one copy in each lane and one in the row sum, so that the fanout inside the loop is one lane's shifter. The weight p is kept in four copies, one for each group of four lanes. The copies carry keep attributes so that synthesis does not merge them. At 1.0 GHz the loop was the tile's worst path after routing, with +30.8 ps at SS and +466.9 ps at FF on extracted wires (release 1.0, run 013). Each lane has a capture gate and an update gate, and the skew between their branches is what the repair after the tree closes. The worst slack of the loop is reported for every tile instance at both corners from flat timing.
+The dc and clear registers are copied seventeen times, one copy in each lane and one in the row sum, so that the fanout inside the loop is one lane's shifter. The weight p is kept in four copies, one for each group of four lanes. The copies carry keep attributes so that synthesis does not merge them. At 1.0 GHz the loop was the tile's worst path after routing, with +30.8 ps at SS and +466.9 ps at FF on extracted wires (release 1.0, run 013). Each lane has a capture gate and an update gate, and the skew between their branches is what the repair after the tree closes. Flat timing reports the loop's worst slack at both corners for every tile instance, for the sixteen lanes and for the row sum apart, and fails where either has no timed path or an exception reaches its registers.
 
 Threshold voltage mix
 ~~~~~~~~~~~~~~~~~~~~~

@@ -60,7 +60,8 @@
       "+test=short_rows +seed=7",
       "+test=fill_errors +seed=8",
       "+test=fill_timing +seed=9",
-      "+test=vectors +seed=10"
+      "+test=vectors +seed=10",
+      "+test=fill_after_reset +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

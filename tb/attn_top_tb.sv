@@ -116,12 +116,29 @@ module attn_top_tb;
     int     vector_groups_compared;
 
     longint unsigned rng_state;
+    longint unsigned ring_rng_state;
+
+    function automatic longint unsigned xorshift_step(ref longint unsigned state);
+        state = state ^ (state >> 12);
+        state = state ^ (state << 25);
+        state = state ^ (state >> 27);
+        return state * 64'h2545F4914F6CDD1D;
+    endfunction
+
+    function automatic longint unsigned seeded_state(longint unsigned salt);
+        longint unsigned state;
+        state = salt ^ longint'(seed) * 64'hBF58476D1CE4E5B9;
+        return (state == 0) ? 64'd1 : state;
+    endfunction
 
     function automatic longint unsigned rand64();
-        rng_state = rng_state ^ (rng_state >> 12);
-        rng_state = rng_state ^ (rng_state << 25);
-        rng_state = rng_state ^ (rng_state >> 27);
-        return rng_state * 64'h2545F4914F6CDD1D;
+        return xorshift_step(rng_state);
+    endfunction
+
+    // The ring's idle data draws from its own generator. Drawn from the shared one on every ring_clk edge, it
+    // would make the compute stimulus depend on the ratio of the two clocks.
+    function automatic longint unsigned ring_rand64();
+        return xorshift_step(ring_rng_state);
     endfunction
 
     function automatic int rand_range(int low, int high);
@@ -1083,12 +1100,12 @@ module attn_top_tb;
     always @(negedge ring_clk) begin
         if (ring_master_reset || ring_queue.size() == 0) begin
             ring_in_valid <= 1'b0;
-            ring_in_data <= rand64();
+            ring_in_data <= ring_rand64();
         end else begin
             flit_t flit;
             flit = ring_queue.pop_front();
             ring_in_valid <= flit.valid;
-            ring_in_data <= flit.valid ? flit.data : 16'(rand64());
+            ring_in_data <= flit.valid ? flit.data : 16'(ring_rand64());
         end
     end
 
@@ -1415,9 +1432,8 @@ module attn_top_tb;
                 ring_ps = 10000;
             ring_period_ns = real'(ring_ps) / 1000.0;
         end
-        rng_state = 64'h9E3779B97F4A7C15 ^ longint'(seed) * 64'hBF58476D1CE4E5B9;
-        if (rng_state == 0)
-            rng_state = 1;
+        rng_state = seeded_state(64'h9E3779B97F4A7C15);
+        ring_rng_state = seeded_state(64'hD1B54A32D192ED03);
         watchdog_ns = 200000.0 * period_ns;
         setup_done = 1'b1;
 
@@ -1431,6 +1447,9 @@ module attn_top_tb;
         ring_rst_n = 1'b1;
         wait (model_valid && !ring_master_reset);
 
+        // The stimulus restarts from the seed here. The power-up lasts a number of clk cycles that follows the
+        // ring clock, and the drivers draw in every one of them.
+        rng_state = seeded_state(64'h9E3779B97F4A7C15);
         run_test();
 
         // final drain and verdict

@@ -656,6 +656,73 @@
             fail("too few one-beat or two-beat loads read in the cycle after they closed");
     endtask
 
+    // A fill beat in cycle 0 after a compute reset starts a load that is dropped, because buffer 0 is still
+    // UNCREDITED. Its later beats in cycles 20 and 21 go with it, although buffer 0 is FREE by then.
+    task automatic test_fill_after_reset();
+        load_t dropped;
+        int credit_cycles [$];
+        longint keys_before, dropped_before, accepted_before;
+        logic [15:0] word;
+
+        // beats in cycles 0, 20 and 21, the last with fill_last
+        dropped = plan_load(3, 0, 1'b1, 1'b0, START_AT_CYCLE, 1);
+        dropped.gap_at = 1;
+        dropped.gap_len = 19;
+        load_plan.push_back(dropped);
+        score_enable = 1'b0;
+        dropped_before = loads_dropped;
+        accepted_before = loads_accepted;
+        step();
+        compute_reset(8);
+        add_row(1, SCORES_NORMAL);
+        add_random_rows(600, 40, 200, SCORES_NORMAL);
+
+        for (int offset = 0; offset < 24; offset++) begin
+            step();
+            if (cycle - release_edge != offset)
+                fail($sformatf("test out of step: cycle %0d after the reset, expected %0d", cycle - release_edge,
+                               offset));
+            if (offset < 22 && (fill_valid !== (offset == 0 || offset >= 20)
+                                || (fill_valid && fill_last !== (offset == 21))))
+                fail($sformatf("fill_valid %b fill_last %b in cycle %0d after the reset", fill_valid, fill_last,
+                               offset));
+            if (fill_credit)
+                credit_cycles.push_back(offset);
+            if (offset == 1 && (loads_dropped != dropped_before + 1 || !fill_dropping))
+                fail("the beat of cycle 0 did not start a dropped load");
+        end
+        if (credit_cycles.size() != 2 || credit_cycles[0] != 16 || credit_cycles[1] != 17)
+            fail($sformatf("initial credits in cycles %p after the reset, expected 16 and 17", credit_cycles));
+        if (fill_dropping || loads_dropped != dropped_before + 1 || loads_accepted != accepted_before)
+            fail("the beats of cycles 20 and 21 were not dropped with their load");
+
+        // the one-key row waits from cycle 24 for the fabric's load on the credit of cycle 16
+        keys_before = keys_accepted;
+        score_enable = 1'b1;
+        repeat (3) @(negedge ring_clk);
+        ring_read(0, word);
+        if (word !== 16'h0011)
+            fail($sformatf("STATUS %h after a load dropped from cycle 0, expected 0011", word));
+        wait_keys(keys_before + 1, 2000);
+        $display("load from cycle 0 dropped: STATUS %h, one-key row accepted at edge %0d, buffer 0 closed at edge %0d",
+                 word, last_row_end_edge - release_edge, buffer_closed_at[0] - release_edge);
+        wait_drained(8000);
+        ring_write(1, 16'h0001);
+        expect_status(4'b0000, "FILL_DROPPED cleared");
+
+        // a one-beat load in cycle 0, with scores waiting
+        load_plan.push_back(plan_load(1, 0, 1'b1, 1'b0, START_AT_CYCLE, 1));
+        dropped_before = loads_dropped;
+        step();
+        compute_reset(8);
+        add_random_rows(300, 1, 60, SCORES_NORMAL);
+        repeat (2) step();
+        if (loads_dropped != dropped_before + 1 || fill_dropping)
+            fail("the one-beat load of cycle 0 was not dropped");
+        wait_drained(8000);
+        expect_status(4'b0001, "one-beat load in cycle 0");
+    endtask
+
     // directed cases written by the reference model
     localparam int CASE_CAP = 33000;
 
@@ -713,6 +780,18 @@
         ring_read(address, word);
         if (word !== expected)
             fail($sformatf("%s: register %0d reads %h, expected %h", what, address, word, expected));
+    endtask
+
+    // A read that must show the last change of a compute-side flag waits 3 ring cycles and one clk cycle from
+    // it, because the flag reaches STATUS 2 to 3 ring cycles late. The read's own flits come on top.
+    task automatic wait_status_crossed();
+        real changed_ns;
+        changed_ns = 0.0;
+        for (int index = 0; index < 5; index++)
+            if (status_changed[index] > changed_ns)
+                changed_ns = status_changed[index];
+        while ($realtime < changed_ns + 3.0 * ring_period_ns + period_ns)
+            @(negedge ring_clk);
     endtask
 
     task automatic expect_identity(string what);
@@ -932,6 +1011,7 @@
         load_plan.push_back(plan_load(257, 256, 1'b1, 1'b1, START_CREDIT, 0));
         add_random_rows(700, 40, 200, SCORES_NORMAL);
         wait_drained(6000);
+        wait_status_crossed();
         expect_word(0, 16'h0013, "STATUS with three flags set");
         ring_write(1, 16'hFFF8);
         expect_word(0, 16'h0013, "STATUS after CLEAR bits 3 to 15");
@@ -1075,6 +1155,7 @@
             "fill_timing": test_fill_timing();
             "vectors": test_vectors();
             "reset_seen": test_reset_seen();
+            "fill_after_reset": test_fill_after_reset();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
     endtask

@@ -195,9 +195,11 @@ class Tracer:
     def from_scan_enable(self, level, net):
         """Whether a net is the scan_en port, through buffers and pairs of inverters."""
         inverted = 0
-        for depth in range(64):
+        seen = set()
+        while net not in seen:
             if net == "scan_en" and not inverted:
                 return True
+            seen.add(net)
             driver = level.driver.get(net)
             if driver is None or not (BUFFER.match(driver[0].cell) or INVERTER.match(driver[0].cell)):
                 return False

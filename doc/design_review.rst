@@ -279,7 +279,7 @@ Rows S12 and S13 were not found by a review: the sign-off runs of the closure fo
      - The workload accepts fewer keys than cycles, so power times period is the energy per cycle, which understates the energy per key by the rate's shortfall.
      - low
      - The energy per key is power times period times the bench's cycles per accepted key.
-     - none. The power check could not run at 952 ps (row S12)
+     - run 041
    * - S6
      - The SRAMs cannot reach the registers' median from a tap on the trunk alone. The trunk's taps span about 70 ps, and a branch of three buffer levels brings the SRAM pins to about 230 ps at SS, far ahead of the registers at about 410 ps.
      - high
@@ -313,15 +313,25 @@ Rows S12 and S13 were not found by a review: the sign-off runs of the closure fo
    * - S12
      - Not found by a review. The locked bench's workload run checks the rate with a 6-cycle fabric against 984.6 +- 2 keys per 1,000 cycles, and its random stimulus shares one generator with the ring's idle data, which is drawn on every ``ring_clk`` edge. At 952 ps there are 10.5 ``clk`` cycles to a ring cycle instead of 10, the stimulus differs, and the rate reads 982.5. The RTL is release 1.2's, and at 1.0 ns with a 10.504 ns ring clock, the same ratio, it reads 982.5 as well. Every check that needs the workload (bench, coverage, mutants, power, drop) then fails at both levels.
      - high
-     - The bench is locked, so the miss stands in signoff/pending with the checks that need the run, and release 1.3 is not signed off.
-     - run 039's sign-off of both levels
+     - The ring's idle data draws from a random generator of its own, and the stimulus generator restarts from the seed when the test begins, so the stimulus no longer depends on the ratio of the clocks. The rate window is unchanged, and the run reads 983.9 at 952 ps and at 1.0 ns.
+     - the workload run in run 041's sign-off of both levels
    * - S13
      - Not found by a review. The locked bench's ``reset_seen`` run reads STATUS 4 ``clk`` cycles after its traffic drains and expects ROW_IN_FLIGHT at 0, while the flag reaches ``ring_clk`` 2 to 3 ring cycles late, as the interface specifies. At 952 ps, with the power-up state of the gate-level simulation's seed 1, the read samples the flag before its synchronizer clears it (STATUS 0x001b against 0x0013), on the RTL and on both netlists. The run passes with the other power-up states, and with seed 1 at 1.0 ns.
      - medium
-     - The bench is locked, so the miss stands in signoff/pending, with the times from a probed copy of the bench that show the race.
-     - run 040's sign-off of the top (gate-level simulation, 22 of 24 runs pass)
+     - The read waits until 3 ring cycles and one ``clk`` cycle have passed since the last change of a STATUS flag, and expects the same value.
+     - run 041's sign-off of the top (gate-level simulation, 24 of 24 runs pass, seed 1 included)
    * - S14
      - The plan's figure for the rate with a fill stage, 977 keys per 1,000 cycles, does not follow from the fill timing: with one more cycle in each buffer's round trip the bench's two-cycle fabric gives about 990. The plan's conclusion rests on the cycle-exact checks of the locked bench, not on this figure.
      - low
      - No stage is added (row S1), so the figure is not used.
      - none
+   * - S15
+     - Not found by a review. A fill beat in cycle 0 after a compute reset is neither written nor dropped, because the sequencer's registered drop decision comes out of reset at 0 while buffer 0 is UNCREDITED. FILL_DROPPED stays 0, the load's next beat is taken as a new load once buffer 0 is FREE, and a key can be paired with a value of a load that the interface drops. It is row 11's case at the reset boundary.
+     - high
+     - The drop decision comes out of reset at 1, the decision of the reset state. The other registers that hold a decision for the next cycle (the sequencer's write target, the collector's select) already reset to the reset state's decision.
+     - ``+test=fill_after_reset`` (beats in cycles 0, 20 and 21, and a one-beat load in cycle 0), the tile's twelfth run and the top's extra bench, in run 041. It fails on the previous sequencer
+   * - S16
+     - Not found by a review. Three own checks claimed more than they checked: the latency check skipped a bench log that had aborted, the four-state reset check ran ``clk`` at 1.0 ns, and flat timing left the row sum out of the accumulator loop.
+     - medium
+     - The latency check fails on any log that does not end in BENCH PASS and when the logs are not one for each run, the reset check takes the period of ``clk`` from the design file, and flat timing times the row sum's loop beside the lanes'.
+     - ``make test-checks``, whose new bad inputs fail, and the own checks of run 041

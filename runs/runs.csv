@@ -86,3 +86,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 039_closure_trials,attn_top,final stage (c2),0.0295,0.0,0.0094,,,,,b38d9fc
 040_clean_signoff,attn_tile,sign-off,0.0365,0.0,0.0099,0,0,2768.2,18581,54bbe0e
 040_clean_signoff,attn_top,sign-off,0.0335,0.0,0.0111,0,0,5765.5,43098,54bbe0e
+041_fill_reset_signoff,attn_tile,sign-off,0.0365,0.0,0.0099,0,0,2768.2,18581,29cc6b6
+041_fill_reset_signoff,attn_top,sign-off,0.0468,0.0,0.0201,0,0,6122.8,46466,29cc6b6

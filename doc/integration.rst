@@ -453,7 +453,7 @@ Under the bumps the top carries a mesh of 1.6 um straps on M8 and M9, each rail'
 
 The straps below them (M5 to M7 at the top and the M5 straps of the tiles) are given in the Matterhorn-ATTN specification, section Power grid and IR drop. The static IR drop of the block is held within 3% per rail from the bump pads down, 1.0% in the tile and 2.0% at the top. At 1.0 GHz it measured 0.115% in the tile (run 014) and 1.044% at the top (run 021) in release 1.0, 1.16% together. The chip's drop above the bumps is outside this budget. The block's sign-off feeds each bump at points 2 um apart along every M8 and M9 strap of its rail under the pad. A package that feeds each bump at one point needs the analysis redone, because a single source point roughly doubles the drop.
 
-On the workload run at TT at 1.0 GHz the top's own logic and clock draw 21.366 mW in release 1.2, against 26.185 mW in release 1.1 rebuilt on the same bench (runs 031 and 035). Each tile draws 8.280 mW, as in that rebuild, and each SRAM is counted at its Liberty power of about 2.85 mW plus the fixed 5 mW, 62.8 mW for the eight. The block then draws about 216.7 mW, against 221.4 mW measured on the rebuilt release 1.1. The figure of release 1.2 is the sum of those parts, not one measurement, and both are estimates, because the SRAM model is typical only. These are release 1.2's figures at 1.0 GHz. Power rises with the clock frequency, and the 1.05 GHz grade also carries the crosstalk cures' buffers at the top (43,122 cells without fill and taps against 33,661 in release 1.2). Its power and drop have not been measured, because the locked bench's workload run, whose activity the power and drop checks use, misses its own rate check at 952 ps (Matterhorn-ATTN specification, section Release 1.3).
+On the workload run at TT at 1.0 GHz the top's own logic and clock draw 21.366 mW in release 1.2, against 26.185 mW in release 1.1 rebuilt on the same bench (runs 031 and 035). Each tile draws 8.280 mW, as in that rebuild, and each SRAM is counted at its Liberty power of about 2.85 mW plus the fixed 5 mW, 62.8 mW for the eight. The block then draws about 216.7 mW, against 221.4 mW measured on the rebuilt release 1.1. The figure of release 1.2 is the sum of those parts, not one measurement, and both are estimates, because the SRAM model is typical only. These are release 1.2's figures at 1.0 GHz. Power rises with the clock frequency, and the 1.05 GHz grade also carries the crosstalk cures' buffers at the top (in release 1.3's run 041, 46,466 placed cells against 33,637 in release 1.2). At 952 ps on the workload run at TT each tile draws 8.713 mW and the block 230.41 mW, of which 27.135 mW is the top's own logic and clock, with a static drop of 1.217% across both levels (Matterhorn-ATTN specification, section Release 1.3). Those figures come from the testbench's stimulus of release 1.3, which differs from release 1.2's.
 
 
 Test

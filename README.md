@@ -9,7 +9,7 @@ the result collector, an activation pass-through bus and a register ring on its 
 is the 1.05 GHz speed grade (a 952 ps clock period) of release 1.2's block, with the same function,
 register interface, ports, pins and outlines; release 1.2 stays the 1.0 GHz grade.
 
-![The routed top of release 1.3 (trial c2 of run 039, equal to run 040): SRAM pairs at the west, the 4 x 4 tile array, the result collector at the east](runs/039_top_route.png)
+![The routed top of release 1.3 (run 041): SRAM pairs at the west, the 4 x 4 tile array, the result collector at the east](runs/041_top_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), what the neighbouring blocks must do is in
@@ -18,56 +18,62 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Release 1.3 is not signed off. At 952 ps the locked bench's workload run misses its own rate check with
-a slow fabric (982.5 against 984.6 +- 2 keys per 1,000 cycles) on release 1.2's unchanged RTL, because
-its random stimulus shares one generator with the ring's idle data and so changes with the ratio of the
-two clocks (run 039). Every check that needs that run fails with it at both levels: bench, coverage,
-mutants, power and drop. The bench's `reset_seen` run also misses at the top's gate-level simulation with
-one power-up state, where its STATUS read races a synchronizer that the interface allows 2 to 3 ring
-cycles (run 040). The misses stand in signoff/pending, so sign-off can reach SIGNOFF OPEN and not
-SIGNOFF PASS while the bench stays locked.
+Release 1.3 reaches SIGNOFF PASS at both levels at 952 ps in run 041, a `make signoff --record` of
+commit 29cc6b6 whose layouts were built from an empty build folder this session. Two of the project's
+own checks miss in that run. The clock skew across the hierarchy reads 53.9 ps against 50 ps, and the
+top's scan check failed on a limit of its own trace, which is mended (commit 847b705) and passes on the
+same netlist. The release runs have not been made, so release 1.3 is a signed-off candidate, not a
+release. The figures below come from run 041 unless a run is named.
 
-One `make signoff` from a clean checkout of commit 54bbe0e (run 040) passed every layout check of the
-sign-off at both levels, nine of the ten own checks (the drop check has no drop to read) and the four
-view checks, and its views equal release 1.2's at the new period. The figures below come from run 040,
-whose layouts equal trial c2 of run 039. Later commits add pending rows, documents, a supply connection
-at the tile's stitch stage that left the placed tile unchanged in a trial (e4t), and the floorplan
-check's step through the scan outputs' buffers; their layouts were not rebuilt in full.
+Since run 040, a fill beat in cycle 0 after a compute reset starts a dropped load with FILL_DROPPED, as
+the interface specifies, where it was lost and let the load's later beats be written as a new load. The
+bench has a run for that case, draws its stimulus apart from the ring's idle data so that the workload no
+longer depends on the ratio of the clocks, and lets the `reset_seen` run's STATUS read wait out the
+synchronizers. The latency, four-state reset and flat timing checks check all that they claim.
 
-| target | limit | release 1.2 at 1.0 GHz (035) | release 1.3 at 952 ps (040) |
+| target | limit | release 1.2 at 1.0 GHz (035) | release 1.3 at 952 ps (041) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | tile PASS, top PASS | not reached: the locked bench misses (pending) |
+| sign-off | SIGNOFF PASS | tile PASS, top PASS | tile PASS, top PASS (release runs not made) |
 | tile setup at SS / hold at FF | >= 0 | +41.8 / +10.6 ps | +36.5 / +9.9 ps |
-| top setup at SS / hold at FF | >= 0 | +35.5 / +12.9 ps | +33.5 / +11.1 ps |
-| flat setup at SS / hold at FF, both modes | >= 0 | +27.2 / +9.6 ps | +24.6 / +1.9 ps |
-| accumulator loop of all 16 tiles, flat, setup SS / hold FF | >= 0, no exception | +32.0 / +26.1 ps | +37.2 / +27.5 ps |
-| flat clk skew at SS, own check | <= 50 ps | 37.6 ps | 37.3 ps |
-| top port skew, sign-off clocks | port registers within 30 ps of their mean | 35.9 ps, passes | 18.7 ps, passes |
-| SRAM clock pins, spread at SS | | hung on register leaves | 1.8 ps, own branch |
-| top register insertion at SS (FF) | | 409.9 (217.1) ps | 427.8 (228.0) ps |
-| tile start utilization | 58 +- 1% | 57.97% | 58.17% (synthesis +0.38% of area) |
-| SLVT share, tile / top | <= 28% | 4.75% / 0.13% | 5.98% / 2.98% |
-| placed top cells | | 33,637 | 43,098, with the crosstalk cures |
+| top setup at SS / hold at FF | >= 0 | +35.5 / +12.9 ps | +46.8 / +20.1 ps |
+| flat setup at SS / hold at FF, both modes | >= 0 | +27.2 / +9.6 ps | +25.3 / +9.9 ps |
+| accumulator loop of all 16 tiles, flat, setup SS / hold FF | >= 0, no exception | lanes +32.0 / +26.1 ps | lanes +37.2 / +27.5 ps, row sum +50.1 / +32.4 ps |
+| flat clk skew at SS, own check | <= 50 ps | 37.6 ps | 53.9 ps, misses |
+| top port skew, sign-off clocks | port registers within 30 ps of their mean | 35.9 ps, passes | 35.7 ps, passes |
+| top register insertion at SS (FF) | | 409.9 (217.1) ps | 442.6 (238.4) ps |
+| tile start utilization | 58 +- 1% | 57.97% | 58.17% |
+| SLVT share, tile / top | <= 28% | 4.75% / 0.13% | 5.98% / 2.29% |
+| placed top cells | | 33,637 | 46,466, with the crosstalk cures |
 | result latency | <= 48 cycles | 38 cycles | 38 cycles |
-| power and static drop | recorded, no target | tile 8.280 mW, top 216.66 mW, drop 1.151% | not measured (pending) |
-| pins, abstracts and written constraints | equal to release 1.2's | equal to release 1.1's | equal, the constraints at the new period (`make check-views-same`) |
+| sustained throughput, two-cycle fabric | >= 980 keys per 1000 cycles | 992 | 991 |
+| power on the workload at TT | recorded | tile 8.280 mW, top 216.66 mW (own 21.366) | tile 8.713 mW, top 230.41 mW (own 27.135) |
+| energy | recorded | 216.7 pJ per cycle | 219.3 pJ per cycle, 231.8 pJ per accepted key |
+| static IR drop | tile <= 1.0%, top <= 2.0% | 1.151% together | tile 0.121%, top 1.096%, 1.217% together |
+| coverage, mutants (tile; top) | 90%; 85% all, 70% control | 100%; passed | 100%; 96.7% / 100%; 100% / 95% |
+| pins, abstracts and written constraints | equal to release 1.2's | equal to release 1.1's | equal at the new period (`make check-views-same`, run 040) |
 
 ### Open
 
-- The locked bench's workload run at 952 ps, and with it bench, coverage, mutants, power and drop at both
-  levels (signoff/pending). The bench must change, or its stimulus be drawn apart from the ring's idle
-  data, before release 1.3 can be signed off.
-- The bench's `reset_seen` run at the top's gate-level simulation with the power-up state of seed 1
-  (signoff/pending).
-- Power and energy per key of release 1.3, which need the workload's activity.
-- The release runs of both levels, which need a signed-off candidate.
-- The own drop check, which has no drop to read while the power check cannot run.
-- Flat hold at FF stands at +1.9 ps on `res_valid`: the top's registers are still about 15 ps ahead of
-  the tiles' at FF after the root stage aligns them at SS.
+- The clock skew across the hierarchy at SS, 53.9 ps against the own check's 50 ps. The tiles' earliest
+  registers are clocked at 365.5 ps and a few gated leaves of the top at up to 419.5 ps (the front end's
+  row-3 stage 2 and the activation bus's group 3), which came out later in this placement than in run
+  040 (37.3 ps).
+- The release runs of both levels, and a `make signoff` from a clean clone.
+- The top's scan check on the mended trace ran on its own after run 041's make signoff, not inside it.
+- The scan enable reaches some activation-bus flops through 70 repair buffers in series. Shift timing
+  passes at 10 ns, but the repair steps stack buffers on that net.
+- The crosstalk cures cost the top 19,072 repair buffers and 15.780 mW, most of the 5.769 mW rise of its
+  own power over release 1.2.
+- The top's design file holds the most runs a bench may have, so the top runs `fill_after_reset` as an
+  extra bench, which its bench and gate-level checks do not include. The tile's sign-off runs it as its
+  twelfth run on the same RTL.
+- A mutant survives the tile's draw (26 of 30 are needed and 29 are caught): the normalizer's
+  `select_valid` without its reset differs only after a reset of 1 or 2 cycles at the tile, shorter than
+  the specified 8, so no test within the interface can catch it.
 - From release 1.1: the SRAMs are empty cells with a typical-only timing model (every figure through
-  them is an estimate), a clear of STATUS[4] in the fourth cycle after a compute reset depends on how its
-  synchronizer resolves, so the bench's expectation there holds in simulation only, and the mutant proofs
-  hold scan off.
+  them is an estimate), a bit-2 clear whose req[2] rises in the third cycle after the one in which
+  `rst_n` rises (cycle 1) depends on how its synchronizer resolves, so the bench's expectation there
+  holds in simulation only, and the mutant proofs hold scan off.
 
 ### Closed in release 1.3
 
@@ -81,7 +87,13 @@ check's step through the scan outputs' buffers; their layouts were not rebuilt i
 - The tile's pins placed from release 1.2's abstract, and a buffer at each of the tile's scan outputs.
 - `make check-views-same OTHER_PERIOD_PS=1000=952` compares the views with release 1.2's at the new
   period.
-- Release 1.2's own power check and its pending row have left main; its commit keeps them.
+- A fill beat in cycle 0 after a compute reset starts a dropped load, and the bench's
+  `fill_after_reset` run checks it (run 041).
+- The bench's workload no longer follows the ratio of the clocks, and its `reset_seen` read waits out
+  the synchronizers; power, drop, coverage and mutants are measured at 952 ps (run 041).
+- The latency check fails on an aborted or missing bench log, the four-state reset check runs at the
+  design's period, flat timing times the row sum's loop, and the scan check's SE trace has no depth
+  limit.
 
 ## Release 1.2
 

@@ -63,11 +63,11 @@ TOP_PLACED_DEF := $(TOP_BUILD)/6_detail_place.def
 
 # stages from the clock tree on, timed and repaired at SS and FF with the macros' views of both
 define top_routed_stage
-$(eval $(call content_stamp,top_$(1),$(2) $(TOP_FLOW)/$(3).tcl $(TOP_COMMON) $(TOP_FLOW)/routed.tcl $(4) $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(wildcard $(PNR_HOOKS)/$(3).tcl),$(PNR) $(LIBERTY_SS) $(LIBERTY_FF) $(DONT_USE)))
+$(eval $(call content_stamp,top_$(1),$(2) $(TOP_FLOW)/$(3).tcl $(TOP_COMMON) $(TOP_FLOW)/routed.tcl $(4) $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(wildcard $(PNR_HOOKS)/$(3).tcl),$(PNR) $(LIBERTY_SS) $(LIBERTY_FF) $(DONT_USE)$(if $(5), $(5))))
 $(TOP_BUILD)/$(1).odb: $(STAMPS)/top_$(1).sha
 	@echo "$(TOP): $(3)"
 	@$$(call run_logged,$(TOP_BUILD)/logs/$(1).log,FLOW_IN=$(2) FLOW_OUT=$(TOP_BUILD)/$(1) FLOW_SDC=$(4) \
-		FLOW_TOP=$(TOP) FLOW_REPORTS=$(TOP_BUILD)/reports $(PIN) $(PNR) $(TOP_FLOW)/$(3).tcl)
+		FLOW_TOP=$(TOP) FLOW_REPORTS=$(TOP_BUILD)/reports $(5) $(PIN) $(PNR) $(TOP_FLOW)/$(3).tcl)
 endef
 
 $(eval $(call top_routed_stage,7_clock_tree,$(TOP_BUILD)/6_detail_place.odb,clock_tree,$(TOP_SDC_FUNC)))
@@ -75,8 +75,12 @@ $(eval $(call top_routed_stage,8_global_route,$(TOP_BUILD)/7_clock_tree.odb,glob
 $(eval $(call top_routed_stage,9_detail_route,$(TOP_BUILD)/8_global_route.odb,detail_route,$(TOP_SDC_FUNC)))
 $(eval $(call top_routed_stage,10_fill,$(TOP_BUILD)/9_detail_route.odb,fill,$(TOP_SDC_FUNC)))
 $(eval $(call top_routed_stage,11_eco,$(TOP_BUILD)/10_fill.odb,eco,$(TOP_SDC_FUNC)))
+# the top's late clock branches trimmed at SS alone, then timing and limits judged at both corners again,
+# with the ECO's repair where they miss and without its tree rounds
+$(eval $(call top_routed_stage,12_clock_trim,$(TOP_BUILD)/11_eco.odb,clock_trim,$(TOP_SDC_FUNC)))
+$(eval $(call top_routed_stage,13_eco_timing,$(TOP_BUILD)/12_clock_trim.odb,eco,$(TOP_SDC_FUNC),FLOW_ECO_TREE=0))
 
-TOP_FINAL := $(TOP_BUILD)/11_eco
+TOP_FINAL := $(TOP_BUILD)/13_eco_timing
 
 # GDS of the final layout: the standard cells' and the tile's layouts as instances; the kit's SRAM has no
 # layout and stays an empty cell, which sign-off reads as a black box
@@ -150,7 +154,7 @@ top-power-sources: $(TOP_BUILD)/2_power_grid.odb
 	$(PYTHON) $(TOP_FLOW)/bump_sources.py --def $(TOP_BUILD)/2_power_grid.def --config signoff/$(TOP).toml
 
 .PHONY: top-synth top-floorplan top-power-grid top-scan-swap top-global-place top-scan-stitch top-place top-picture \
-	top-timing-shift top-ir top-clock-tree top-global-route top-detail-route top-fill top-eco top-gds top-views \
+	top-timing-shift top-ir top-clock-tree top-global-route top-detail-route top-fill top-eco top-clock-trim top-eco-timing top-gds top-views \
 	top-picture-routed
 top-synth: $(TOP_BUILD)/synth/synth.v
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
@@ -167,6 +171,8 @@ top-global-route: $(TOP_BUILD)/8_global_route.odb
 top-detail-route: $(TOP_BUILD)/9_detail_route.odb
 top-fill: $(TOP_BUILD)/10_fill.odb
 top-eco: $(TOP_BUILD)/11_eco.odb
+top-clock-trim: $(TOP_BUILD)/12_clock_trim.odb
+top-eco-timing: $(TOP_BUILD)/13_eco_timing.odb
 top-gds: $(TOP_GDS)
 top-views: $(TOP_VIEW_FILES) $(TOP_GDS)
 top-picture-routed: $(TOP_BUILD)/routed.png

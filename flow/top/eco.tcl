@@ -25,8 +25,13 @@ proc misses {} {
     return $found
 }
 
+# The stage runs twice: with the tree's rounds on the routed top, and after the trim of its late
+# branches without them (FLOW_ECO_TREE=0), where only the misses are repaired.
+set stage [file tail $env(FLOW_OUT)]
+set eco_tree [expr {![info exists env(FLOW_ECO_TREE)] || $env(FLOW_ECO_TREE)}]
+
 extract
-report_corner_timing 11_eco.before
+report_corner_timing $stage.before
 
 # tree evened out on the routed wires
 # The builder keeps most of its skew limit back for legalization and routing, and builds the same tree at
@@ -36,8 +41,10 @@ report_corner_timing 11_eco.before
 # aimed at 40 ps gained 2 ps.
 set eco_clock_max_skew 30
 remove_fillers
-run_hook eco
-report_corner_timing 11_eco.tree
+if {$eco_tree} {
+    run_hook eco
+    report_corner_timing $stage.tree
+}
 
 if {![misses]} {
     filler_placement $fill_cells
@@ -45,7 +52,7 @@ if {![misses]} {
     check_placement -verbose
     write_stage
     extract
-    report_corner_timing 11_eco
+    report_corner_timing $stage
 } else {
     # Cells that stand are locked, so that only new and resized cells move in legalization.
     set block [ord::get_db_block]
@@ -68,12 +75,12 @@ if {![misses]} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     global_route -end_incremental
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-        -droute_end_iter $route_iterations -output_drc [report_file 11_eco.drc.rpt] -verbose 1
+        -droute_end_iter $route_iterations -output_drc [report_file $stage.drc.rpt] -verbose 1
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
 
     write_stage
     extract
-    report_corner_timing 11_eco
+    report_corner_timing $stage
 }

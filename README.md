@@ -18,27 +18,22 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Release 1.3 reaches SIGNOFF PASS at both levels at 952 ps in run 041, a `make signoff --record` of
-commit 29cc6b6 whose layouts were built from an empty build folder this session. Two of the project's
-own checks miss in that run. The clock skew across the hierarchy reads 53.9 ps against 50 ps, and the
-top's scan check failed on a limit of its own trace, which is mended (commit 847b705) and passes on the
-same netlist. The release runs have not been made, so release 1.3 is a signed-off candidate, not a
-release. The figures below come from run 041 unless a run is named.
-
-Since run 040, a fill beat in cycle 0 after a compute reset starts a dropped load with FILL_DROPPED, as
-the interface specifies, where it was lost and let the load's later beats be written as a new load. The
-bench has a run for that case, draws its stimulus apart from the ring's idle data so that the workload no
-longer depends on the ratio of the clocks, and lets the `reset_seen` run's STATUS read wait out the
-synchronizers. The latency, four-state reset and flat timing checks check all that they claim.
+Release 1.3 is not signed off. Run 041, a `make signoff --record` of commit 29cc6b6, gave SIGNOFF PASS
+at both levels at 952 ps, but two of the project's own checks missed in it: the clock skew across the
+hierarchy read 53.9 ps against 50 ps, and the top's scan check failed on a limit of its own trace. The
+trace is mended (commit 847b705). The top flow now trims its late clock branches on the routed layout
+(commit 8aaf382), which reads 39.7 ps of skew across the hierarchy, but no `make signoff` has yet passed
+with every own check inside the same run; signoff/pending holds the skew's row until one does. The
+figures below come from run 041 unless a run is named.
 
 | target | limit | release 1.2 at 1.0 GHz (035) | release 1.3 at 952 ps (041) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | tile PASS, top PASS | tile PASS, top PASS (release runs not made) |
+| sign-off | SIGNOFF PASS and every own check | tile PASS, top PASS | tile PASS, top PASS; own checks miss skew and scan: not signed off |
 | tile setup at SS / hold at FF | >= 0 | +41.8 / +10.6 ps | +36.5 / +9.9 ps |
 | top setup at SS / hold at FF | >= 0 | +35.5 / +12.9 ps | +46.8 / +20.1 ps |
 | flat setup at SS / hold at FF, both modes | >= 0 | +27.2 / +9.6 ps | +25.3 / +9.9 ps |
 | accumulator loop of all 16 tiles, flat, setup SS / hold FF | >= 0, no exception | lanes +32.0 / +26.1 ps | lanes +37.2 / +27.5 ps, row sum +50.1 / +32.4 ps |
-| flat clk skew at SS, own check | <= 50 ps | 37.6 ps | 53.9 ps, misses |
+| flat clk skew at SS, own check | <= 50 ps | 37.6 ps | 53.9 ps, misses (39.7 ps on the trimmed layout of 8aaf382, not yet signed off) |
 | top port skew, sign-off clocks | port registers within 30 ps of their mean | 35.9 ps, passes | 35.7 ps, passes |
 | top register insertion at SS (FF) | | 409.9 (217.1) ps | 442.6 (238.4) ps |
 | tile start utilization | 58 +- 1% | 57.97% | 58.17% |
@@ -54,10 +49,10 @@ synchronizers. The latency, four-state reset and flat timing checks check all th
 
 ### Open
 
-- The clock skew across the hierarchy at SS, 53.9 ps against the own check's 50 ps. The tiles' earliest
-  registers are clocked at 365.5 ps and a few gated leaves of the top at up to 419.5 ps (the front end's
-  row-3 stage 2 and the activation bus's group 3), which came out later in this placement than in run
-  040 (37.3 ps).
+- The clock skew across the hierarchy at SS: 53.9 ps in run 041 against the own check's 50 ps, with
+  gated leaves of the top (the front end's row-3 stage 2, the activation bus's group 3) clocked up to
+  449.0 ps against the tiles' earliest registers at 395.1 ps. The clock trim stage takes it to 39.7 ps,
+  which no `make signoff` has yet read.
 - The release runs of both levels, and a `make signoff` from a clean clone.
 - The top's scan check on the mended trace ran on its own after run 041's make signoff, not inside it.
 - The scan enable reaches some activation-bus flops through 70 repair buffers in series. Shift timing

@@ -562,7 +562,7 @@ A reset of either domain may begin in any cycle of a transfer. The synchronized 
      - ``ring_out_valid`` low and the flits in the node lost. After the reset the first valid flit is a header
      - both as alone
    * - clear request
-     - A request pending across the reset is acknowledged after it. A pending bit-0 clear can still remove FILL_DROPPED when a fill beat in cycle 0 or 1 after the reset has set it, because the clear synchronizer is not reset. FILL_DROPPED and FILL_OVERLENGTH have been cleared by the reset. A bit-2 clear whose req[2] rises before the end of cycle 0 after the reset has no effect, so COMPUTE_RESET_SEEN reads 1
+     - A request pending across the reset is acknowledged as at any other time, 2 to 3 clk edges after it reaches the compute side, during the reset as well as after it. A pending bit-0 clear can still remove FILL_DROPPED when a fill beat in cycle 0 or 1 after the reset has set it, because the clear synchronizer is not reset. FILL_DROPPED and FILL_OVERLENGTH have been cleared by the reset. A bit-2 clear whose req[2] rises before the end of cycle 0 after the reset has no effect, so COMPUTE_RESET_SEEN reads 1
      - req[0] to req[2] fall. A clear is done if the compute side had synchronized its req, otherwise it is lost. In func mode req is high for at least one ring cycle, which the compute side always sees. COMPUTE_RESET_SEEN keeps its value apart from such a clear
      - Flags and requests both reset, nothing pending. At the joint reset's minimum COMPUTE_RESET_SEEN is 1
    * - status crossing

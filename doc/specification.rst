@@ -764,7 +764,7 @@ The synchronized reset also gates each port's handshake directly, through one ga
 
 The minimum assertion of ``rst_n`` is 8 ``clk`` cycles. The longest chain that must see the reset is the synchronizer (two edges, three when the port changes close to an edge), the front end's tile reset register, the tile's own reset register and one applied edge in the tile, six edges in all. The remaining cycles are margin for the neighbours on the compute side, which restart with the block. The minimum assertion of ``ring_rst_n`` is 4 ``ring_clk`` cycles, which covers its synchronizer and one applied edge. A joint reset has a minimum of its own, the power-up order below.
 
-At power-up both resets must be asserted, and ``ring_rst_n`` must reach the ring node before ``rst_n`` ends. ``ring_rst_n`` must therefore have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. Every joint reset must follow the same order, and that is its minimum. The compute side samples the ring node's clear requests from its first cycle out of reset. A request that the ring reset has not yet cleared is unknown there for a few ``clk`` cycles, and so are the flag that it may clear and the acknowledge that it returns. A bit-2 request that rose after the compute release would also clear COMPUTE_RESET_SEEN. With the order kept, the last CLEAR write that the ring node can accept reaches the compute side before ``rst_n`` is released, while the reset still sets the flag, so the flag reads 1 after every joint reset. The STATUS synchronizers are not reset, so STATUS is defined from 2 to 3 ring cycles after both domains are out of reset, and it then reads 0x0010 until a fill beat comes before the credits. The four-state reset check runs the resets in this order at their minimum lengths.
+At power-up both resets must be asserted, and ``ring_rst_n`` must reach the ring node before ``rst_n`` ends. ``ring_rst_n`` must therefore have been low for at least 4 ``ring_clk`` cycles when ``rst_n`` is released. Every joint reset must follow the same order, and that is its minimum. The compute side samples the ring node's clear requests from its first cycle out of reset. A request that the ring reset has not yet cleared is unknown there for a few ``clk`` cycles, and so are the flag that it may clear and the acknowledge that it returns. A bit-2 request that rose after the compute release would also clear COMPUTE_RESET_SEEN. With the order kept, the ring reset drops every request before ``rst_n`` is released, so no CLEAR written before the joint reset reaches the compute side after it, and the flag reads 1 after every joint reset. Where ``ring_rst_n`` is released first, a CLEAR written after that release is a new request, and a bit-2 clear among it follows the rule for a compute reset alone below. The STATUS synchronizers are not reset, so STATUS is defined from 2 to 3 ring cycles after both domains are out of reset, and it then reads 0x0010 until a fill beat comes before the credits. The four-state reset check runs the resets in this order at their minimum lengths.
 
 A reset of the compute domain alone does the following.
 
@@ -773,7 +773,7 @@ A reset of the compute domain alone does the following.
 * After the reset the first accepted score is the first key of a new row group, the fabric starts a new load and the result receiver expects beat 0.
 * The ring domain runs on. STATUS.COMPUTE_RESET is the synchronized compute reset taken through its own ``sync_2ff`` on ``ring_clk``, so it reads 1 while the compute domain is in reset, 2 to 3 ring cycles late. A reset shorter than one ``ring_clk`` period, such as the minimum of 8 ``clk`` cycles, may not be seen in that bit, and one of 20 ``clk`` cycles or more is always seen.
 * COMPUTE_RESET_SEEN is set, and reads 1 after every reset of the minimum length or longer.
-* A clear request pending across the reset is acknowledged after it. A bit-2 clear whose request reaches the compute side during the reset or in the 4 cycles after it has no effect.
+* A clear request pending across the reset is acknowledged as at any other time, 2 to 3 ``clk`` edges after it reaches the compute side, during the reset as well as after it, because the clear synchronizer is not reset. A bit-2 clear whose request reaches the compute side during the reset or in the 4 cycles after it has no effect.
 
 A reset of the ring domain alone does the following.
 

@@ -244,7 +244,7 @@ The 1.05 GHz speed grade (Matterhorn-ATTN specification, section Release 1.3) wa
 
 A second reviewer with no part in the change had the requirements, the plan, the specification, the interface and the integration notes and the change as committed before the closure started (the period in the constraints, the view check's period mapping, the tile's pin table), and ran no tool. It added rows S6 to S11 and S14. It found sound the port budgets kept in picoseconds (602, 452, 502 and 552 ps inside the block for scores, fill, results and bus), the lock-up latches' half cycle of 476 ps, the crossings, the reset lengths against the ring period, the latency of 38 cycles (36.2 ns), the throughput of 992 keys per 1,000 cycles, the SLVT shares, the insertion and skew limits in picoseconds, the drop estimate and the unchanged pins.
 
-Rows S12 and S13 were not found by a review: the sign-off runs of the closure found them (runs 039 and 040). The covering runs are run 038, release 1.2's flow at 952 ps, run 039, the closure and its trials, and run 040, one ``make signoff`` from a clean checkout.
+Rows S12 and S13 were not found by a review: the sign-off runs of the closure found them (runs 039 and 040). Row S17 was found by the own clock check of run 041. The covering runs are run 038, release 1.2's flow at 952 ps, run 039, the closure and its trials, and run 040, one ``make signoff`` from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +335,8 @@ Rows S12 and S13 were not found by a review: the sign-off runs of the closure fo
      - medium
      - The latency check fails on any log that does not end in BENCH PASS and when the logs are not one for each run, the reset check takes the period of ``clk`` from the design file, and flat timing times the row sum's loop beside the lanes'.
      - ``make test-checks``, whose new bad inputs fail, and the own checks of run 041
+   * - S17
+     - Not found by a review. The top rebuilt on the fill sequencer's mend clocked a few gated branches late: the front end's row-3 stage 2 up to 449.0 ps and the activation bus's group 3 up to 438.5 ps at SS (the middle of early and late arrival), against the tiles' earliest registers at 395.1 ps, so the skew across the hierarchy read 53.9 ps against the own check's 50 ps (run 041). The ECO's tree rounds judge the skew of the top's own view, which counts the tiles by their pins and views, and had stopped.
+     - medium
+     - A stage after the ECO trims the top's registers clocked more than 24 ps after their median, as the own check reads them, by stepping cells on their clock paths one size up or one threshold voltage lower on the routed layout, then legalizes and routes the changed cells; the ECO's timing pass follows at both corners.
+     - the own clock check in run 042 (39.7 ps), with every sign-off and own check passing in the same run

@@ -285,7 +285,7 @@ Clocks and resets
      - 300 ps, 8 ps
      - ring node
 
-The top's registers are clocked at these delays after the ``clk`` and ``ring_clk`` pins, from the final stage's clock report, 6,745 registers on ``clk`` and 63 on ``ring_clk``: release 1.3 at 1.05 GHz in run 040 and release 1.2 at 1.0 GHz in run 035.
+The top's registers are clocked at these delays after the ``clk`` and ``ring_clk`` pins, from the final stage's clock report, 6,745 registers on ``clk`` and 63 on ``ring_clk``: release 1.3 at 1.05 GHz in run 042 and release 1.2 at 1.0 GHz in run 035.
 
 .. list-table::
    :header-rows: 1
@@ -298,26 +298,26 @@ The top's registers are clocked at these delays after the ``clk`` and ``ring_clk
      - release 1.1, mean and range
    * - ``clk``
      - SS
-     - 427.8 ps, 410.9 to 447.1 ps
+     - 442.0 ps, 423.7 to 465.8 ps
      - 409.9 ps, 386.9 to 428.5 ps
      - 428.8 ps, 396.4 to 450.6 ps
    * - ``clk``
      - FF
-     - 228.0 ps, 211.9 to 245.2 ps
+     - 238.3 ps, 219.6 to 264.8 ps
      - 217.1 ps, 199.7 to 243.4 ps
      - 225.3 ps, 203.6 to 245.7 ps
    * - ``ring_clk``
      - SS
-     - 90.5 ps, 87.6 to 95.0 ps
+     - 149.5 ps, 145.9 to 151.4 ps
      - 75.4 ps, 72.4 to 83.1 ps
      - 75.0 ps, 72.1 to 79.9 ps
    * - ``ring_clk``
      - FF
-     - 45.6 ps, 43.8 to 47.6 ps
+     - 77.1 ps, 75.5 to 78.3 ps
      - 38.1 ps, 36.6 to 41.5 ps
      - 37.5 ps, 35.7 to 39.9 ps
 
-In release 1.3 the ``clk`` registers are clocked 17.9 ps later at SS and 10.9 ps later at FF than in release 1.2, because the tile's own tree is rebuilt for the shorter period (178.6 ps of insertion at SS against 164.4 ps) and the top's register tree follows the tiles' registers through a delay stage at its root. The ``ring_clk`` registers come 15.1 ps later at SS, which is small against their 4.5 ns budgets. A chip tree left at release 1.2's delay leaves the neighbours' paths from the block about 18 ps less than the output budgets at SS, and their paths into it as much more than the input budgets.
+In release 1.3 the ``clk`` registers are clocked 32.1 ps later at SS and 21.2 ps later at FF than in release 1.2, because the tile's own tree is rebuilt for the shorter period (178.6 ps of insertion at SS against 164.4 ps) and the top's register tree follows the tiles' registers through a delay stage at its root. The ``ring_clk`` registers come 74.1 ps later at SS, which is small against their 4.5 ns budgets. A chip tree left at release 1.2's delay leaves the neighbours' paths from the block about 32 ps less than the output budgets at SS, and their paths into it as much more than the input budgets.
 
 The chip's tree must clock the port registers of the neighbours at about the mean delay for the budgets to hold, so a chip tree set for release 1.2 must be set again for the 1.05 GHz grade. In release 1.2 the ``clk`` registers are clocked 18.9 ps earlier at SS and 8.2 ps earlier at FF than in release 1.1, because each SRAM's clock buffer is now fed from a higher level of the register tree, the long clock nets are buffered and the routed tree is evened out again. A chip tree left at release 1.1's delay leaves the neighbours' paths into the block about 19 ps less than the input budgets at SS, and their paths from the block as much more than the output budgets. The ``ring_clk`` shift of 0.4 ps is small against its 4.5 ns budgets. The tile's clock insertion is unchanged (164.4 ps at SS against 164.3 ps), and the top's timing models carry the new clock tree path of the ``clk`` pin.
 
@@ -453,7 +453,7 @@ Under the bumps the top carries a mesh of 1.6 um straps on M8 and M9, each rail'
 
 The straps below them (M5 to M7 at the top and the M5 straps of the tiles) are given in the Matterhorn-ATTN specification, section Power grid and IR drop. The static IR drop of the block is held within 3% per rail from the bump pads down, 1.0% in the tile and 2.0% at the top. At 1.0 GHz it measured 0.115% in the tile (run 014) and 1.044% at the top (run 021) in release 1.0, 1.16% together. The chip's drop above the bumps is outside this budget. The block's sign-off feeds each bump at points 2 um apart along every M8 and M9 strap of its rail under the pad. A package that feeds each bump at one point needs the analysis redone, because a single source point roughly doubles the drop.
 
-On the workload run at TT at 1.0 GHz the top's own logic and clock draw 21.366 mW in release 1.2, against 26.185 mW in release 1.1 rebuilt on the same bench (runs 031 and 035). Each tile draws 8.280 mW, as in that rebuild, and each SRAM is counted at its Liberty power of about 2.85 mW plus the fixed 5 mW, 62.8 mW for the eight. The block then draws about 216.7 mW, against 221.4 mW measured on the rebuilt release 1.1. The figure of release 1.2 is the sum of those parts, not one measurement, and both are estimates, because the SRAM model is typical only. These are release 1.2's figures at 1.0 GHz. Power rises with the clock frequency, and the 1.05 GHz grade also carries the crosstalk cures' buffers at the top (in release 1.3's run 041, 46,466 placed cells against 33,637 in release 1.2). At 952 ps on the workload run at TT each tile draws 8.713 mW and the block 230.41 mW, of which 27.135 mW is the top's own logic and clock, with a static drop of 1.217% across both levels (Matterhorn-ATTN specification, section Release 1.3). Those figures come from the testbench's stimulus of release 1.3, which differs from release 1.2's.
+On the workload run at TT at 1.0 GHz the top's own logic and clock draw 21.366 mW in release 1.2, against 26.185 mW in release 1.1 rebuilt on the same bench (runs 031 and 035). Each tile draws 8.280 mW, as in that rebuild, and each SRAM is counted at its Liberty power of about 2.85 mW plus the fixed 5 mW, 62.8 mW for the eight. The block then draws about 216.7 mW, against 221.4 mW measured on the rebuilt release 1.1. The figure of release 1.2 is the sum of those parts, not one measurement, and both are estimates, because the SRAM model is typical only. These are release 1.2's figures at 1.0 GHz. Power rises with the clock frequency, and the 1.05 GHz grade also carries the crosstalk cures' buffers at the top (in release 1.3's run 042, 46,466 placed cells against 33,637 in release 1.2). At 952 ps on the workload run at TT each tile draws 8.713 mW and the block 230.42 mW, of which 27.141 mW is the top's own logic and clock, with a static drop of 1.217% across both levels (Matterhorn-ATTN specification, section Release 1.3). Those figures come from the testbench's stimulus of release 1.3, which differs from release 1.2's.
 
 
 Test

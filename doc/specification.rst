@@ -1484,7 +1484,7 @@ The trunk offers the register tree's feed only in steps of about 35 ps. In relea
 
 In the flat arrivals of run 023 the sixteen tiles' registers span 15.2 ps together, 11.1 ps of which lies inside a tile, and the skew across the hierarchy is 48.5 ps. What remains is the spread of the builder's register tree, whose collector registers span about 48 ps. The ECO stage evens out the routed register tree first, in up to eight rounds aimed at 30 ps of skew as the top's own view gives it, each kept only where that skew falls and every met check stays met. That view counts the tiles by their pins and views, so the rounds can leave the skew across the hierarchy above its limit, as in run 041.
 
-From release 1.3 on, the top flow trims the late branches of its register tree on the routed layout, in a stage after the ECO. Each register's arrival is taken as the own clock check takes it, the middle of its early and late arrival at SS, in a session with the slow corner alone. Registers more than 24 ps after the median are late. The cells on their clock paths, from the register back to the first fixed or kept cell, are offered one size up or one threshold voltage lower, and the step that most lowers the late registers' summed excess over that bound is kept, as long as no register of the top comes earlier than the earliest did before. The changed cells are legalized with every other cell locked and their nets are routed again; the ECO's timing pass then judges both corners and repairs only what misses. The median of the top's registers lies about 16 ps after the tiles' earliest registers (411.1 and 395.1 ps in run 041), so the bound leaves the skew across the hierarchy near 40 ps. In run 041, without the trim, gated leaves of the front end's row-3 stage 2 and of the activation bus's group 3 came up to 449.0 ps, 53.9 ps after the tiles' earliest registers. On the layout of commit 8aaf382 the trim changed six buffers, four to SLVT and two one size up, and the top's registers span 396.2 to 434.8 ps.
+From release 1.3 on, the top flow trims the late branches of its register tree on the routed layout, in a stage after the ECO. Each register's arrival is taken as the own clock check takes it, the middle of its early and late arrival at SS, in a session with the slow corner alone. Registers more than 24 ps after the median are late. The cells on their clock paths, from the register back to the first fixed or kept cell, are offered one size up or one threshold voltage lower, and the step that most lowers the late registers' summed excess over that bound is kept, as long as no register of the top comes earlier than the earliest did before. The changed cells are legalized with every other cell locked and their nets are routed again; the ECO's timing pass then judges both corners and repairs only what misses. The median of the top's registers lies about 16 ps after the tiles' earliest registers (411.1 and 395.1 ps in run 041), so the bound leaves the skew across the hierarchy near 40 ps. In run 041, without the trim, gated leaves of the front end's row-3 stage 2 and of the activation bus's group 3 came up to 449.0 ps, 53.9 ps after the tiles' earliest registers. In run 042 the trim changed six buffers, four to SLVT and two one size up; the top's registers span 396.2 to 434.8 ps, and the skew across the hierarchy is 39.7 ps.
 
 The proposed limits are 30 ps of skew and 300 ps of insertion delay at SS in the tile, and 50 ps of skew and 500 ps of insertion across the hierarchy from the top's clock port (``mk/checks.mk``). The insertion limits keep the 5% derate on the tree within 25 ps. The limits are set in picoseconds and are the same at 1.05 GHz as at 1.0 GHz. The top's tree figures are taken from its routed run.
 
@@ -1758,6 +1758,6 @@ The flow changes of release 1.3 are these.
 
 A fill beat in cycle 0 after a compute reset starts a dropped load (section Resets), since the sequencer's registered drop decision comes out of reset set, the decision of the reset state.
 
-Release 1.3 is not signed off. Run 041, a ``make signoff`` of commit 29cc6b6, gives SIGNOFF PASS at both levels, but two of the project's own checks miss in it. The tile's setup is +36.5 ps at SS and its hold +9.9 ps at FF, the top's +46.8 ps and +20.1 ps. Across the hierarchy, flat timing reads +25.3 ps of setup at SS and +9.9 ps of hold at FF in both modes, and the accumulator loop +37.2 ps of setup and +27.5 ps of hold in the lanes and +50.1 ps and +32.4 ps in the row sum of every tile instance. The skew across the hierarchy is 53.9 ps at SS, over the 50 ps of the own check, because a few gated leaves of the top are clocked up to 449.0 ps against the tiles' earliest registers at 395.1 ps (the middle of early and late arrival); the clock trim (section Top clock distribution) takes it to 39.7 ps on the layout of commit 8aaf382, which no sign-off run has read yet. The top's scan check failed in the run on a depth limit of its own trace, since mended. The top's registers are clocked at 442.6 ps at SS and 238.4 ps at FF, and the tile's insertion is 178.6 ps at SS. The tile starts at 58.17%, the SLVT shares are 5.98% in the tile and 2.29% at the top, and the crosstalk cures take the top to 46,466 placed cells.
+Release 1.3 is signed off in run 042, a ``make signoff`` of commit 9e0ff2f from a clean clone, which gives SIGNOFF PASS at both levels with every own check passing in the same run. The tile's setup is +36.5 ps at SS and its hold +9.9 ps at FF, the top's +47.6 ps and +20.1 ps. Across the hierarchy, flat timing reads +25.3 ps of setup at SS and +9.9 ps of hold at FF in both modes, and the accumulator loop +37.2 ps of setup and +27.5 ps of hold in the lanes and +50.1 ps and +32.4 ps in the row sum of every tile instance. The skew across the hierarchy is 39.7 ps at SS, with the top's late clock branches trimmed (section Top clock distribution); run 041, before the trim, read 53.9 ps. The top's registers are clocked at 442.0 ps at SS and 238.3 ps at FF, and the tile's insertion is 178.6 ps at SS. The tile starts at 58.17%, the SLVT shares are 5.98% in the tile and 2.30% at the top, and the crosstalk cures take the top to 46,466 placed cells.
 
-On the workload at TT a tile draws 8.713 mW and the top 230.41 mW, of which 27.135 mW is the top's own logic and clock, and the static drop is 0.121% in the tile and 1.096% at the top. The energy is 219.3 pJ per cycle and 231.8 pJ per accepted key, at 1.0567 cycles per key. The top's own power is 5.769 mW above release 1.2's, mostly in the 19,072 repair buffers that follow the crosstalk cures (15.780 mW).
+On the workload at TT a tile draws 8.713 mW and the top 230.42 mW, of which 27.141 mW is the top's own logic and clock, and the static drop is 0.121% in the tile and 1.096% at the top (run 042). The energy is 219.4 pJ per cycle and 231.8 pJ per accepted key, at 1.0567 cycles per key. In run 041 the top's own power was 5.769 mW above release 1.2's, mostly in the 19,072 repair buffers that follow the crosstalk cures (15.780 mW).

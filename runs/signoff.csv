@@ -18,7 +18,7 @@ attn_tile,wire_length_um,66013.7
 attn_top,bench_cycles,15424
 attn_top,bench_keys_per_kcycle,991
 attn_top,bench_result_latency_cycles,38
-attn_top,cell_area_um2,6122.78
+attn_top,cell_area_um2,6122.84
 attn_top,core_area_um2,146857
 attn_top,die_area_um2,148524
 attn_top,excepted_endpoints,52
@@ -26,9 +26,9 @@ attn_top,exceptions,18
 attn_top,hold_slack_ns,0.020097
 attn_top,max_delays_ns,0.952
 attn_top,period_ns,0.952
-attn_top,power_mw,230.414
-attn_top,setup_slack_ns,0.046838
+attn_top,power_mw,230.419
+attn_top,setup_slack_ns,0.047614
 attn_top,synth_cells,13106
 attn_top,timed_endpoints,36018
-attn_top,top_own_power_mw,27.1355
-attn_top,wire_length_um,715318
+attn_top,top_own_power_mw,27.1409
+attn_top,wire_length_um,715322

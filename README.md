@@ -9,7 +9,7 @@ the result collector, an activation pass-through bus and a register ring on its 
 is the 1.05 GHz speed grade (a 952 ps clock period) of release 1.2's block, with the same function,
 register interface, ports, pins and outlines; release 1.2 stays the 1.0 GHz grade.
 
-![The routed top of release 1.3 (run 041): SRAM pairs at the west, the 4 x 4 tile array, the result collector at the east](runs/041_top_route.png)
+![The routed top of release 1.3 (run 042): SRAM pairs at the west, the 4 x 4 tile array, the result collector at the east](runs/042_top_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), what the neighbouring blocks must do is in
@@ -18,46 +18,40 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Release 1.3 is not signed off. Run 041, a `make signoff --record` of commit 29cc6b6, gave SIGNOFF PASS
-at both levels at 952 ps, but two of the project's own checks missed in it: the clock skew across the
-hierarchy read 53.9 ps against 50 ps, and the top's scan check failed on a limit of its own trace. The
-trace is mended (commit 847b705). The top flow now trims its late clock branches on the routed layout
-(commit 8aaf382), which reads 39.7 ps of skew across the hierarchy, but no `make signoff` has yet passed
-with every own check inside the same run; signoff/pending holds the skew's row until one does. The
-figures below come from run 041 unless a run is named.
+Release 1.3 is signed off at 952 ps by run 042, a `make signoff --record` of commit 9e0ff2f in a clean
+clone with an empty build folder: SIGNOFF PASS at both levels, and every one of the project's own checks
+and view checks passes in the same run. The top flow trims the late branches of its register tree on the
+routed layout, which holds the clock skew across the hierarchy at 39.7 ps against 50 ps. The release runs
+(`signoff run --release`) have not been made, so release 1.3 is a signed-off candidate. The figures below
+come from run 042 unless a run is named.
 
-| target | limit | release 1.2 at 1.0 GHz (035) | release 1.3 at 952 ps (041) |
+| target | limit | release 1.2 at 1.0 GHz (035) | release 1.3 at 952 ps (042) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS and every own check | tile PASS, top PASS | tile PASS, top PASS; own checks miss skew and scan: not signed off |
+| sign-off | SIGNOFF PASS and every own check | tile PASS, top PASS | tile PASS, top PASS, every own check passes (release runs not made) |
 | tile setup at SS / hold at FF | >= 0 | +41.8 / +10.6 ps | +36.5 / +9.9 ps |
-| top setup at SS / hold at FF | >= 0 | +35.5 / +12.9 ps | +46.8 / +20.1 ps |
+| top setup at SS / hold at FF | >= 0 | +35.5 / +12.9 ps | +47.6 / +20.1 ps |
 | flat setup at SS / hold at FF, both modes | >= 0 | +27.2 / +9.6 ps | +25.3 / +9.9 ps |
 | accumulator loop of all 16 tiles, flat, setup SS / hold FF | >= 0, no exception | lanes +32.0 / +26.1 ps | lanes +37.2 / +27.5 ps, row sum +50.1 / +32.4 ps |
-| flat clk skew at SS, own check | <= 50 ps | 37.6 ps | 53.9 ps, misses (39.7 ps on the trimmed layout of 8aaf382, not yet signed off) |
-| top port skew, sign-off clocks | port registers within 30 ps of their mean | 35.9 ps, passes | 35.7 ps, passes |
-| top register insertion at SS (FF) | | 409.9 (217.1) ps | 442.6 (238.4) ps |
+| flat clk skew at SS, own check | <= 50 ps | 37.6 ps | 39.7 ps (53.9 ps in run 041, before the trim) |
+| top port skew, sign-off clocks | port registers within 30 ps of their mean | 35.9 ps, passes | 33.3 ps, passes |
+| top register insertion at SS (FF) | | 409.9 (217.1) ps | 442.0 (238.3) ps |
 | tile start utilization | 58 +- 1% | 57.97% | 58.17% |
-| SLVT share, tile / top | <= 28% | 4.75% / 0.13% | 5.98% / 2.29% |
+| SLVT share, tile / top | <= 28% | 4.75% / 0.13% | 5.98% / 2.30% |
 | placed top cells | | 33,637 | 46,466, with the crosstalk cures |
 | result latency | <= 48 cycles | 38 cycles | 38 cycles |
 | sustained throughput, two-cycle fabric | >= 980 keys per 1000 cycles | 992 | 991 |
-| power on the workload at TT | recorded | tile 8.280 mW, top 216.66 mW (own 21.366) | tile 8.713 mW, top 230.41 mW (own 27.135) |
-| energy | recorded | 216.7 pJ per cycle | 219.3 pJ per cycle, 231.8 pJ per accepted key |
+| power on the workload at TT | recorded | tile 8.280 mW, top 216.66 mW (own 21.366) | tile 8.713 mW, top 230.42 mW (own 27.141) |
+| energy | recorded | 216.7 pJ per cycle | 219.4 pJ per cycle, 231.8 pJ per accepted key |
 | static IR drop | tile <= 1.0%, top <= 2.0% | 1.151% together | tile 0.121%, top 1.096%, 1.217% together |
 | coverage, mutants (tile; top) | 90%; 85% all, 70% control | 100%; passed | 100%; 96.7% / 100%; 100% / 95% |
 | pins, abstracts and written constraints | equal to release 1.2's | equal to release 1.1's | equal at the new period (`make check-views-same`, run 040) |
 
 ### Open
 
-- The clock skew across the hierarchy at SS: 53.9 ps in run 041 against the own check's 50 ps, with
-  gated leaves of the top (the front end's row-3 stage 2, the activation bus's group 3) clocked up to
-  449.0 ps against the tiles' earliest registers at 395.1 ps. The clock trim stage takes it to 39.7 ps,
-  which no `make signoff` has yet read.
-- The release runs of both levels, and a `make signoff` from a clean clone.
-- The top's scan check on the mended trace ran on its own after run 041's make signoff, not inside it.
+- The release runs of both levels.
 - The scan enable reaches some activation-bus flops through 70 repair buffers in series. Shift timing
   passes at 10 ns, but the repair steps stack buffers on that net.
-- The crosstalk cures cost the top 19,072 repair buffers and 15.780 mW, most of the 5.769 mW rise of its
+- The crosstalk cures cost the top 19,072 repair buffers and 15.780 mW (run 041), most of the 5.769 mW rise of its
   own power over release 1.2.
 - The top's design file holds the most runs a bench may have, so the top runs `fill_after_reset` as an
   extra bench, which its bench and gate-level checks do not include. The tile's sign-off runs it as its
@@ -65,6 +59,11 @@ figures below come from run 041 unless a run is named.
 - A mutant survives the tile's draw (26 of 30 are needed and 29 are caught): the normalizer's
   `select_valid` without its reset differs only after a reset of 1 or 2 cycles at the tile, shorter than
   the specified 8, so no test within the interface can catch it.
+- A mutant survives the top's control draw (14 of 20 are needed and 19 are caught): tile r2 c2's
+  `last_valid` without its reset. By a reading of the RTL, not by a proof, its bits only shift during a
+  reset while the beat valids that feed them are held at 0, so after the third cycle of a reset they are
+  0 as with the reset, and what they load or start during the reset is overwritten or held in reset. No
+  test within the interface's 8-cycle minimum is known to catch it.
 - From release 1.1: the SRAMs are empty cells with a typical-only timing model (every figure through
   them is an estimate), a bit-2 clear whose req[2] rises in the third cycle after the one in which
   `rst_n` rises (cycle 1) depends on how its synchronizer resolves, so the bench's expectation there
@@ -89,6 +88,8 @@ figures below come from run 041 unless a run is named.
 - The latency check fails on an aborted or missing bench log, the four-state reset check runs at the
   design's period, flat timing times the row sum's loop, and the scan check's SE trace has no depth
   limit.
+- The top's late clock branches are trimmed on the routed layout, and the skew across the hierarchy is
+  39.7 ps (run 042); one `make signoff` from a clean clone passes with every own check (run 042).
 
 ## Release 1.2
 

@@ -102,5 +102,8 @@ coverage, mutants (tile; top)              100%; 96.7% / 100%;    100%; 96.7% / 
 The energy is the workload's 3,383.4 nJ over its 15,424 cycles and 14,597 accepted keys. The tile's
 mutant draw again leaves survivor 19 (the normalizer's ``select_valid`` without its reset), and the
 top's control draw survivor 95 (a tile's ``rst_n_q`` stuck at 1 in the logic of ``last_valid``).
+After the run, ``make mutant-proofs`` on commit d8d4d42 proved both equal to the design under 8-cycle
+resets and found a counterexample for each under a 1-cycle reset (``mutant proofs: every case as
+expected``, 1 min 26 s).
 
 Not done: the release runs of both levels.

@@ -56,14 +56,12 @@ come from run 042 unless a run is named.
 - The top's design file holds the most runs a bench may have, so the top runs `fill_after_reset` as an
   extra bench, which its bench and gate-level checks do not include. The tile's sign-off runs it as its
   twelfth run on the same RTL.
-- A mutant survives the tile's draw (26 of 30 are needed and 29 are caught): the normalizer's
-  `select_valid` without its reset differs only after a reset of 1 or 2 cycles at the tile, shorter than
-  the specified 8, so no test within the interface can catch it.
-- A mutant survives the top's control draw (14 of 20 are needed and 19 are caught): tile r2 c2's
-  `last_valid` without its reset. By a reading of the RTL, not by a proof, its bits only shift during a
-  reset while the beat valids that feed them are held at 0, so after the third cycle of a reset they are
-  0 as with the reset, and what they load or start during the reset is overwritten or held in reset. No
-  test within the interface's 8-cycle minimum is known to catch it.
+- A mutant survives each level's draw, and neither can be caught within the interface: the tile's
+  survivor 19 (26 of 30 are needed and 29 are caught), the normalizer's `select_valid` without its reset,
+  and the top's control survivor 95 (14 of 20 are needed and 19 are caught), tile r2 c2's `last_valid`
+  without its reset. `make mutant-proofs` on commit d8d4d42 proved each equal to the design under resets
+  of 8 cycles, the specified minimum, and found a counterexample for each under a 1-cycle reset, with
+  scan held off.
 - From release 1.1: the SRAMs are empty cells with a typical-only timing model (every figure through
   them is an estimate), a bit-2 clear whose req[2] rises in the third cycle after the one in which
   `rst_n` rises (cycle 1) depends on how its synchronizer resolves, so the bench's expectation there

@@ -1758,6 +1758,6 @@ The flow changes of release 1.3 are these.
 
 A fill beat in cycle 0 after a compute reset starts a dropped load (section Resets), since the sequencer's registered drop decision comes out of reset set, the decision of the reset state.
 
-Release 1.3 is signed off in run 042, a ``make signoff`` of commit 9e0ff2f from a clean clone, which gives SIGNOFF PASS at both levels with every own check passing in the same run. The tile's setup is +36.5 ps at SS and its hold +9.9 ps at FF, the top's +47.6 ps and +20.1 ps. Across the hierarchy, flat timing reads +25.3 ps of setup at SS and +9.9 ps of hold at FF in both modes, and the accumulator loop +37.2 ps of setup and +27.5 ps of hold in the lanes and +50.1 ps and +32.4 ps in the row sum of every tile instance. The skew across the hierarchy is 39.7 ps at SS, with the top's late clock branches trimmed (section Top clock distribution); run 041, before the trim, read 53.9 ps. The top's registers are clocked at 442.0 ps at SS and 238.3 ps at FF, and the tile's insertion is 178.6 ps at SS. The tile starts at 58.17%, the SLVT shares are 5.98% in the tile and 2.30% at the top, and the crosstalk cures take the top to 46,466 placed cells.
+Release 1.3 is signed off in run 042, a ``make signoff`` of commit 9e0ff2f from a clean clone, which gives SIGNOFF PASS at both levels with every own check passing in the same run. The release runs of both levels pass in run 043, from a clean clone of commit d8d4d42, on the same layouts. The tile's setup is +36.5 ps at SS and its hold +9.9 ps at FF, the top's +47.6 ps and +20.1 ps. Across the hierarchy, flat timing reads +25.3 ps of setup at SS and +9.9 ps of hold at FF in both modes, and the accumulator loop +37.2 ps of setup and +27.5 ps of hold in the lanes and +50.1 ps and +32.4 ps in the row sum of every tile instance. The skew across the hierarchy is 39.7 ps at SS, with the top's late clock branches trimmed (section Top clock distribution); run 041, before the trim, read 53.9 ps. The top's registers are clocked at 442.0 ps at SS and 238.3 ps at FF, and the tile's insertion is 178.6 ps at SS. The tile starts at 58.17%, the SLVT shares are 5.98% in the tile and 2.30% at the top, and the crosstalk cures take the top to 46,466 placed cells.
 
 On the workload at TT a tile draws 8.713 mW and the top 230.42 mW, of which 27.141 mW is the top's own logic and clock, and the static drop is 0.121% in the tile and 1.096% at the top (run 042). The energy is 219.4 pJ per cycle and 231.8 pJ per accepted key, at 1.0567 cycles per key. In run 041 the top's own power was 5.769 mW above release 1.2's, mostly in the 19,072 repair buffers that follow the crosstalk cures (15.780 mW).

@@ -90,3 +90,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 041_fill_reset_signoff,attn_top,sign-off,0.0468,0.0,0.0201,0,0,6122.8,46466,29cc6b6
 042_trim_signoff,attn_tile,sign-off,0.0365,0.0,0.0099,0,0,2768.2,18581,9e0ff2f
 042_trim_signoff,attn_top,sign-off,0.0476,0.0,0.0201,0,0,6122.8,46466,9e0ff2f
+043_release,attn_tile,sign-off,0.0365,0.0,0.0099,0,0,2768.2,18581,d8d4d42
+043_release,attn_top,sign-off,0.0476,0.0,0.0201,0,0,6122.8,46466,d8d4d42

@@ -22,12 +22,13 @@ Release 1.3 is signed off at 952 ps by run 042, a `make signoff --record` of com
 clone with an empty build folder: SIGNOFF PASS at both levels, and every one of the project's own checks
 and view checks passes in the same run. The top flow trims the late branches of its register tree on the
 routed layout, which holds the clock skew across the hierarchy at 39.7 ps against 50 ps. The release runs
-(`signoff run --release`) have not been made, so release 1.3 is a signed-off candidate. The figures below
-come from run 042 unless a run is named.
+of both levels pass in run 043, a `make signoff SIGNOFF_ARGS=--release` of commit d8d4d42 in a clean clone,
+with the same layouts and figures and every own check passing again. The figures below come from run 042
+unless a run is named.
 
 | target | limit | release 1.2 at 1.0 GHz (035) | release 1.3 at 952 ps (042) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS and every own check | tile PASS, top PASS | tile PASS, top PASS, every own check passes (release runs not made) |
+| sign-off | SIGNOFF PASS and every own check | tile PASS, top PASS | tile PASS, top PASS, every own check passes; release runs pass (043) |
 | tile setup at SS / hold at FF | >= 0 | +41.8 / +10.6 ps | +36.5 / +9.9 ps |
 | top setup at SS / hold at FF | >= 0 | +35.5 / +12.9 ps | +47.6 / +20.1 ps |
 | flat setup at SS / hold at FF, both modes | >= 0 | +27.2 / +9.6 ps | +25.3 / +9.9 ps |
@@ -48,7 +49,8 @@ come from run 042 unless a run is named.
 
 ### Open
 
-- The release runs of both levels.
+- `make check-views-same` against release 1.2's views last ran in run 040, before the top's clock trim;
+  it was not run again.
 - The scan enable reaches some activation-bus flops through 70 repair buffers in series. Shift timing
   passes at 10 ns, but the repair steps stack buffers on that net.
 - The crosstalk cures cost the top 19,072 repair buffers and 15.780 mW (run 041), most of the 5.769 mW rise of its
@@ -88,6 +90,7 @@ come from run 042 unless a run is named.
   limit.
 - The top's late clock branches are trimmed on the routed layout, and the skew across the hierarchy is
   39.7 ps (run 042); one `make signoff` from a clean clone passes with every own check (run 042).
+- The release runs of both levels, from a clean clone (run 043).
 
 ## Release 1.2
 

@@ -32,4 +32,16 @@ The tile runs ``fill_after_reset`` as its twelfth run, and passed it.
 Figures: tile setup +36.5 ps at SS and hold +9.9 ps at FF, top +47.6 ps and +20.1 ps, flat skew 39.7 ps,
 power 8.713 mW a tile and 230.42 mW the top, as in run 042.
 
-Not run: ``make check-views-same`` against release 1.2's views, whose last run is run 040's.
+After the run, release 1.2's views were rebuilt with ``make views`` from its release commit, dbee7e0, in
+a clean clone (3 min 30 s), and ``make check-views-same OTHER_PERIOD_PS=1000=952`` compared this run's
+views with them:
+
+.. code-block:: text
+
+   same: tile abstract attn_tile 69.39 x 69.39 um, 173 pins against 173
+   same: top abstract attn_top 422.172 x 351.81 um, 1926 pins against 1926
+   same: tile_func constraints, 520 commands against 520, 340 with a reference register, 1 of the old at the new period
+   same: top_func constraints, 5787 commands against 5787, 3838 with a reference register, 5 of the old at the new period
+   same: tile_shift constraints, 520 commands against 520, 340 with a reference register, 0 of the old at the new period
+   same: top_shift constraints, 5785 commands against 5785, 3838 with a reference register, 4 of the old at the new period
+   SAME PASS: abstracts and constraints equal those of the other build

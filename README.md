@@ -45,12 +45,10 @@ unless a run is named.
 | energy | recorded | 216.7 pJ per cycle | 219.4 pJ per cycle, 231.8 pJ per accepted key |
 | static IR drop | tile <= 1.0%, top <= 2.0% | 1.151% together | tile 0.121%, top 1.096%, 1.217% together |
 | coverage, mutants (tile; top) | 90%; 85% all, 70% control | 100%; passed | 100%; 96.7% / 100%; 100% / 95% |
-| pins, abstracts and written constraints | equal to release 1.2's | equal to release 1.1's | equal at the new period (`make check-views-same`, run 040) |
+| pins, abstracts and written constraints | equal to release 1.2's | equal to release 1.1's | equal at the new period (`make check-views-same`, run 043's views) |
 
 ### Open
 
-- `make check-views-same` against release 1.2's views last ran in run 040, before the top's clock trim;
-  it was not run again.
 - The scan enable reaches some activation-bus flops through 70 repair buffers in series. Shift timing
   passes at 10 ns, but the repair steps stack buffers on that net.
 - The crosstalk cures cost the top 19,072 repair buffers and 15.780 mW (run 041), most of the 5.769 mW rise of its
@@ -91,6 +89,9 @@ unless a run is named.
 - The top's late clock branches are trimmed on the routed layout, and the skew across the hierarchy is
   39.7 ps (run 042); one `make signoff` from a clean clone passes with every own check (run 042).
 - The release runs of both levels, from a clean clone (run 043).
+- `make check-views-same OTHER_PERIOD_PS=1000=952` passes with run 043's views against release 1.2's,
+  rebuilt with `make views` from dbee7e0 in a clean clone: both abstracts (173 and 1,926 pins) and the
+  written constraints of both modes are equal.
 
 ## Release 1.2
 
